@@ -336,6 +336,50 @@ and ``mark`` high is an abort: the receiver discards the packet in progress. The
 abort only after a reset by ``rst_n`` alone has cut a packet short on a link that was not reset
 itself.
 
+Status
+------
+
+The status outputs change on the rising edge of ``st_clk`` (clk_q forwarded). The counters wrap
+and are cleared only by ``rst_n``, so the controller reads differences.
+
+.. list-table:: Status outputs
+   :header-rows: 1
+
+   * - Output
+     - Content
+   * - ``st_lock[3:0]``
+     - block lock of each lane
+   * - ``st_corr_count[15:0]``
+     - corrected codewords, all lanes
+   * - ``st_uncorr_count[15:0]``
+     - uncorrectable codewords, all lanes
+   * - ``st_lost_a_count[7:0]``, ``st_lost_b_count[7:0]``
+     - lines discarded on each link
+   * - ``st_cfg_error_count[7:0]``
+     - configuration errors
+   * - ``st_resync_count[7:0]``
+     - resynchronizations and MTP framing losses
+   * - ``st_irq``
+     - high for one clk_q cycle in each cycle in which an enabled event is counted
+
+.. list-table:: Interrupt enables (vendor data byte 2)
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - uncorrectable codeword
+   * - 1
+     - line discarded on either link
+   * - 2
+     - configuration error
+   * - 3
+     - resynchronization or MTP framing loss
+   * - 4
+     - corrected codeword
+   * - 7:5
+     - reserved, no event
+
 Clocks and resets
 =================
 

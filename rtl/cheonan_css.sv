@@ -1,7 +1,5 @@
-module cheonan_css
-  import cheonan_pkg::*;
-#(
-  parameter int RS_PAR_TOP = RS_PAR
+module cheonan_css #(
+  parameter int RS_PAR = cheonan_pkg::RS_PAR
 ) (
   // lanes
   input  logic        clk_ln,
