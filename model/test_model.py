@@ -1,0 +1,166 @@
+import random
+import unittest
+
+import codes
+import rs
+from receive import receive
+from transmit import Transmitter
+
+
+def random_codeword(generator):
+    return rs.encode([generator.randrange(rs.FIELD_SIZE) for _ in range(rs.DATA_LENGTH)])
+
+
+def add_errors(word, generator, count):
+    received = list(word)
+    for position in generator.sample(range(rs.CODE_LENGTH), count):
+        received[position] ^= generator.randrange(1, rs.FIELD_SIZE)
+    return received
+
+
+class ReedSolomonTest(unittest.TestCase):
+    def test_generator_roots(self):
+        for j in range(rs.PARITY_LENGTH):
+            root = rs.alpha_power(j)
+            value = 0
+            for coefficient in rs.GENERATOR:
+                value = rs.mul(value, root) ^ coefficient
+            self.assertEqual(value, 0)
+
+    def test_field_is_primitive(self):
+        self.assertEqual(len(set(rs.EXP[:rs.ORDER])), rs.ORDER)
+        self.assertEqual(rs.EXP[rs.ORDER], 1)
+
+    def test_round_trip(self):
+        generator = random.Random(11)
+        for count in (0, 1, 2):
+            for _ in range(150):
+                word = random_codeword(generator)
+                self.assertEqual(rs.syndromes(word), [0, 0, 0, 0])
+                received = add_errors(word, generator, count)
+                corrected, status, corrections = rs.decode(received)
+                self.assertEqual(corrected, word)
+                self.assertEqual(status, rs.CLEAN if count == 0 else rs.CORRECTED)
+                self.assertEqual(len(corrections), count)
+
+    def test_error_positions(self):
+        word = [0] * rs.CODE_LENGTH
+        for position in (0, 1, 125, 249, 250, 253):
+            received = list(word)
+            received[position] = 0x155
+            self.assertEqual(rs.decode(received)[2], [(position, 0x155)])
+
+    def test_miscorrection_rate(self):
+        generator = random.Random(12)
+        trials = 3000
+        miscorrected = 0
+        for _ in range(trials):
+            errors = list(zip(generator.sample(range(rs.CODE_LENGTH), 3),
+                              [generator.randrange(1, rs.FIELD_SIZE) for _ in range(3)]))
+            status, corrections = rs.solve(rs.error_syndromes(errors))
+            self.assertNotEqual(status, rs.CLEAN)
+            if status == rs.CORRECTED:
+                miscorrected += 1
+                remaining = dict(errors)
+                for position, value in corrections:
+                    remaining[position] = remaining.get(position, 0) ^ value
+                pattern = [(p, v) for p, v in remaining.items() if v]
+                self.assertEqual(rs.error_syndromes(pattern), [0, 0, 0, 0])
+                self.assertGreaterEqual(len(pattern), 5)
+        # about 3.06% of the syndromes decode to a one- or two-symbol pattern
+        self.assertGreater(miscorrected / trials, 0.020)
+        self.assertLess(miscorrected / trials, 0.045)
+
+
+class CrcEccTest(unittest.TestCase):
+    def test_crc_check_value(self):
+        self.assertEqual(codes.crc16(b"123456789"), 0x6F91)
+        self.assertEqual(codes.crc16(b""), 0xFFFF)
+
+    def test_crc_residue(self):
+        generator = random.Random(13)
+        for length in (1, 8, 10, 2048):
+            data = generator.randbytes(length)
+            crc = codes.crc16(data)
+            self.assertEqual(codes.crc16(data + bytes((crc & 0xFF, crc >> 8))), 0)
+
+    def test_crc_against_division(self):
+        # msb-first division of the bit-reversed message by x^16 + x^12 + x^5 + 1
+        generator = random.Random(14)
+        for length in (1, 3, 16):
+            data = generator.randbytes(length)
+            register = 0xFFFF
+            for byte in data:
+                for k in range(8):
+                    bit = (byte >> k) & 1
+                    top = (register >> 15) & 1
+                    register = (register << 1) & 0xFFFF
+                    if top ^ bit:
+                        register ^= 0x1021
+            reflected = int(f"{register:016b}"[::-1], 2)
+            self.assertEqual(codes.crc16(data), reflected)
+
+    def test_ecc_vectors(self):
+        self.assertEqual(codes.dsi_ecc(0x001105), 0x36)
+        self.assertEqual(codes.dsi_ecc(0x002905), 0x1C)
+        self.assertEqual(codes.dsi_ecc(0), 0)
+
+    def test_ecc_corrects_single_and_detects_double(self):
+        columns = [codes.dsi_ecc(1 << k) for k in range(24)]
+        self.assertEqual(len(set(columns)), 24)
+        doubles = {a ^ b for i, a in enumerate(columns) for b in columns[i + 1:]}
+        self.assertNotIn(0, doubles)
+        self.assertFalse(doubles & set(columns))
+        self.assertFalse(doubles & {1 << k for k in range(6)})
+
+
+class ScramblerTest(unittest.TestCase):
+    @staticmethod
+    def _compose(outer, inner):
+        result = []
+        for image in inner:
+            value = 0
+            for k in range(codes.SCRAMBLER_BITS):
+                if (image >> k) & 1:
+                    value ^= outer[k]
+            result.append(value)
+        return result
+
+    def _power(self, exponent):
+        step = [codes.scrambler_step(1 << k) for k in range(codes.SCRAMBLER_BITS)]
+        result = [1 << k for k in range(codes.SCRAMBLER_BITS)]
+        while exponent:
+            if exponent & 1:
+                result = self._compose(step, result)
+            step = self._compose(step, step)
+            exponent >>= 1
+        return result
+
+    def test_period(self):
+        period = (1 << codes.SCRAMBLER_BITS) - 1
+        identity = [1 << k for k in range(codes.SCRAMBLER_BITS)]
+        self.assertEqual(self._power(period), identity)
+        for factor in (47, 178481):
+            self.assertNotEqual(self._power(period // factor), identity)
+
+    def test_frame_keys(self):
+        self.assertEqual(len(codes.FRAME_KEYS[0]), codes.FRAME_DATA_BITS)
+        self.assertEqual(list(codes.FRAME_KEYS[0][:10]), [1] * 10)
+        self.assertNotEqual(list(codes.FRAME_KEYS[0]), list(codes.FRAME_KEYS[3]))
+
+
+class LinkTest(unittest.TestCase):
+    def test_short_stream(self):
+        transmitter = Transmitter(15, skews=(0, 7, 200, 540))
+        transmitter.stuffing_until_frame(7)
+        transmitter.picture(4, 64, 2, 2)
+        transmitter.finish(tail_frames=2)
+        result = receive(transmitter.lane_words())
+        self.assertEqual(len(result.packets), 4)
+        self.assertEqual((result.corrected, result.uncorrectable, result.config_errors), (0, 0, 0))
+        for packet, line in zip(result.packets[0::2], transmitter.lines):
+            self.assertEqual(packet.payload, b"".join(line.chunks[:2]))
+
+
+if __name__ == "__main__":
+    unittest.main()
