@@ -129,6 +129,7 @@ module cheonan_css_tb;
   int      packets_done [2];
   realtime packet_start_time [2];
   bit      link_live [2];
+  bit      link_broken [2];
   logic [2:0] reset_history [2];
   bit      offer_pending [2];
   logic [73:0] offer_word [2];
@@ -349,6 +350,7 @@ module cheonan_css_tb;
       if (candidate >= packet_count[link] || expected_word(link, packet_start[link][candidate]) != word) begin
         fail($sformatf("link %s packet %0d word 0: got %h expected %h", link_name(link), next_packet[link],
                        word, expected_word(link, packet_start[link][next_packet[link]])));
+        link_broken[link] = 1'b1;
         return;
       end
       if (candidate != next_packet[link] || cut_pending[link]) begin
@@ -379,8 +381,13 @@ module cheonan_css_tb;
     // words in order
     expected = expected_word(link, packet_start[link][open_packet[link]] + word_index[link]);
     if (word != expected) begin
-      fail($sformatf("link %s packet %0d word %0d: got %h expected %h", link_name(link), open_packet[link],
-                     word_index[link], word, expected));
+      if (word_index[link] > 0 && window_open[link] && abort_allowed[link])
+        fail($sformatf("link %s packet %0d is cut after word %0d without an abort word, then %h",
+                       link_name(link), open_packet[link], word_index[link] - 1, word));
+      else
+        fail($sformatf("link %s packet %0d word %0d: got %h expected %h", link_name(link), open_packet[link],
+                       word_index[link], word, expected));
+      link_broken[link] = 1'b1;
       return;
     end
     word_index[link]++;
@@ -410,7 +417,7 @@ module cheonan_css_tb;
         cut_packet(link);
       if (valid)
         fail($sformatf("link %s valid is high while its logic is in reset", link_name(link)));
-    end else if (link_live[link]) begin
+    end else if (link_live[link] && !link_broken[link]) begin
       if (offer_pending[link] && !window_open[link] && (!valid || word != offer_word[link]))
         fail($sformatf("link %s withdraws or changes an offered word before it is accepted", link_name(link)));
       if (packet_open[link] && !window_open[link] && !valid)
@@ -566,6 +573,7 @@ module cheonan_css_tb;
   task automatic core_reset(input int link, input int phase, input bit fill_fifos, input bit with_links);
     realtime released;
     realtime asserted;
+    string kind;
 
     wait_mid_packet(link, 2, fill_fifos ? 40 : 12);
 
@@ -594,8 +602,8 @@ module cheonan_css_tb;
       @(posedge clk_ln);
     rst_n <= 1'b1;
     released = $realtime;
-    $display("rst_n %s at clk_ln phase %0d, released at %0.3f ns", with_links ? "with both link resets" : "alone",
-             phase, released);
+    kind = with_links ? "with both link resets" : "alone";
+    $display("rst_n %s at clk_ln phase %0d, released at %0.3f ns", kind, phase, released);
 
     fork
       check_cleared();
@@ -709,6 +717,8 @@ module cheonan_css_tb;
 
   task automatic check_links();
     for (int link = 0; link < 2; link++) begin
+      if (link_broken[link])
+        continue;
       if (packet_open[link])
         fail($sformatf("link %s ends inside packet %0d", link_name(link), open_packet[link]));
       if (next_packet[link] != packet_count[link])
@@ -757,6 +767,7 @@ module cheonan_css_tb;
       packets_done[link] = 0;
       packet_start_time[link] = 0.0;
       link_live[link] = 1'b0;
+      link_broken[link] = 1'b0;
       reset_history[link] = 3'b111;
       offer_pending[link] = 1'b0;
       offer_word[link] = '0;
