@@ -334,8 +334,10 @@ class Parser:
 
     def resync(self):
         if self.mode in ("line", "line header"):
+            reached = (True, self.line["slice"] >= self.active.slices // 2)
             for link in (0, 1):
-                self.result.lost[link] += 1
+                if reached[link]:
+                    self.result.lost[link] += 1
         self.line = None
         self.config = None
         self.mode = "skip"

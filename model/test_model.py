@@ -3,7 +3,7 @@ import unittest
 
 import codes
 import rs
-from receive import receive
+from receive import link_words, receive
 from transmit import Transmitter
 
 
@@ -150,6 +150,19 @@ class ScramblerTest(unittest.TestCase):
 
 
 class LinkTest(unittest.TestCase):
+    def test_link_words(self):
+        payload = bytes(range(1, 21))
+        words = link_words(1, 0x0B, payload, [False, True], 10)
+        self.assertEqual(len(words), 4)
+        packet = b"".join(data.to_bytes(8, "little")[:bin(keep).count("1")] for data, keep, _, _ in words)
+        self.assertEqual(packet[:4], bytes((0x4B, 20, 0, codes.dsi_ecc(0x00144B))))
+        self.assertEqual(packet[4:24], payload)
+        self.assertEqual(codes.crc16(packet[4:]), 0)
+        self.assertEqual([keep for _, keep, _, _ in words], [0xFF, 0xFF, 0xFF, 0x03])
+        self.assertEqual([last for _, _, last, _ in words], [False, False, False, True])
+        # slice 0 holds payload bytes 0 to 9, the marked slice 1 bytes 10 to 19
+        self.assertEqual([mark for _, _, _, mark in words], [False, True, True, False])
+
     def test_short_stream(self):
         transmitter = Transmitter(15, skews=(0, 7, 200, 540))
         transmitter.stuffing_until_frame(7)

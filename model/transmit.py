@@ -133,14 +133,14 @@ class Transmitter:
             index += 1
         self.stuffing_until_slot(index)
 
-    def pps(self, width, height, chunk, slices, corrupt_crc=False):
+    def pps(self, width, height, chunk, slices, corrupt_crc=False, rejected=False):
         body = bytes((width & 0xFF, width >> 8, height & 0xFF, height >> 8,
                       chunk & 0xFF, chunk >> 8, slices, 0))
         crc = crc16(body) ^ (0x0001 if corrupt_crc else 0)
         payload = body + bytes((crc & 0xFF, crc >> 8))
-        self.pending_valid = parameters_valid(slices, chunk, height) and not corrupt_crc
+        self.pending_valid = parameters_valid(slices, chunk, height) and not (corrupt_crc or rejected)
         return self._append(packet_header(TYPE_PPS, 0, 10) + payload, "pps",
-                            slices=slices, chunk=chunk, height=height)
+                            slices=slices, chunk=chunk, height=height, body=body)
 
     def vendor(self, vc_a=0, dt_a=0x0B, vc_b=0, dt_b=0x0B, irq=0, corrupt_crc=False):
         body = bytes(((vc_a << 6) | dt_a, (vc_b << 6) | dt_b, irq, 0))
@@ -230,6 +230,18 @@ class Transmitter:
     def slot_cycle(self, slot):
         return max(self.lane_cycle(slot, lane) for lane in range(LANES))
 
+    def frame_stream_range(self, frame):
+        return (self.schedule.stream_index_at(frame * FRAME_SLOTS),
+                self.schedule.stream_index_at((frame + 1) * FRAME_SLOTS))
+
+    def idle_slot(self, slot):
+        first, count = self.schedule.allocation(slot // MTP_SLOTS)
+        position = slot % MTP_SLOTS
+        return position != 0 and not first <= position < first + count
+
+    def symbol_slots(self, frame, symbol):
+        return sorted({frame * FRAME_SLOTS + (10 * symbol + k) // 8 for k in (0, 9)})
+
     # error injection
 
     def add_symbol_error(self, frame, lane, symbol, value):
@@ -268,6 +280,27 @@ class Transmitter:
             position = self.random.choice(free if free and len(used) < minimum else parity)
             self.add_symbol_error(frame, lane, 2 * position + codeword, self.random.randrange(1, 1024))
         raise RuntimeError("no uncorrectable pattern found")
+
+    def make_miscorrection(self, frame, lane, codeword, position, value):
+        # the two further errors and the decoder's false corrections must all fall on parity
+        # or on idle slots, so that only the target symbol changes delivered data
+        if self.codeword_errors(frame, lane, codeword):
+            raise ValueError("the codeword already carries errors")
+        harmless = [p for p in range(rs.CODE_LENGTH)
+                    if p >= rs.DATA_LENGTH
+                    or all(self.idle_slot(s) for s in self.symbol_slots(frame, 2 * p + codeword))]
+        harmless = [p for p in harmless if p != position]
+        for _ in range(100000):
+            extra = self.random.sample(harmless, 2)
+            errors = [(position, value)] + [(p, self.random.randrange(1, 1024)) for p in extra]
+            status, corrections = rs.solve(rs.error_syndromes(errors))
+            if status != rs.CORRECTED:
+                continue
+            if all(p in harmless for p, _ in corrections):
+                for p, v in errors:
+                    self.add_symbol_error(frame, lane, 2 * p + codeword, v)
+                return errors, corrections
+        raise RuntimeError("no miscorrecting pattern found")
 
     def corrupt_header(self, frame, lane, block, header=0b0000):
         if header in (DATA_HEADER, CONTROL_HEADER):

@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import rs
+from codes import crc16
+from frame import CLK_LN_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header
+from receive import receive
+from transmit import Schedule, Transmitter
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+LEAD_IN_FRAMES = 7
+CASE_BYTES_LIMIT = 1 << 20
+
+
+# placement helpers
+
+def line_start_slots(tx):
+    return {p.first for p in tx.packets if p.kind == "chunk" and p.info["slice"] == 0}
+
+
+def inner_frame(tx, line, avoid=()):
+    """First frame whose stream slots all lie in the line after its first header."""
+    starts = line_start_slots(tx)
+    frame = tx.frame_of(line.first)
+    while True:
+        first, last = tx.frame_stream_range(frame)
+        if first > line.last:
+            raise RuntimeError(f"no frame inside line {line.index}")
+        if first > line.first and last <= line.last + 1 and frame not in avoid \
+                and not any(first <= s < last for s in starts):
+            return frame
+        frame += 1
+
+
+def frame_with_slot(tx, index, forbidden):
+    frame = tx.frame_of(index)
+    first, last = tx.frame_stream_range(frame)
+    if any(first <= s < last for s in forbidden):
+        raise RuntimeError(f"frame {frame} holds a line start besides slot {index}")
+    return frame
+
+
+def tag_codeword(tx, frame, lane, codeword=0):
+    tx.make_uncorrectable(frame, lane, codeword)
+
+
+def tag_slot(tx, slot, lane):
+    frame, position = divmod(slot, FRAME_SLOTS)
+    codeword = ((8 * position) // 10) % 2
+    tx.make_uncorrectable(frame, lane, codeword)
+
+
+def corrupt_bytes(tx, slot, old, new, codeword=None):
+    for lane in range(LANES):
+        delta = old[lane] ^ new[lane]
+        if delta:
+            frame, codewords = tx.byte_error(slot, lane, delta)
+            if codeword is not None and codewords != [codeword]:
+                raise RuntimeError(f"slot {slot} lane {lane} touches codewords {codewords}")
+            for touched in codewords:
+                tx.make_uncorrectable(frame, lane, touched)
+
+
+def align_on_codeword_b(tx):
+    # lane byte 5k+4 of a frame lies in one odd symbol, and the next three bytes carry their
+    # low 8, 2 and 4 bits in even symbols
+    while True:
+        slot = tx.schedule.global_slot(tx.slots)
+        if slot % FRAME_SLOTS % 5 == 4 and slot % FRAME_SLOTS + 3 < FRAME_SLOTS \
+                and all(tx.schedule.global_slot(tx.slots + k) == slot + k for k in range(4)):
+            return
+        tx.stuffing(1)
+
+
+def tagged_parameter_set(body):
+    """Chunk size changed in bit 8, width chosen so that the CRC changes in its high nibbles only."""
+    chunk = (body[4] | body[5] << 8) ^ 0x100
+    for width_delta in range(1, 1 << 16):
+        width = (body[0] | body[1] << 8) ^ width_delta
+        changed = bytes((width & 0xFF, width >> 8)) + body[2:4] + bytes((chunk & 0xFF, chunk >> 8)) + body[6:]
+        if (crc16(body) ^ crc16(changed)) & 0x0F0F == 0:
+            return changed
+    raise RuntimeError("no parameter set found")
+
+
+def correctable(tx, frame, lane, codeword, count):
+    positions = tx.random.sample(range(rs.DATA_LENGTH), count)
+    for position in positions:
+        tx.add_symbol_error(frame, lane, 2 * position + codeword, tx.random.randrange(1, 1024))
+    if tx.codeword_status(frame, lane, codeword)[0] != rs.CORRECTED:
+        raise RuntimeError("pattern is not correctable")
+
+
+def region(tx, frames):
+    """Stuffing up to the next frame boundary and then over whole frames."""
+    start = tx.frame_of(tx.slots) + 1
+    tx.stuffing_until_frame(start)
+    return start, start + frames
+
+
+# cases
+
+def case_workload():
+    tx = Transmitter(1, skews=(0, 180, 360, 540))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    tx.picture(4, 1024, 5, 15, vc_a=0, dt_a=0x0B, vc_b=1, dt_b=0x0B)
+    tx.picture(4, 1024, 5, 15, vc_a=0, dt_a=0x0B, vc_b=1, dt_b=0x0B)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 30}
+
+
+def case_ready():
+    tx = Transmitter(2, skews=(300, 0, 540, 120))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    for picture in range(3):
+        tx.picture(4, 256, 4, 8, vc_a=picture % 4, dt_a=0x0B, vc_b=(picture + 1) % 4, dt_b=0x0B, gap=150)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 24}
+
+
+def case_lock():
+    tx = Transmitter(3, skews=(60, 540, 0, 333))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    height = 4
+    tx.pps(256, height, 256, 4)
+    tx.vendor(0, 0x0B, 0, 0x0B)
+    losses = []
+    index = 0
+    for lane, lines in zip(range(LANES), (2, 4, 4, 4)):
+        for _ in range(lines):
+            tx.line(4, 256, height, index)
+            index += 1
+        start, end = region(tx, 7)
+        losses.append((start + 2, lane))
+        tx.stuffing_until_frame(end)
+    while index < 20:
+        tx.line(4, 256, height, index)
+        index += 1
+    tx.finish()
+    for frame, lane in losses:
+        for block, header in zip(range(10, 14), (0b0000, 0b1111, 0b0101, 0b1010)):
+            tx.corrupt_header(frame, lane, block, header)
+    return tx, {"resyncs": 4, "config_errors": 0, "lines": 12}
+
+
+def case_errors():
+    tx = Transmitter(4, skews=(500, 250, 0, 125))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    lines = tx.picture(4, 768, 2, 16, vc_a=0, dt_a=0x0B, vc_b=0, dt_b=0x0B)
+
+    tx.vendor(0, 0x0B, 0, 0x0B)
+    tagged_region = region(tx, 3)
+    tx.stuffing(60)
+    align_on_codeword_b(tx)
+    tagged_pps = tx.pps(256, 1, 64, 4, rejected=True)
+    tx.stuffing_until_frame(tagged_region[1])
+    tx.picture(4, 64, 1, 2, send_pps=False, send_vendor=False)
+    tx.picture(2, 100, 1, 2, vc_a=1, dt_a=0x0B, vc_b=2, dt_b=0x0B)
+
+    tx.vendor(0, 0x0B, 0, 0x0B)
+    miscorrected_region = region(tx, 3)
+    tx.stuffing(60)
+    miscorrected_pps = tx.pps(256, 1, 64, 4, rejected=True)
+    tx.stuffing_until_frame(miscorrected_region[1])
+    tx.picture(4, 64, 1, 2, send_pps=False, send_vendor=False)
+    tx.picture(2, 100, 1, 2, vc_a=1, dt_a=0x0B, vc_b=2, dt_b=0x0B)
+    tx.finish()
+
+    starts = line_start_slots(tx)
+    used = set()
+
+    # correctable codewords
+    frame = inner_frame(tx, lines[1])
+    correctable(tx, frame, 0, 0, 1)
+    correctable(tx, frame, 3, 1, 2)
+    used.add(frame)
+
+    # an uncorrectable codeword on each lane, at the first line of a slice row
+    for lane, line in zip(range(LANES), (lines[2], lines[4], lines[6], lines[8])):
+        frame = inner_frame(tx, line)
+        tag_codeword(tx, frame, lane, codeword=lane % 2)
+        used.add(frame)
+
+    # an MTP header that would turn the count of 36 into a legal 20
+    frame = inner_frame(tx, lines[10])
+    header = next(s for s in range(frame * FRAME_SLOTS, (frame + 1) * FRAME_SLOTS) if s % MTP_SLOTS == 0)
+    old = bytes(tx.slots_global[header])
+    corrupt_bytes(tx, header, old, bytes((old[0], old[1], old[2] ^ 0x30, old[3] ^ 0x30)))
+
+    # a chunk header inside a line that reads slice 7 and 3,000 bytes
+    line = lines[12]
+    inner = next(p.first for p in tx.packets if p.kind == "chunk" and p.first > line.first
+                 and p.info == {"picture": line.picture, "line": line.index, "slice": 2})
+    frame = frame_with_slot(tx, inner, starts)
+    corrupt_bytes(tx, tx.schedule.global_slot(inner),
+                  chunk_header(line.index, 2, 768), chunk_header(line.index, 7, 3000))
+
+    # the line start of a row start line, so that the rest of its row is discarded
+    line = lines[14]
+    slot = tx.schedule.global_slot(line.first)
+    tag_slot(tx, slot, 0)
+
+    # a parameter set whose payload lies under uncorrectable codewords while its header does
+    # not, with chunk size, width and CRC changed so that the CRC still holds
+    body = tagged_pps.info["body"]
+    changed = tagged_parameter_set(body)
+    old_payload = body + bytes((crc16(body) & 0xFF, crc16(body) >> 8))
+    new_payload = changed + bytes((crc16(changed) & 0xFF, crc16(changed) >> 8))
+    for k in range(3):
+        slot = tx.schedule.global_slot(tagged_pps.first + 1 + k)
+        old = bytes(tx.slots_global[slot])
+        new = new_payload[4 * k:4 * k + 4] + old[len(old_payload[4 * k:4 * k + 4]):]
+        corrupt_bytes(tx, slot, old, new, codeword=0)
+
+    # a parameter set miscorrected by a three-symbol pattern, caught by its CRC
+    payload_slot = tx.schedule.global_slot(miscorrected_pps.first + 2)
+    frame, position = divmod(payload_slot, FRAME_SLOTS)
+    symbol = (8 * position + 7) // 10
+    tx.make_miscorrection(frame, 0, symbol % 2, symbol // 2, 1 << ((8 * position + 7) % 10))
+
+    return tx, {"resyncs": 0, "config_errors": 4, "lines": None}
+
+
+def case_params():
+    tx = Transmitter(5, skews=(0, 540, 270, 90))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    tx.picture(2, 2048, 1, 2)
+    tx.picture(2, 2049, 1, 1)
+    tx.picture(16, 256, 1, 1)
+    tx.picture(1, 64, 1, 1)
+    tx.picture(3, 64, 1, 1)
+    tx.picture(6, 341, 2, 2)
+    tx.picture(2, 0, 1, 1)
+    tx.picture(2, 64, 0, 1)
+    for chunk in range(3, 11):
+        tx.picture(2, chunk, 2, 2, vc_a=chunk % 4, dt_a=0x0B, vc_b=(chunk + 2) % 4, dt_b=0x2B)
+    tx.picture(4, 9, 1, 2)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": 10, "lines": 23}
+
+
+def case_config():
+    tx = Transmitter(6, skews=(540, 0, 200, 400))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    tx.picture(4, 1024, 2, 3, vc_a=0, dt_a=0x0B, vc_b=0, dt_b=0x0B)
+    tx.pps(512, 2, 512, 4)
+    tx.vendor(2, 0x0B, 3, 0x2B)
+    tx.line(4, 512, 2, 0)
+    tx.line(4, 512, 2, 1)
+    tx.pps(256, 1, 256, 8)
+    tx.vendor(1, 0x3B, 1, 0x0B)
+    tx.line(4, 512, 2, 2)
+    tx.line(4, 512, 2, 3)
+    tx.picture(8, 256, 1, 3, send_pps=False, send_vendor=False)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 10}
+
+
+def case_alloc():
+    move = 111
+    tx = Transmitter(7, skews=(100, 200, 540, 0), schedule=Schedule(28, 36, [(move, 1, 36)]))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    lines = tx.picture(4, 1024, 2, 4)
+    tx.finish()
+    moved = tx.schedule.stream_index_at(move * MTP_SLOTS)
+    if not lines[1].first < moved < lines[1].last:
+        raise RuntimeError("the allocation does not move inside line 1")
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 4}
+
+
+def case_resets():
+    tx = Transmitter(8, skews=(0, 300, 150, 450))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    for picture in range(5):
+        tx.picture(4, 512, 2, 4, vc_a=0, dt_a=0x0B, vc_b=1, dt_b=0x0B, irq=0x1F)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 20}
+
+
+CASES = {
+    "workload": case_workload,
+    "ready": case_ready,
+    "lock": case_lock,
+    "errors": case_errors,
+    "params": case_params,
+    "config": case_config,
+    "alloc": case_alloc,
+    "resets": case_resets,
+}
+
+
+# output files
+
+def packet_word(packet):
+    return (len(packet.words) | int(packet.row_start) << 16 | int(packet.picture_start) << 17
+            | (packet.line & 0xFF) << 20)
+
+
+def link_word(word):
+    data, keep, last, mark = word
+    return data | keep << 64 | int(last) << 72 | int(mark) << 73
+
+
+def render(name, words, result):
+    title = f"// generated by model/make_cases.py, case {name}\n"
+    links = [[p for p in result.packets if p.link == link] for link in (0, 1)]
+    link_lines = [[f"{link_word(w):019x}" for p in packets for w in p.words] for packets in links]
+    first = min((p.first_cycle for p in result.packets), default=0)
+    last = max((p.last_cycle + 1 for p in result.packets), default=0)
+    expect = [
+        len(words), len(link_lines[0]), len(link_lines[1]), result.corrected, result.uncorrectable,
+        result.config_errors, sum(len(p.payload) for p in links[0]), sum(len(p.payload) for p in links[1]),
+        first, last, result.pictures, result.resyncs, 0, 0, 0, 0,
+    ]
+    files = {
+        "lanes.hex": [f"{w:012x}" for w in words],
+        "dsa.hex": link_lines[0],
+        "dsb.hex": link_lines[1],
+        "dsa_packets.hex": [f"{packet_word(p):08x}" for p in links[0]],
+        "dsb_packets.hex": [f"{packet_word(p):08x}" for p in links[1]],
+        "expect.hex": [f"{value:08x}" for value in expect],
+    }
+    return {file: title + "".join(line + "\n" for line in lines) for file, lines in files.items()}
+
+
+# generator against receive model
+
+def cross_check(name, tx, result, intent):
+    problems = []
+    generated = {(line.picture, line.index): line for line in tx.lines}
+    for packet in result.packets:
+        line = generated.get((packet.picture, packet.line))
+        if line is None:
+            problems.append(f"packet for unknown line {packet.picture}.{packet.line}")
+            continue
+        half = line.slices // 2
+        slices = range(half) if packet.link == 0 else range(half, line.slices)
+        sent = [line.chunks[s] for s in slices]
+        if len(packet.payload) != half * line.chunk:
+            problems.append(f"line {packet.picture}.{packet.line} has {len(packet.payload)} bytes on link {packet.link}")
+            continue
+        for k, data in enumerate(sent):
+            received = packet.payload[k * line.chunk:(k + 1) * line.chunk]
+            if received != data and not packet.marks[k]:
+                problems.append(f"unmarked slice {slices[k]} of line {packet.picture}.{packet.line} differs")
+    for key in ("resyncs", "config_errors"):
+        if intent[key] is not None and getattr(result, key) != intent[key]:
+            problems.append(f"{key}: model {getattr(result, key)}, intended {intent[key]}")
+    delivered = {(p.picture, p.line) for p in result.packets}
+    if intent["lines"] is not None:
+        if len(delivered) != intent["lines"]:
+            problems.append(f"lines delivered: model {len(delivered)}, intended {intent['lines']}")
+        clean = intent["lines"] == sum(1 for line in tx.lines if line.valid)
+        if clean and any(any(p.marks) for p in result.packets):
+            problems.append("marks without injected errors")
+    if problems:
+        raise SystemExit(f"case {name}: " + "; ".join(problems))
+
+
+def summary(name, words, result, files):
+    size = sum(len(text) for text in files.values())
+    first = min(p.first_cycle for p in result.packets)
+    last = max(p.last_cycle + 1 for p in result.packets)
+    payload = sum(len(p.payload) for p in result.packets)
+    rate = 8 * payload / ((last - first) * CLK_LN_NS)
+    marked = sum(1 for p in result.packets if any(p.marks))
+    return (f"{name:9s} {len(words):6d} cycles {size / 1024:6.0f} KiB  packets {len(result.packets):3d}"
+            f" marked {marked:2d}  corrected {result.corrected} uncorrectable {result.uncorrectable}"
+            f" config errors {result.config_errors} resyncs {result.resyncs} lost {result.lost}"
+            f"  payload {rate:.2f} Gbit/s")
+
+
+def build(name):
+    tx, intent = CASES[name]()
+    words = tx.lane_words()
+    result = receive(words)
+    cross_check(name, tx, result, intent)
+    files = render(name, words, result)
+    size = sum(len(text) for text in files.values())
+    if size > CASE_BYTES_LIMIT:
+        raise SystemExit(f"case {name}: {size} bytes, over the limit of {CASE_BYTES_LIMIT}")
+    return words, result, files
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench cases into tests/cases")
+    parser.add_argument("--check", action="store_true", help="compare with the committed files")
+    parser.add_argument("cases", nargs="*", choices=[[]] + list(CASES), help="cases to build")
+    args = parser.parse_args()
+
+    stale = []
+    total = 0
+    for name in args.cases or list(CASES):
+        words, result, files = build(name)
+        total += len(words)
+        print(summary(name, words, result, files))
+        folder = CASES_DIR / name
+        for file, text in files.items():
+            path = folder / file
+            if args.check:
+                if not path.exists() or path.read_text() != text:
+                    stale.append(str(path.relative_to(ROOT)))
+            else:
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+    print(f"total {total} cycles")
+    if stale:
+        print("not current: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
