@@ -115,10 +115,10 @@ def case_workload():
 def case_ready():
     tx = Transmitter(2, skews=(300, 0, 540, 120))
     tx.stuffing_until_frame(LEAD_IN_FRAMES)
-    for picture in range(3):
-        tx.picture(4, 256, 4, 8, vc_a=picture % 4, dt_a=0x0B, vc_b=(picture + 1) % 4, dt_b=0x0B, gap=150)
+    for picture in range(5):
+        tx.picture(4, 128, 4, 8, vc_a=picture % 4, dt_a=0x0B, vc_b=(picture + 1) % 4, dt_b=0x0B, gap=75)
     tx.finish()
-    return tx, {"resyncs": 0, "config_errors": 0, "lines": 24}
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 40}
 
 
 def case_lock():
@@ -133,7 +133,7 @@ def case_lock():
         for _ in range(lines):
             tx.line(4, 256, height, index)
             index += 1
-        start, end = region(tx, 7)
+        start, end = region(tx, 6)
         losses.append((start + 2, lane))
         tx.stuffing_until_frame(end)
     while index < 20:
@@ -245,7 +245,7 @@ def case_params():
 def case_config():
     tx = Transmitter(6, skews=(540, 0, 200, 400))
     tx.stuffing_until_frame(LEAD_IN_FRAMES)
-    tx.picture(4, 1024, 2, 3, vc_a=0, dt_a=0x0B, vc_b=0, dt_b=0x0B)
+    tx.picture(4, 1024, 2, 2, vc_a=0, dt_a=0x0B, vc_b=0, dt_b=0x0B)
     tx.pps(512, 2, 512, 4)
     tx.vendor(2, 0x0B, 3, 0x2B)
     tx.line(4, 512, 2, 0)
@@ -256,7 +256,7 @@ def case_config():
     tx.line(4, 512, 2, 3)
     tx.picture(8, 256, 1, 3, send_pps=False, send_vendor=False)
     tx.finish()
-    return tx, {"resyncs": 0, "config_errors": 0, "lines": 10}
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 9}
 
 
 def case_alloc():
@@ -274,10 +274,10 @@ def case_alloc():
 def case_resets():
     tx = Transmitter(8, skews=(0, 300, 150, 450))
     tx.stuffing_until_frame(LEAD_IN_FRAMES)
-    for picture in range(5):
-        tx.picture(4, 512, 2, 4, vc_a=0, dt_a=0x0B, vc_b=1, dt_b=0x0B, irq=0x1F)
+    for picture in range(26):
+        tx.picture(4, 256, 2, 2, vc_a=0, dt_a=0x0B, vc_b=1, dt_b=0x0B, irq=0x1F)
     tx.finish()
-    return tx, {"resyncs": 0, "config_errors": 0, "lines": 20}
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": 52}
 
 
 CASES = {
@@ -313,7 +313,7 @@ def render(name, words, result):
     expect = [
         len(words), len(link_lines[0]), len(link_lines[1]), result.corrected, result.uncorrectable,
         result.config_errors, sum(len(p.payload) for p in links[0]), sum(len(p.payload) for p in links[1]),
-        first, last, result.pictures, result.resyncs, 0, 0, 0, 0,
+        first, last, result.pictures, result.resyncs, result.lost[0], result.lost[1], 0, 0,
     ]
     files = {
         "lanes.hex": [f"{w:012x}" for w in words],

@@ -203,7 +203,7 @@ class Transmitter:
 
     # placement on the lanes
 
-    def finish(self, tail_frames=5):
+    def finish(self, tail_frames=6):
         last = self.frame_of(self.slots - 1) if self.slots else 0
         self.frames = last + 1 + tail_frames
         total = (self.frames + 1) * FRAME_SLOTS
