@@ -455,6 +455,10 @@ module cheonan_css_tb;
             || counter_went_back({8'h00, st_resync_count}, {8'h00, resync_seen}, 8))
           fail("a status counter goes back without rst_n");
       end
+      if (status_checks && status_known && counters_monotonic && st_irq && st_corr_count == corr_seen
+          && st_uncorr_count == uncorr_seen && st_lost_a_count == lost_a_seen && st_lost_b_count == lost_b_seen
+          && st_cfg_error_count == cfg_error_seen && st_resync_count == resync_seen)
+        fail("st_irq is high in a cycle in which no counter advances");
       if (st_lock == 4'hF)
         lock_reached = 1'b1;
       else if (lock_reached && lock_must_hold && status_checks)
@@ -567,7 +571,6 @@ module cheonan_css_tb;
     set_ready(link, 1'b1);
     release_time[link] = $realtime;
     $display("reset of link %s alone, released at %0.3f ns", link_name(link), $realtime);
-    wait_recovery(link, release_time[link]);
   endtask
 
   task automatic core_reset(input int link, input int phase, input bit fill_fifos, input bit with_links);
@@ -634,6 +637,7 @@ module cheonan_css_tb;
     join
   endtask
 
+  // Seeds 1 and 2 together assert rst_n at all four clk_ln phases of a clk_q cycle.
   task automatic resets_schedule();
     int first_phase;
 
@@ -641,10 +645,14 @@ module cheonan_css_tb;
     wait_packets(0, 2);
     wait_packets(1, 2);
     link_reset_alone(0);
+    #(SETTLE_NS);
     link_reset_alone(1);
-    core_reset(0, first_phase, 1'b1, 1'b0);
-    core_reset(1, (first_phase + 1) % 4, 1'b0, 1'b0);
-    core_reset(int'($urandom_range(0, 1)), (first_phase + 2) % 4, 1'b0, 1'b1);
+    fork
+      wait_recovery(0, release_time[0]);
+      wait_recovery(1, release_time[1]);
+    join
+    core_reset(int'($urandom_range(0, 1)), first_phase, 1'b1, 1'b0);
+    core_reset(int'($urandom_range(0, 1)), (first_phase + 1) % 4, 1'b0, 1'b1);
     schedule_done = 1'b1;
     $display("reset schedule done, rst_n phases used %b", phases_used[3:0]);
   endtask
@@ -701,6 +709,7 @@ module cheonan_css_tb;
       fail($sformatf("st_lock is %h at the end", lock_seen));
     if (test_name == "resets")
       return;
+
     if (corr_seen != expect_words[3][15:0])
       fail($sformatf("st_corr_count %0d, expected %0d", corr_seen, expect_words[3][15:0]));
     if (uncorr_seen != expect_words[4][15:0])
