@@ -22,7 +22,7 @@ def line_start_slots(tx):
 
 
 def inner_frame(tx, line, avoid=()):
-    """First frame whose stream slots all lie in the line after its first header."""
+    # first frame whose stream slots all lie in the line after its first header
     starts = line_start_slots(tx)
     frame = tx.frame_of(line.first)
     while True:
@@ -76,7 +76,7 @@ def align_on_codeword_b(tx):
 
 
 def tagged_parameter_set(body):
-    """Chunk size changed in bit 8, width chosen so that the CRC changes in its high nibbles only."""
+    # chunk size changed in bit 8, width chosen so that the CRC changes in its high nibbles only
     chunk = (body[4] | body[5] << 8) ^ 0x100
     for width_delta in range(1, 1 << 16):
         width = (body[0] | body[1] << 8) ^ width_delta
@@ -95,7 +95,7 @@ def correctable(tx, frame, lane, codeword, count):
 
 
 def region(tx, frames):
-    """Stuffing up to the next frame boundary and then over whole frames."""
+    # stuffing up to the next frame boundary and then over whole frames
     start = tx.frame_of(tx.slots) + 1
     tx.stuffing_until_frame(start)
     return start, start + frames

@@ -178,7 +178,7 @@ def _first_group(traces, time):
 
 
 def deskew(traces):
-    """Return aligned frame groups, each a list of four LaneFrames, and None for a resynchronization."""
+    # return aligned frame groups, each a list of four LaneFrames, and None for a resynchronization
     events = sorted(event for trace in traces for event in trace.events)
     items = []
     cursor = 0
@@ -270,7 +270,7 @@ class MtpFramer:
         self.misses = 0
 
     def slot(self, index, slot, tag):
-        """Return 'stream', 'loss' or None for the slot at position index of the segment."""
+        # return 'stream', 'loss' or None for the slot at position index of the segment
         if not self.locked:
             if self.candidate is None:
                 if _usable_mtp_header(slot, tag):

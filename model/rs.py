@@ -125,7 +125,7 @@ def locator_position(locator):
 
 
 def solve(syn):
-    """Return (status, [(position, value), ...]) for syndromes S0..S3."""
+    # return (status, [(position, value), ...]) for syndromes S0..S3
     s0, s1, s2, s3 = syn
     if not (s0 or s1 or s2 or s3):
         return CLEAN, []
@@ -158,7 +158,7 @@ def solve(syn):
 
 
 def decode(word):
-    """Return (corrected word, status, corrections) by the decision rules of the decoder."""
+    # return (corrected word, status, corrections) by the decision rules of the decoder
     status, corrections = solve(syndromes(word))
     corrected = list(word)
     for position, value in corrections:

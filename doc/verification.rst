@@ -1,0 +1,423 @@
+==========================
+cheonan-css verification
+==========================
+
+cheonan-css is verified against a reference model written in Python from the design plan. The
+model generates the four lanes of each test case, and a bit-exact model of the receive path then
+turns those lanes into the link words, packets and counts that the block must produce. The
+top-level testbench drives the lanes into the block, once per run, and compares what leaves the
+links and the status outputs with the case files. The Reed-Solomon decoder also has a unit bench
+of its own.
+
+Reference model
+===============
+
+The model lives in ``model/`` and uses the Python 3.11 standard library and numpy.
+
+.. list-table:: Model files
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Content
+   * - ``frame.py``
+     - Line, block, frame and slot constants, bit ordering, packet and MTP header encoding
+   * - ``rs.py``
+     - GF(2^10) arithmetic, RS(254,250) encoder, and the decoder's decision rules of the design
+       plan (section FEC frame), including the position test
+   * - ``codes.py``
+     - CRC-16 of configuration and DSI packets, DSI header ECC, and the frame scrambler
+   * - ``transmit.py``
+     - Stream generator and lane encoder
+   * - ``receive.py``
+     - Receive path from lane words to link words
+   * - ``make_cases.py``
+     - Case definitions, case files, and the cross-check of generator and receive model
+   * - ``test_model.py``
+     - Unit tests of the model itself
+
+Transmit side
+-------------
+
+The generator builds the stream as a list of time slots. A picture starts with a picture
+parameter set and a vendor data packet, followed by its lines. Each line is its chunks in slice
+order and back to back, each chunk a header slot with line number, flags, slice index, length
+and check, followed by random payload bytes padded to whole slots. Stuffing slots are added only
+between lines. The stream is placed into the allocated slots of consecutive MTPs, each MTP
+header carrying the allocation of its own MTP, and idle slots are zero. An allocation can move
+at a chosen MTP.
+
+Slot bytes are striped over the four lanes, scrambled per frame and lane, and encoded as two
+interleaved RS(254,250) codewords into 512-symbol frames of 40 blocks with sync headers. Each
+lane is delayed by its own skew of 0 to 540 bits (40 ns) and cut into 12-bit lane words.
+
+Errors are injected at the symbol level after encoding, and sync headers can be replaced by
+invalid ones. Further errors that only make a codeword uncorrectable go into its four parity
+symbols, so that they change no data. A miscorrecting pattern is found by search: one error in
+the target symbol and two more, chosen at random until the decoder finds a false one- or
+two-symbol solution whose corrections, like the two extra errors, fall on parity or idle slots.
+
+Every line must leave its link buffer in time while ``ready`` is high. The generator therefore
+adds stuffing before a line where needed, so that a line ends no sooner than the previous line's
+packet can be sent (4 ns a word plus 20 ns), and starts no sooner than the packet of the line
+before that has been sent plus 100 ns.
+
+Receive side
+------------
+
+The receive model follows the units of the design plan and is untimed. Lane words are unpacked
+into bits, and each lane runs block lock and the gearbox header by header. Deskew pairs the
+lanes' frames, the decoder applies the decision rules to each codeword and tags every data symbol
+of an uncorrectable one, and the descrambler and lane merge form tagged time slots. MTP framing,
+the stream parser with its configuration and error rules, steering and the packet builder then
+give the link words. Every count of the status outputs except lock is kept.
+
+Where the design plan and the interface description leave a choice, the model takes the rules
+below. Each case is built so that its expected outputs do not depend on the choices marked as
+timing.
+
+.. list-table:: Rules of the model
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Topic
+     - Rule
+     - Kind
+   * - Hunting
+     - Candidates are tested in order of bit position, and lock is declared on the eighth valid
+       header in a row. Blocks are delivered from the next header on.
+     - timing
+   * - Lock loss
+     - The fourth error loses lock, and the header one block later at the same offset is tested
+       next, so a lane whose headers are clean again relocks after eight blocks.
+     - timing
+   * - Gearbox
+     - A frame starts at a control block after lock. A control block at any other place is a
+       framing error. Blocks with an invalid header inside a locked frame are delivered as
+       received, and the decoder judges their symbols.
+     - rule
+   * - Deskew
+     - After all four lanes are locked, deskew aligns on the first frame whose markers on every
+       lane come after that moment and lie within 64 lane words of each other. A
+       resynchronization keeps the frames that were complete on all four lanes before its trigger.
+     - timing
+   * - MTP hunt
+     - One candidate is followed at a time. The confirming header's allocation applies to its
+       own MTP, and the candidate's MTP is not used. A tagged header neither counts as a miss
+       nor clears one, and an untagged header with a right sync and check but an illegal
+       allocation clears the miss count and keeps the allocation.
+     - rule
+   * - Configuration header
+     - Recognized by type and length alone (type 5 with 10 bytes, type 6 with 6 bytes). Any
+       other length of these types is a header error.
+     - rule
+   * - Invalid parameters
+     - While the active parameters are invalid (before the first accepted set, or in a dropped
+       picture), every untagged chunk packet with a right check is discarded with the payload
+       length of its header, and no lines are counted as lost. In skip mode a line start is
+       then clean at any length.
+     - rule
+   * - Lost lines
+     - After lost lines the parser takes the line number of the header that it found, and the
+       slice row position is unknown until the next header with the row start flag.
+     - rule
+   * - Resynchronization in a packet
+     - A configuration packet cut by a resynchronization is dropped and not counted.
+     - rule
+   * - Link words
+     - Bytes of the last word outside ``keep`` are zero.
+     - rule
+
+The receive model counts corrected and uncorrectable codewords only in frames that deskew
+delivers. Cases put no error near a resynchronization or in the first frames, where the block
+may decode a frame that the model does not.
+
+Cross-check
+-----------
+
+``make_cases.py`` compares the receive model's output with the generator's intent for every case.
+Each unmarked slice that a link delivers must equal the payload that was sent, and the count of
+delivered lines, resynchronizations and configuration errors must equal the figures that the
+case intends. A case without injected errors must deliver every line of its valid pictures with
+no mark. A case that fails this check is not written.
+
+Test plan
+=========
+
+Each run of the top-level testbench reads the case of the same name. The findings are those of
+the design review, rows R1 to R8 and D1 to D6. Rows R9 to R12 are covered by reports on the
+layout and by the first synthesis.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it shows
+     - Findings
+   * - workload
+     - Sustained traffic at 36 of 64 slots, four slices of 1,024 bytes, two pictures of 15
+       lines with nearly no blanking, lanes skewed by 0, 180, 360 and 540 bits. Every word is
+       checked, and the delivered compressed payload is printed as ``FIGURE stream_gbps``. The
+       case carries 28.65 Gbit/s of payload between its first and last chunk.
+     - R6 (read-out pacing and codeword buffer), R7 (last words of 6 bytes)
+   * - ready
+     - Five pictures of eight lines in slice rows of four, with stuffing between lines so that a
+       short stall loses nothing. The bench holds ``dsa_ready`` low for half the margin of a line,
+       and for one, two and ten line times, while link B is checked word for word. A lost line
+       must be followed by discarded lines up to the next slice row start.
+     - R2, D2 (lost line at line N and discard to the row start)
+   * - lock
+     - Four invalid sync headers in a row on each lane in turn, each in a stretch of stuffing six
+       frames long, with relock and realignment. After each loss the links discard to the next
+       slice row start.
+     - R3 (lock loss and relock on each lane)
+   * - errors
+     - Correctable codewords with one and two symbol errors, an uncorrectable codeword on each
+       lane in turn, over an MTP header, over a chunk header inside a line and over a line start,
+       a parameter set under uncorrectable codewords and one that is miscorrected (table below).
+     - R3, R7 (marked and unmarked slices), R8, D1, D2 (marks over the rest of a slice row)
+   * - params
+     - Pictures with 2,048 and 2,049 bytes per link per line, 1, 2, 3, 6 and 16 slices, zero
+       chunk size, zero slice height, and chunk sizes that end packets in words of 1 to 8 valid
+       bytes.
+     - R4, R7
+   * - config
+     - A new chunk size and virtual channel at a picture start while the last line of the
+       previous picture is still being sent, and a parameter set that arrives during a picture
+       and applies only at the next one.
+     - D3
+   * - alloc
+     - The allocation moves from slots 28 to 63 to slots 1 to 36 inside a line of 1,024-byte
+       chunks, giving 72 stream slots with only an MTP header between them.
+     - D4
+   * - resets, seeds 1 and 2
+     - 26 pictures of two lines, each with its own parameter set, long enough for the bench's
+       resets: each link reset alone in mid-packet, ``rst_n`` alone with the link FIFOs filled,
+       ``rst_n`` alone, and ``rst_n`` with both link resets, each at its minimum length and at a
+       different clk_ln phase, with an abort word after a cut packet.
+     - R1, R5, D5, D6
+
+.. list-table:: Events of the errors case (picture 0 has slice rows of two lines)
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Place
+     - Injected
+     - Expected
+   * - line 1
+     - one symbol error in a codeword of lane 0, two in a codeword of lane 3
+     - corrected, data unchanged
+   * - lines 2, 4, 6, 8
+     - an uncorrectable codeword (parity errors only) on lanes 0, 1, 2 and 3, in a frame
+       inside the line
+     - the slices that received tagged slots are marked in that line and the next
+   * - line 10
+     - uncorrectable codewords on lanes 2 and 3 that turn an MTP header's slot count of 36
+       into a legal 20 with a right check
+     - header ignored, allocation kept, slices marked
+   * - line 12
+     - uncorrectable codewords that turn the header of slice 2 into slice 7 with 3,000 bytes
+       and a right check
+     - taken as slice 2 with its chunk size, slice marked
+   * - line 14
+     - an uncorrectable codeword over the line start of a slice row start line
+     - line 14 skipped whole, line 15 discarded and counted on both links
+   * - next parameter set
+     - uncorrectable codewords over its payload but not its header, changing chunk size,
+       width and CRC so that the CRC still holds
+     - rejected, next picture dropped
+   * - later parameter set
+     - three symbol errors that the decoder miscorrects, one in the chunk size
+     - rejected by its CRC, next picture dropped
+
+The errors case ends with 3 corrected and 12 uncorrectable codewords, 4 configuration errors,
+and one line discarded on each link.
+
+Case files
+==========
+
+Each case is a folder ``tests/cases/<case>/``. Every file starts with the line
+``// generated by model/make_cases.py, case <case>``, which ``$readmemh`` skips, followed by one
+hexadecimal word per line.
+
+.. list-table:: Files of a case
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - File
+     - Digits
+     - Content
+   * - ``lanes.hex``
+     - 12
+     - One line per clk_ln cycle, line *i* driven during cycle *i* counted from the bench's
+       first rising edge of clk_ln: {``rx3_data``, ``rx2_data``, ``rx1_data``, ``rx0_data``},
+       lane 0 in the low 12 bits. The lanes run through the reset at the start.
+   * - ``dsa.hex``, ``dsb.hex``
+     - 19
+     - Expected link words of link A and B in order, with ``ready`` always high and no reset:
+       {2'b00, mark, last, keep[7:0], data[63:0]}.
+   * - ``dsa_packets.hex``, ``dsb_packets.hex``
+     - 8
+     - One line per expected packet: bits 15:0 words in the packet, bit 16 slice row start,
+       bit 17 picture start, bits 27:20 line number within its picture modulo 256.
+   * - ``expect.hex``
+     - 8
+     - Sixteen words, below.
+
+.. list-table:: Words of expect.hex
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Content
+   * - 0
+     - lines in ``lanes.hex``
+   * - 1, 2
+     - words in ``dsa.hex`` and ``dsb.hex``
+   * - 3
+     - corrected codewords
+   * - 4
+     - uncorrectable codewords
+   * - 5
+     - configuration errors
+   * - 6, 7
+     - compressed payload bytes on link A and on link B, the sum of the packets' word counts
+   * - 8
+     - lane cycle in which the header slot of the first delivered line has arrived on all four
+       lanes
+   * - 9
+     - lane cycle after the one in which the last slot of the last delivered line has arrived on
+       all four lanes
+   * - 10
+     - pictures delivered (picture starts with accepted parameters)
+   * - 11
+     - resynchronizations
+   * - 12, 13
+     - lines discarded on link A and on link B (``st_lost_a_count``, ``st_lost_b_count``) with
+       ``ready`` always high
+   * - 14, 15
+     - reserved, 0
+
+Bytes of a last word outside ``keep`` are zero in ``dsa.hex`` and ``dsb.hex``. No case carries a
+``control.hex``, and the bench takes its stall and reset times from the link traffic and from
+words 8 and 9.
+
+Every case starts with seven frames (2.7 us) of stuffing before its first parameter set, which
+is longer than block lock (1.7 us), one frame of realignment and the MTP hunt. Every case ends
+with at least six frames (2.3 us) of stuffing after its last chunk, so that the last packet has
+left both links before the lanes end.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 12 12 12 12 12 12 12 16
+
+   * - Case
+     - Lane cycles
+     - Packets per link
+     - Words per link
+     - Pictures
+     - Resyncs
+     - Lost per link
+     - Size
+   * - workload
+     - 44,485
+     - 30
+     - 7,710
+     - 2
+     - 0
+     - 0
+     - 867 KiB
+   * - ready
+     - 16,325
+     - 40
+     - 1,320
+     - 5
+     - 0
+     - 0
+     - 260 KiB
+   * - lock
+     - 24,685
+     - 12
+     - 780
+     - 1
+     - 4
+     - 8
+     - 344 KiB
+   * - errors
+     - 25,121
+     - 18
+     - 2,758
+     - 3
+     - 0
+     - 1
+     - 427 KiB
+   * - params
+     - 15,445
+     - 23
+     - 1,067
+     - 12
+     - 0
+     - 0
+     - 239 KiB
+   * - config
+     - 13,685
+     - 9
+     - 1,417
+     - 3
+     - 0
+     - 0
+     - 230 KiB
+   * - alloc
+     - 11,045
+     - 4
+     - 1,028
+     - 1
+     - 0
+     - 0
+     - 181 KiB
+   * - resets
+     - 24,677
+     - 52
+     - 3,380
+     - 26
+     - 0
+     - 0
+     - 447 KiB
+
+The nine runs drive about 200,000 clk_ln cycles of lanes in all, the resets case twice.
+
+Regeneration
+============
+
+The cases are regenerated from the repository root with ``python3 model/make_cases.py``, which
+writes every case, or ``python3 model/make_cases.py errors lock`` for some of them. Each case uses
+fixed seeds, so the files are identical on every run. ``python3 model/make_cases.py --check``
+builds every case in memory, compares it with the committed files, and exits with status 1 and
+the names of the stale files when any differs. The command also prints, for each case, its cycles,
+size, packets, counts and payload rate. A case over 1 MiB is refused.
+
+The unit tests of the model run with ``python3 -m unittest`` in ``model/`` and take about one
+second.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Checks
+   * - Reed-Solomon
+     - generator roots, a primitive field, round trips with 0, 1 and 2 symbol errors at random
+       and at edge positions, and a miscorrection rate of 2.0 to 4.5% for random three-symbol
+       patterns (3.06% expected from the count of decodable syndromes), each miscorrection
+       landing on another codeword
+   * - CRC and ECC
+     - CRC-16 check value 16'h6F91 for the ASCII string "123456789", zero residue over data
+       with its CRC appended, agreement with a bit-serial division, ECC bytes 8'h36 for the
+       header bytes 05 11 00 and 8'h1C for 05 29 00, and single-error correction with
+       double-error detection over the 24 header bits
+   * - Scrambler
+     - period of 2^23-1 of the state sequence, and the lane keys
+   * - Link
+     - link words, ``keep``, ``last`` and ``mark`` of a short packet, and a short stream from
+       lanes to link words
