@@ -179,6 +179,14 @@ module cheonan_css_tb;
     return link == 0 ? link_words_a[index][73:0] : link_words_b[index][73:0];
   endfunction
 
+  // Bytes outside keep are not defined at the port, so they are left out of the comparison.
+  function automatic bit same_word(input logic [73:0] word, input logic [73:0] expected);
+    logic [63:0] mask;
+    for (int b = 0; b < 8; b++)
+      mask[8 * b +: 8] = {8{expected[64 + b]}};
+    return word[73:64] == expected[73:64] && (word[63:0] & mask) == (expected[63:0] & mask);
+  endfunction
+
   function automatic logic [31:0] packet_info(input int link, input int packet);
     return link == 0 ? packets_a[packet] : packets_b[packet];
   endfunction
@@ -345,9 +353,9 @@ module cheonan_css_tb;
       end
       candidate = next_packet[link];
       if (break_ok(link))
-        while (candidate < packet_count[link] && expected_word(link, packet_start[link][candidate]) != word)
+        while (candidate < packet_count[link] && !same_word(word, expected_word(link, packet_start[link][candidate])))
           candidate++;
-      if (candidate >= packet_count[link] || expected_word(link, packet_start[link][candidate]) != word) begin
+      if (candidate >= packet_count[link] || !same_word(word, expected_word(link, packet_start[link][candidate]))) begin
         fail($sformatf("link %s packet %0d word 0: got %h expected %h", link_name(link), next_packet[link],
                        word, expected_word(link, packet_start[link][next_packet[link]])));
         link_broken[link] = 1'b1;
@@ -380,7 +388,7 @@ module cheonan_css_tb;
 
     // words in order
     expected = expected_word(link, packet_start[link][open_packet[link]] + word_index[link]);
-    if (word != expected) begin
+    if (!same_word(word, expected)) begin
       if (word_index[link] > 0 && window_open[link] && abort_allowed[link])
         fail($sformatf("link %s packet %0d is cut after word %0d without an abort word, then %h",
                        link_name(link), open_packet[link], word_index[link] - 1, word));
