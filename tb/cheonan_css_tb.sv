@@ -10,6 +10,7 @@ module cheonan_css_tb;
   localparam real OFFSET_A = 0.7;
   localparam real OFFSET_B = 2.3;
   localparam real SETTLE_NS = 100.0;
+  localparam real DRIVE_NS = 0.1;
   localparam real MIN_STREAM_GBPS = 27.5;
   localparam int ERROR_LIMIT = 20;
 
@@ -500,18 +501,24 @@ module cheonan_css_tb;
       @(posedge clk_dsb);
   endtask
 
+  // Stimulus from these processes changes a little after the clock edge, because Verilator lets a
+  // process resumed by an edge update its signals before the design samples that edge.
+  task automatic after_edge();
+    #(DRIVE_NS);
+  endtask
+
   task automatic set_ready(input int link, input logic value);
     if (link == 0)
-      dsa_ready <= value;
+      dsa_ready = value;
     else
-      dsb_ready <= value;
+      dsb_ready = value;
   endtask
 
   task automatic set_link_reset(input int link, input logic value);
     if (link == 0)
-      dsa_rst_n <= value;
+      dsa_rst_n = value;
     else
-      dsb_rst_n <= value;
+      dsb_rst_n = value;
   endtask
 
   task automatic wait_mid_packet(input int link, input int words_before, input int words_after);
@@ -571,10 +578,12 @@ module cheonan_css_tb;
     offset = 1 + int'($urandom_range(0, 6));
     wait_mid_packet(link, offset, 8);
     open_window(link, 1'b0);
+    after_edge();
     set_ready(link, 1'b0);
     set_link_reset(link, 1'b0);
     repeat (3)
       link_clock_edge(link);
+    after_edge();
     set_link_reset(link, 1'b1);
     set_ready(link, 1'b1);
     release_time[link] = $realtime;
@@ -590,8 +599,10 @@ module cheonan_css_tb;
 
     // Hold both links so that their FIFOs fill up before the reset comes.
     if (fill_fifos) begin
+      after_edge();
       set_ready(0, 1'b0);
       @(posedge clk_dsb);
+      after_edge();
       set_ready(1, 1'b0);
       repeat (32)
         @(posedge clk_dsa);
@@ -600,10 +611,11 @@ module cheonan_css_tb;
     clk_ln_phase_edge(phase);
     open_window(0, !with_links);
     open_window(1, !with_links);
-    rst_n <= 1'b0;
+    after_edge();
+    rst_n = 1'b0;
     if (with_links) begin
-      dsa_rst_n <= 1'b0;
-      dsb_rst_n <= 1'b0;
+      dsa_rst_n = 1'b0;
+      dsb_rst_n = 1'b0;
       set_ready(0, 1'b0);
       set_ready(1, 1'b0);
     end
@@ -611,7 +623,8 @@ module cheonan_css_tb;
     phases_used |= 1 << phase;
     repeat (3)
       @(posedge clk_ln);
-    rst_n <= 1'b1;
+    after_edge();
+    rst_n = 1'b1;
     released = $realtime;
     kind = with_links ? "with both link resets" : "alone";
     $display("rst_n %s at clk_ln phase %0d, released at %0.3f ns", kind, phase, released);
@@ -624,8 +637,9 @@ module cheonan_css_tb;
             @(posedge clk_dsa);
         else
           @(posedge clk_dsa);
-        dsa_rst_n <= 1'b1;
-        dsa_ready <= 1'b1;
+        after_edge();
+        dsa_rst_n = 1'b1;
+        dsa_ready = 1'b1;
         release_time[0] = $realtime;
       end
       begin
@@ -634,8 +648,9 @@ module cheonan_css_tb;
             @(posedge clk_dsb);
         else
           @(posedge clk_dsb);
-        dsb_rst_n <= 1'b1;
-        dsb_ready <= 1'b1;
+        after_edge();
+        dsb_rst_n = 1'b1;
+        dsb_ready = 1'b1;
         release_time[1] = $realtime;
       end
     join
@@ -668,9 +683,11 @@ module cheonan_css_tb;
   // ready run
   task automatic stall(input int link, input real duration);
     link_clock_edge(link);
+    after_edge();
     set_ready(link, 1'b0);
     #(duration);
     link_clock_edge(link);
+    after_edge();
     set_ready(link, 1'b1);
     $display("ready of link %s low for %0.1f ns, released at %0.3f ns", link_name(link), duration, $realtime);
   endtask
@@ -802,7 +819,8 @@ module cheonan_css_tb;
       begin
         repeat (core_reset_cycles)
           @(posedge clk_ln);
-        rst_n <= 1'b1;
+        after_edge();
+        rst_n = 1'b1;
         repeat (24)
           @(posedge clk_ln);
         status_checks = 1'b1;
@@ -810,12 +828,14 @@ module cheonan_css_tb;
       begin
         repeat (link_reset_edges)
           @(posedge clk_dsa);
-        dsa_rst_n <= 1'b1;
+        after_edge();
+        dsa_rst_n = 1'b1;
       end
       begin
         repeat (link_reset_edges)
           @(posedge clk_dsb);
-        dsb_rst_n <= 1'b1;
+        after_edge();
+        dsb_rst_n = 1'b1;
       end
       begin
         #(limit);

@@ -445,14 +445,29 @@ module rs_decoder_tb;
     end
   end
 
+  // Inputs change a little after the clock edge, because Verilator lets a process resumed by an
+  // edge update its signals before the design samples that edge.
+  task automatic after_edge();
+    #(0.1);
+  endtask
+
+  task automatic stop_input();
+    after_edge();
+    in_valid = 1'b0;
+    in_frame_start = 1'b0;
+  endtask
+
   // Pacing: one entry in 0.582 cycles on average, as a lane delivers them.
   task automatic send_entry(input int entry, input bit paced);
     if (paced)
-      while ($urandom_range(0, 999) >= 582)
+      while ($urandom_range(0, 999) >= 582) begin
+        stop_input();
         @(posedge clk);
-    in_valid <= 1'b1;
-    in_frame_start <= entry == 0;
-    in_data <= {sent[4 * entry + 3], sent[4 * entry + 2], sent[4 * entry + 1], sent[4 * entry]};
+      end
+    after_edge();
+    in_valid = 1'b1;
+    in_frame_start = entry == 0;
+    in_data = {sent[4 * entry + 3], sent[4 * entry + 2], sent[4 * entry + 1], sent[4 * entry]};
     do
       @(posedge clk);
     while (!in_ready);
@@ -461,22 +476,26 @@ module rs_decoder_tb;
       latency_valid[frames_sent % SLOTS] = !readout_busy && frames_out == frames_sent;
       frames_accepted = frames_sent + 1;
     end
-    in_valid <= 1'b0;
-    in_frame_start <= 1'b0;
   endtask
 
   task automatic flush_now();
+    stop_input();
     @(posedge clk);
-    flush <= 1'b1;
+    after_edge();
+    flush = 1'b1;
     @(posedge clk);
-    flush <= 1'b0;
+    after_edge();
+    flush = 1'b0;
     @(posedge clk);
   endtask
 
   task automatic send_frames();
     int cut;
     for (int f = 0; f < frame_total; f++) begin
-      wait (frames_sent - frames_out < SLOTS - 1);
+      if (frames_sent - frames_out >= SLOTS - 1) begin
+        stop_input();
+        wait (frames_sent - frames_out < SLOTS - 1);
+      end
       make_frame(frames_sent % SLOTS);
       // Earlier frames are fully decoded 16 entries into the next one, so whether they count is settled.
       cut = flush_tests && f % 4 == 3 ? int'($urandom_range(16, LAST_PAIR_ENTRY - 1)) : FRAME_ENTRIES;
@@ -545,11 +564,13 @@ module rs_decoder_tb;
 
     repeat (4)
       @(posedge clk);
-    rst <= 1'b0;
+    after_edge();
+    rst = 1'b0;
     repeat (2)
       @(posedge clk);
 
     send_frames();
+    stop_input();
     wait (frames_out == frames_sent);
     repeat (20)
       @(posedge clk);
