@@ -19,6 +19,8 @@ module lane_lock (
   logic [11:0] offset_select;
   logic [3:0]  phase;
   logic [2:0]  valid_run;
+  logic        lock_state;
+  logic        lose;
   logic [1:0]  error_count;
   logic [3:0]  good_run;
   logic [11:0] is_data;
@@ -52,7 +54,18 @@ module lane_lock (
   assign header_control = |(offset_select & is_control);
   assign header_valid   = header_data | header_control;
   assign check          = phase == 4'd0;
-  assign phase_next     = (phase == 4'd10) ? 4'd0 : phase + 4'd1;
+  assign lose           = lock_state && !header_valid && error_count == 2'd3;
+
+  // Phase 11 stands for phase 0 without a check. It follows the step from offset 11,
+  // so that this candidate is also tested one block after the last one.
+  always_comb begin
+    if (phase == 4'd10)
+      phase_next = 4'd0;
+    else if (phase == 4'd11)
+      phase_next = 4'd1;
+    else
+      phase_next = phase + 4'd1;
+  end
 
   // realignment select
   always_comb begin
@@ -68,27 +81,26 @@ module lane_lock (
       offset_select   <= 12'd1;
       phase           <= 4'd0;
       valid_run       <= 3'd0;
-      locked          <= 1'b0;
+      lock_state      <= 1'b0;
       error_count     <= 2'd0;
       good_run        <= 4'd0;
       lock_loss_count <= 4'd0;
     end else if (!check) begin
       phase <= phase_next;
-    end else if (!locked) begin
+    end else if (!lock_state) begin
       if (header_valid) begin
         phase     <= 4'd1;
         valid_run <= valid_run + 3'd1;
         if (valid_run == 3'd7) begin
-          locked      <= 1'b1;
+          lock_state  <= 1'b1;
           error_count <= 2'd0;
           good_run    <= 4'd0;
         end
       end else begin
         valid_run <= 3'd0;
-        // from offset 11 the next candidate starts at bit 0 of the next word
         if (offset_select[11]) begin
           offset_select <= 12'd1;
-          phase         <= 4'd0;
+          phase         <= 4'd11;
         end else begin
           offset_select <= offset_select << 1;
           phase         <= 4'd1;
@@ -102,8 +114,8 @@ module lane_lock (
           error_count <= 2'd0;
       end else begin
         good_run <= 4'd0;
-        if (error_count == 2'd3) begin
-          locked          <= 1'b0;
+        if (lose) begin
+          lock_state      <= 1'b0;
           valid_run       <= 3'd0;
           lock_loss_count <= lock_loss_count + 4'd1;
         end else begin
@@ -117,14 +129,19 @@ module lane_lock (
   always_ff @(posedge clk)
     word <= selected_word;
 
+  // A block counts as locked when the lane was locked before its header and stays
+  // locked after it: the header that completes lock and the one that loses it are not
+  // passed on.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_phase    <= 4'd0;
+      locked        <= 1'b0;
       block_control <= 1'b0;
       block_error   <= 1'b0;
     end else begin
       word_phase <= phase;
       if (check) begin
+        locked        <= lock_state && !lose;
         block_control <= header_control;
         block_error   <= !header_valid;
       end
