@@ -29,6 +29,7 @@ module deskew (
   logic        lock_lost;
   logic        overflow;
   logic        apart;
+  logic        loss;
   logic        resync;
 
   // lane buffers
@@ -54,7 +55,7 @@ module deskew (
     assign dsk_data[40*n +: 40] = read_data[n][39:0];
 
     always_ff @(posedge clk) begin
-      if (rst || resync || !aligning || restart[n]) begin
+      if (rst || loss || !aligning || restart[n]) begin
         write_pointer[n] <= 6'd0;
         started[n]       <= 1'b0;
       end else if (write[n]) begin
@@ -67,15 +68,17 @@ module deskew (
   // framing loss
   // Each lane's buffer starts at address 0 with its frame marker, so entries of one read
   // must carry the same frame start and entry number. A lane that fills its buffer before
-  // the others have started took the marker of an earlier frame than they will. It waits
-  // for its next marker instead, which is part of the alignment and not a resynchronization.
+  // the others have started took the marker of an earlier frame than they will, and waits
+  // for its next marker instead. A loss before all four lanes have started only restarts
+  // the alignment, since nothing has been passed on since the last flush.
   assign lock_lost = |(locked_before & ~entry_locked);
   assign overflow  = |(write & full) && &started;
   assign apart     = held && (
                        read_data[1][40] != read_data[0][40] || read_data[1][45:42] != read_data[0][45:42] ||
                        read_data[2][40] != read_data[0][40] || read_data[2][45:42] != read_data[0][45:42] ||
                        read_data[3][40] != read_data[0][40] || read_data[3][45:42] != read_data[0][45:42]);
-  assign resync    = aligning && (lock_lost || |frame_error || overflow || apart);
+  assign loss      = aligning && (lock_lost || |frame_error || overflow || apart);
+  assign resync    = loss && &started;
 
   // read all lanes together
   assign read            = aligning && &holding && (!held || dec_ready);
@@ -83,14 +86,14 @@ module deskew (
   assign dsk_frame_start = read_data[0][40];
 
   always_ff @(posedge clk) begin
-    if (rst || resync || !aligning)
+    if (rst || loss || !aligning)
       read_pointer <= 6'd0;
     else if (read)
       read_pointer <= read_pointer + 6'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || resync || !aligning)
+    if (rst || loss || !aligning)
       held <= 1'b0;
     else if (read)
       held <= 1'b1;
@@ -108,12 +111,12 @@ module deskew (
     end else begin
       locked_before <= entry_locked;
       flush         <= resync;
-      if (resync) begin
-        aligning     <= 1'b0;
+      if (resync)
         resync_count <= resync_count + 4'd1;
-      end else if (&entry_locked) begin
+      if (loss)
+        aligning <= 1'b0;
+      else if (&entry_locked)
         aligning <= 1'b1;
-      end
     end
   end
 
