@@ -468,7 +468,7 @@ module cheonan_css_tb;
           && st_uncorr_count == uncorr_seen && st_lost_a_count == lost_a_seen && st_lost_b_count == lost_b_seen
           && st_cfg_error_count == cfg_error_seen && st_resync_count == resync_seen)
         fail("st_irq is high in a cycle in which no counter advances");
-      if (st_lock == 4'hF)
+      if (st_lock == 4'hF && status_checks)
         lock_reached = 1'b1;
       else if (lock_reached && lock_must_hold && status_checks)
         fail($sformatf("st_lock drops to %h in a case without framing loss", st_lock));
