@@ -160,6 +160,8 @@ module cheonan_css_tb;
   logic [7:0]  resync_seen = '0;
 
   bit schedule_done = 1'b0;
+  bit core_reset_seen = 1'b0;
+  bit irq_seen = 1'b0;
   int phases_used = 0;
 
   task automatic fail(input string message);
@@ -468,6 +470,15 @@ module cheonan_css_tb;
           && st_uncorr_count == uncorr_seen && st_lost_a_count == lost_a_seen && st_lost_b_count == lost_b_seen
           && st_cfg_error_count == cfg_error_seen && st_resync_count == resync_seen)
         fail("st_irq is high in a cycle in which no counter advances");
+
+      // The resets case enables every interrupt with its first picture, until rst_n clears the enables.
+      if (status_checks && status_known && test_name == "resets" && packets_done[0] > 0 && !core_reset_seen
+          && !st_irq && (st_corr_count != corr_seen || st_uncorr_count != uncorr_seen
+          || st_lost_a_count != lost_a_seen || st_lost_b_count != lost_b_seen
+          || st_cfg_error_count != cfg_error_seen || st_resync_count != resync_seen))
+        fail("a counter advances with its interrupt enabled and st_irq stays low");
+      if (st_irq && status_checks)
+        irq_seen = 1'b1;
       if (st_lock == 4'hF && status_checks)
         lock_reached = 1'b1;
       else if (lock_reached && lock_must_hold && status_checks)
@@ -613,6 +624,7 @@ module cheonan_css_tb;
     open_window(1, !with_links);
     after_edge();
     rst_n = 1'b0;
+    core_reset_seen = 1'b1;
     if (with_links) begin
       dsa_rst_n = 1'b0;
       dsb_rst_n = 1'b0;
@@ -732,8 +744,11 @@ module cheonan_css_tb;
     end
     if (lock_seen != 4'hF)
       fail($sformatf("st_lock is %h at the end", lock_seen));
-    if (test_name == "resets")
+    if (test_name == "resets") begin
+      if (!irq_seen)
+        fail("st_irq never rises although the resets case enables every interrupt");
       return;
+    end
 
     if (corr_seen != expect_words[3][15:0])
       fail($sformatf("st_corr_count %0d, expected %0d", corr_seen, expect_words[3][15:0]));
