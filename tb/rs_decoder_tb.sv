@@ -586,7 +586,7 @@ module rs_decoder_tb;
              corrected_by_errors[1], corrected_by_errors[2], corrected_by_errors[3], corrected_by_errors[4],
              corrected_by_errors[5]);
     $display("latency: %0d frames timed, longest %0d cycles", latency_checks, max_latency);
-    $display("FIGURE cycles %0d", cycle);
+    $display("clk_h cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else
