@@ -1,0 +1,35 @@
+set block [ord::get_db_block]
+
+# a deskew buffer turned on its side
+set macro ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46" && $macro eq ""} {
+    set macro $inst
+  }
+}
+$macro setPlacementStatus PLACED
+$macro setOrient R90
+$macro setPlacementStatus FIRM
+
+# a lane pin moved to the east edge
+set pin [lindex [[$block findBTerm "rx0_data\[0\]"] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set bottom [$box yMin]
+set top [$box yMax]
+set right [[$block getDieArea] xMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {$right - $width}] $bottom $right $top
+
+# chain 0 cut after its first flop
+foreach term [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    set first [$term getInst]
+  }
+}
+foreach term [[[$first findITerm QN] getNet] getITerms] {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    $term disconnect
+  }
+}
