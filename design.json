@@ -27,6 +27,7 @@
     "rtl/rs_solver.sv",
     "rtl/rs_syndrome.sv",
     "rtl/slice_steer.sv",
+    "rtl/status.sv",
     "rtl/stream_parser.sv",
     "rtl/sync_cell.sv"
   ],

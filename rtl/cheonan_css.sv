@@ -722,7 +722,6 @@ module cheonan_css #(
     .clk                (clk_q),
     .rst                (rst_q),
     .locked             (locked),
-    .lock_loss_count    (lock_loss_count),
     .corr_count         (corr_count),
     .uncorr_count       (uncorr_count),
     .resync_count       (resync_count),
