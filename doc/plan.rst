@@ -227,7 +227,7 @@ A stuffing slot is all zeros, has no payload and is discarded. A picture start i
 row start, and a slice row start implies a line start. The chunks of a line are sent in slice
 order and back to back. Stuffing and configuration packets are sent only between lines.
 
-.. list-table:: Picture parameter set payload (10 bytes, three slots with the header)
+.. list-table:: Picture parameter set payload (10 bytes, four slots with the header)
    :header-rows: 1
 
    * - Bytes
@@ -245,7 +245,7 @@ order and back to back. Stuffing and configuration packets are sent only between
    * - 8, 9
      - CRC-16 of bytes 0 to 7, low byte first
 
-.. list-table:: Vendor data payload (6 bytes, two slots with the header)
+.. list-table:: Vendor data payload (6 bytes, three slots with the header)
    :header-rows: 1
 
    * - Bytes
@@ -649,6 +649,113 @@ resets are active high and synchronous inside the block.
 
 Event counts cross to the status unit as small wrapping counters in the source's domain, which
 the status unit samples every clk_q cycle and adds up.
+
+Detailed rules
+--------------
+
+These rules settle cases that the sections above leave open. The reference model and the RTL
+follow them.
+
+.. list-table:: Lane front end and decoder
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - Hunting from offset 11
+     - The next candidate is offset 0 of the following word, tested one block later like any
+       other step.
+   * - Lock time
+     - Random payload gives false valid headers, so lock can take longer than the header count
+       alone gives: at most 1,849 words (1.64 us) over every start offset.
+   * - Lock and blocks
+     - ``locked`` changes only at block starts. The block that completes lock and the block that
+       loses it are not passed on.
+   * - Control block out of place
+     - A control block where a data block is due starts a new frame there and is a frame error.
+       A data block where the control block is due is a frame error, and framing waits for the
+       next control block.
+   * - Invalid header in a locked frame
+     - The block is decoded as received and tag bit 1 of its entries is set. The tag has no
+       effect on decoding.
+   * - Decoder frame start
+     - The frame marker aligns the decoder after reset or a flush. Once aligned, the decoder
+       counts 128 entries a frame.
+   * - Errors in parity symbols
+     - They are corrected and counted, and change no data.
+   * - Counting at a flush
+     - A codeword is counted when its decoding ends, also if a flush then drops its frame.
+   * - Deskew before start
+     - A lane whose buffer fills before all four lanes have started waits for its next marker.
+       This is not a resynchronization.
+
+.. list-table:: Parser
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - Inside a line
+     - The headers expected for slices 1 to S-1.
+   * - Between lines
+     - An untagged chunk header with a right check that lacks line start or slice 0, or whose
+       length is not C, is skipped slot by slot like a tagged header. A clean header found after
+       lost lines that carries the slice-row-start flag ends the discard, and its line is kept.
+       After lost lines the line number is taken from the header found.
+   * - Picture start
+     - A line start with picture start and line number 0 is consistent at any line boundary,
+       since the block does not know the picture height.
+   * - Configuration headers
+     - Recognized by type and length. A configuration packet with a tagged header is skipped as
+       a header error and is not a configuration error. A configuration packet cut by a
+       resynchronization is dropped and not counted.
+   * - Several configuration packets
+     - The last accepted packet of each kind before a picture start wins. Vendor values become
+       active also at the start of a picture that is dropped for invalid parameters.
+   * - Invalid parameters
+     - While the active parameters are invalid, untagged chunk packets with a right check are
+       passed over by the length in their header.
+   * - MTP framing
+     - One candidate is followed at a time. A tagged header neither counts as a miss nor clears
+       one. An untagged header with a right sync and check but an illegal allocation clears
+       the miss count and keeps the old allocation.
+
+.. list-table:: Steering, links and status
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - Buffer busy
+     - From the first write of a line until the packet's last word has been written into the
+       link FIFO. A line start in the cycle that frees the buffer is discarded.
+   * - Lost lines
+     - A line counts as lost on a link only if at least one of its chunks for that link reached
+       steering and it was not sent whole. A link reset counts every line that holds a buffer.
+       Lines that the parser skips whole are not counted, and a packet cut after it was written
+       into the FIFO is not counted.
+   * - Elastic buffer
+     - 32 entries of one slot (16 words of 64 bits). With fewer than three entries free, a cycle
+       acts as a drop on both links. A legal allocation never reaches this (26 entries at most
+       with the move from slots 28 to 63 to slots 1 to 36).
+   * - Link word
+     - While ``valid`` is low the other outputs are not defined. Once high, ``valid`` and the
+       word hold until the word moves, and within a packet ``valid`` stays high from the first
+       word to the last, resets aside. A packet is offered only once its line is complete.
+   * - Abort
+     - A packet is open once one of its words has moved and its last word has not. After a cut
+       by ``rst_n`` alone the abort word is the first word after the FIFO restarts. A reset of
+       the link itself clears the open packet and cancels a pending abort.
+   * - Power-up
+     - All three resets must be asserted after power-up. Until then the state of the block,
+       ``st_clk`` included, is not defined.
+   * - Resets of a link FIFO
+     - The byte-clock side learns of ``rst_n`` through the clk_h reset after the release. Until
+       then a link can send the words that its FIFO already holds.
+   * - Resynchronization in flight
+     - A line whose last chunk for a link left the parser before the resynchronization is sent
+       whole. Packets already in a FIFO finish, with no abort word.
+   * - Counting
+     - A resynchronization counts once, whatever and however many triggers start it, and an MTP
+       framing loss counts once. Several events in one clk_q cycle advance a counter by their
+       number. ``st_irq`` is high in every clk_q cycle that counts an enabled event.
 
 Sizes and margins
 =================
