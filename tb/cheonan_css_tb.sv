@@ -479,6 +479,10 @@ module cheonan_css_tb;
         fail("a counter advances with its interrupt enabled and st_irq stays low");
       if (st_irq && status_checks)
         irq_seen = 1'b1;
+
+      // Every other case keeps all interrupts disabled in its vendor data.
+      if (status_checks && test_name != "resets" && st_irq)
+        fail("st_irq is high although the case enables no interrupt");
       if (st_lock == 4'hF && status_checks)
         lock_reached = 1'b1;
       else if (lock_reached && lock_must_hold && status_checks)
