@@ -457,7 +457,7 @@ module rs_decoder_tb;
     in_frame_start = 1'b0;
   endtask
 
-  // Pacing: one entry in 0.582 cycles on average, as a lane delivers them.
+  // A paced entry comes at 0.582 entries per cycle on average, as a lane delivers them.
   task automatic send_entry(input int entry, input bit paced);
     if (paced)
       while ($urandom_range(0, 999) >= 582) begin
