@@ -50,7 +50,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,8 +90,8 @@
       "+test=params",
       "+test=config",
       "+test=alloc",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/plan.rst",

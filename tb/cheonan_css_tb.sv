@@ -315,6 +315,13 @@ module cheonan_css_tb;
     end
   end
 
+  // test_clk runs in functional mode too, where the clock muxes must shut it out
+  initial begin
+    forever begin
+      #(5.0) test_clk = ~test_clk;
+    end
+  end
+
   // lane stimulus
   always @(posedge clk_ln) begin
     if (lane_cycle < lane_count)
