@@ -740,6 +740,11 @@ module cheonan_css_tb;
     stall(0, 2.0 * line_time);
     #(4.0 * line_time);
     stall(0, 10.0 * line_time);
+
+    // link B long enough to fill its FIFO, so that its full flag is exercised
+    #(4.0 * line_time);
+    loss_allowed[1] = 1'b1;
+    stall(1, 3.0 * line_time);
     schedule_done = 1'b1;
   endtask
 
