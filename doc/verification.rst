@@ -57,6 +57,10 @@ symbols, so that they change no data. A miscorrecting pattern is found by search
 the target symbol and two more, chosen at random until the decoder finds a false one- or
 two-symbol solution whose corrections, like the two extra errors, fall on parity or idle slots.
 
+Faults of the transmitter itself go into the stream with no symbol error: an MTP header with a
+right sync and a wrong check, a line without its row start flag, a line that is never sent, and a
+stray chunk header between lines.
+
 Every line must leave its link buffer in time while ``ready`` is high. The generator therefore
 adds stuffing before a line where needed, so that a line ends no sooner than the previous line's
 packet can be sent (4 ns a word plus 20 ns), and starts no sooner than the packet of the line
@@ -169,14 +173,19 @@ layout and by the first synthesis.
      - R2, D2 (lost line at line N and discard to the row start)
    * - lock
      - Four invalid sync headers in a row on each lane in turn, each in a stretch of stuffing six
-       frames long, with relock and realignment. After each loss the links discard to the next
-       slice row start.
-     - R3 (lock loss and relock on each lane)
+       or seven frames long, with relock and realignment in frames of alternate parity. After
+       each loss the links discard to the next slice row start. In one line of each alignment,
+       three of six MTP headers in a row, every other one, have a wrong check and another legal
+       allocation, which the block ignores. Two MTP headers with a wrong check in a row between two lines of a row lose
+       MTP framing, which counts as a resynchronization, and the rest of that row is discarded.
+     - R3 (lock loss and relock on each lane, MTP framing lost and found again)
    * - errors
      - Correctable codewords with one and two symbol errors, an uncorrectable codeword on each
        lane in turn, over an MTP header, over a chunk header inside a line and over a line start,
-       a parameter set under uncorrectable codewords and one that is miscorrected (table below).
-     - R3, R7 (marked and unmarked slices), R8, D1, D2 (marks over the rest of a slice row)
+       a parameter set under uncorrectable codewords and one that is miscorrected, MTP headers
+       with a wrong check, and faults of the transmitter between lines (table below).
+     - R3, R7 (marked and unmarked slices), R8, D1, D2 (marks over the rest of a slice row, lines
+       lost at the parser)
    * - params
      - Pictures with 2,048 and 2,049 bytes per link per line, 1, 2, 3, 6 and 16 slices, zero
        chunk size, zero slice height, and chunk sizes that end packets in words of 1 to 8 valid
@@ -208,6 +217,13 @@ layout and by the first synthesis.
    * - line 1
      - one symbol error in a codeword of lane 0, two in a codeword of lane 3
      - corrected, data unchanged
+   * - line 3
+     - two symbol errors in a codeword of lane 2
+     - corrected, data unchanged
+   * - line 5
+     - three of six MTP headers in a row, every other one, with a right sync, a wrong check and
+       a legal slot count of 20
+     - headers ignored, allocation kept, nothing marked
    * - lines 2, 4, 6, 8
      - an uncorrectable codeword (parity errors only) on lanes 0, 1, 2 and 3, in a frame
        inside the line
@@ -230,9 +246,27 @@ layout and by the first synthesis.
    * - later parameter set
      - three symbol errors that the decoder miscorrects, one in the chunk size
      - rejected by its CRC, next picture dropped
+   * - picture 5 (four slices, rows of seven lines), line 7
+     - sent without its row start flag, after lines 1 to 6 that start at six places modulo six
+       slots; the rest of the row is not sent
+     - line 7 discarded and counted on both links
+   * - picture 5, before line 14
+     - the parameter set of picture 6 (two slices), then six stray picture start headers with
+       line number 5, at six places modulo six slots
+     - headers skipped, line 14 kept with four slices
+   * - picture 6 (two chunks of 4 bytes, rows of four lines), six rows
+     - line 2 of each row not sent; lines 0, 1 and 3 back to back, with the start of line 1 at
+       six places modulo six slots
+     - line 3 of each row discarded and counted on both links
 
-The errors case ends with 3 corrected and 12 uncorrectable codewords, 4 configuration errors,
-and one line discarded on each link.
+The errors case ends with 4 corrected and 12 uncorrectable codewords, 4 configuration errors,
+and eight lines discarded on each link.
+
+The block parses six slots at a time, and which slot of the stream opens a parser word depends
+on the frame at which the lanes were aligned, which the model does not fix. A fault whose effect
+depends on its place in a parser word is therefore repeated at all six places. MTP headers,
+64 slots apart, reach only every other place for one alignment, so the lock case realigns in
+frames of both parities and repeats its wrong checks after each realignment.
 
 Case files
 ==========
@@ -337,21 +371,21 @@ left both links before the lanes end.
      - 0
      - 260 KiB
    * - lock
-     - 24,685
-     - 12
-     - 780
+     - 29,085
+     - 14
+     - 910
      - 1
-     - 4
-     - 8
-     - 344 KiB
+     - 5
+     - 10
+     - 405 KiB
    * - errors
-     - 25,121
-     - 18
-     - 2,758
-     - 3
+     - 27,321
+     - 39
+     - 2,920
+     - 5
      - 0
-     - 1
-     - 427 KiB
+     - 8
+     - 462 KiB
    * - params
      - 15,445
      - 23
@@ -385,7 +419,7 @@ left both links before the lanes end.
      - 0
      - 447 KiB
 
-The nine runs drive about 200,000 clk_ln cycles of lanes in all, the resets case twice.
+The nine runs drive about 207,000 clk_ln cycles of lanes in all, the resets case twice.
 
 Regeneration
 ============
@@ -419,5 +453,6 @@ second.
    * - Scrambler
      - period of 2^23-1 of the state sequence, and the lane keys
    * - Link
-     - link words, ``keep``, ``last`` and ``mark`` of a short packet, and a short stream from
-       lanes to link words
+     - link words, ``keep``, ``last`` and ``mark`` of a short packet, a short stream from lanes
+       to link words, and MTP headers with a wrong check: one inside a line is ignored, and two
+       in a row lose MTP framing once

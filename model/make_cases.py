@@ -5,7 +5,7 @@ from pathlib import Path
 
 import rs
 from codes import crc16
-from frame import CLK_LN_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header
+from frame import CLK_LN_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header, slots_for
 from receive import receive
 from transmit import Schedule, Transmitter
 
@@ -94,6 +94,37 @@ def correctable(tx, frame, lane, codeword, count):
         raise RuntimeError("pattern is not correctable")
 
 
+def word_spread(tx, ahead, taken, positions=range(2, MTP_SLOTS)):
+    # stuffing until the slot that lies ahead stream slots from here has one of the positions in
+    # its MTP, and a place modulo the six slots of a parser word that is not taken
+    while True:
+        slot = tx.schedule.global_slot(tx.slots + ahead)
+        if slot % MTP_SLOTS in positions and slot % 6 not in taken:
+            taken.add(slot % 6)
+            return
+        tx.stuffing(1)
+
+
+def mtps_inside(tx, line, count):
+    # first of count consecutive MTPs whose stream slots all lie in the line after its first header
+    mtp = tx.frame_of(line.first) * FRAME_SLOTS // MTP_SLOTS
+    while True:
+        first = tx.schedule.stream_index_at(mtp * MTP_SLOTS)
+        last = tx.schedule.stream_index_at((mtp + count) * MTP_SLOTS)
+        if first > line.last:
+            raise RuntimeError(f"no {count} MTPs inside line {line.index}")
+        if first > line.first and last <= line.last + 1:
+            return mtp
+        mtp += 1
+
+
+def wrong_checks(tx, line):
+    # MTP headers reach only every other place of a parser word, so three in a row cover them
+    mtp = mtps_inside(tx, line, 6)
+    for k in (0, 2, 4):
+        tx.mtp_check_error(mtp + k, count=20)
+
+
 def region(tx, frames):
     # stuffing up to the next frame boundary and then over whole frames
     start = tx.frame_of(tx.slots) + 1
@@ -128,22 +159,39 @@ def case_lock():
     tx.pps(256, height, 256, 4)
     tx.vendor(0, 0x0B, 0, 0x0B)
     losses = []
-    index = 0
-    for lane, lines in zip(range(LANES), (2, 4, 4, 4)):
-        for _ in range(lines):
-            tx.line(4, 256, height, index)
-            index += 1
+    lines = []
+    for lane, count in zip(range(LANES), (2, 4, 4, 4)):
+        for _ in range(count):
+            lines.append(tx.line(4, 256, height, len(lines)))
         start, end = region(tx, 6)
+        # The lanes realign in frames of alternate parity, and with them the place of the MTP
+        # headers in the parser words.
+        if start % 2 != lane % 2:
+            start, end = start + 1, end + 1
         losses.append((start + 2, lane))
         tx.stuffing_until_frame(end)
-    while index < 20:
-        tx.line(4, 256, height, index)
-        index += 1
+    while len(lines) < 22:
+        lines.append(tx.line(4, 256, height, len(lines)))
+
+    # two MTP headers with a wrong check between lines 21 and 22 lose MTP framing, so that the
+    # rest of the row is discarded
+    start, end = region(tx, 2)
+    first = (start * FRAME_SLOTS + MTP_SLOTS - 1) // MTP_SLOTS + 1
+    tx.mtp_check_error(first)
+    tx.mtp_check_error(first + 1)
+    tx.stuffing_until_frame(end)
+    while len(lines) < 24:
+        lines.append(tx.line(4, 256, height, len(lines)))
+
+    # in a line after each realignment, every other MTP header with a wrong check and another
+    # legal allocation
+    for index in (1, 5, 9, 13, 17):
+        wrong_checks(tx, lines[index])
     tx.finish()
     for frame, lane in losses:
         for block, header in zip(range(10, 14), (0b0000, 0b1111, 0b0101, 0b1010)):
             tx.corrupt_header(frame, lane, block, header)
-    return tx, {"resyncs": 4, "config_errors": 0, "lines": 12}
+    return tx, {"resyncs": 5, "config_errors": 0, "lines": 14}
 
 
 def case_errors():
@@ -167,6 +215,46 @@ def case_errors():
     tx.stuffing_until_frame(miscorrected_region[1])
     tx.picture(4, 64, 1, 2, send_pps=False, send_vendor=False)
     tx.picture(2, 100, 1, 2, vc_a=1, dt_a=0x0B, vc_b=2, dt_b=0x0B)
+
+    # Faults of the transmitter between lines. The block parses six slots at a time, from a slot
+    # that the case does not fix, so each fault comes six times, once at each place modulo six.
+    tx.pps(256, 7, 64, 4)
+    tx.vendor(0, 0x0B, 0, 0x0B)
+    tx.line(4, 64, 7, 0)
+    taken = set()
+    for index in range(1, 7):
+        tx.pad_line(4, 64)
+        word_spread(tx, 0, taken)
+        tx.line(4, 64, 7, index, pad=False)
+
+    # line 7 lacks its row start flag, and the rest of its row is not sent
+    tx.line(4, 64, 7, 7, row_start=False)
+
+    # stray picture start headers with line number 5 while the next picture's parameter set,
+    # with two slices, is pending
+    tx.pps(200, 4, 4, 2)
+    taken = set()
+    for _ in range(6):
+        tx.stuffing(1)
+        word_spread(tx, 0, taken)
+        tx.stray_header(5, 0, 4, picture_start=True, row_start=True, line_start=True)
+    tx.stuffing(1)
+    tx.line(4, 64, 7, 14)
+
+    # Rows of four lines of two 4-byte chunks, whose third line is not sent. The first two lines
+    # and the fourth follow each other without a gap, and the fourth is discarded.
+    taken = set()
+    for row in range(6):
+        tx.pad_line(2, 4)
+        # line 0 and the two parser words from the start of line 1 on lie in one MTP
+        word_spread(tx, 4, taken, positions=range(5, 30))
+        tx.line(2, 4, 4, 4 * row, pad=False)
+        tx.line(2, 4, 4, 4 * row + 1, pad=False)
+        tx.line(2, 4, 4, 4 * row + 3, pad=False)
+    tx.line(2, 4, 4, 24)
+
+    # inside line 5, every other MTP header with a wrong check and another legal allocation
+    wrong_checks(tx, lines[5])
     tx.finish()
 
     starts = line_start_slots(tx)
@@ -176,6 +264,9 @@ def case_errors():
     frame = inner_frame(tx, lines[1])
     correctable(tx, frame, 0, 0, 1)
     correctable(tx, frame, 3, 1, 2)
+    used.add(frame)
+    frame = inner_frame(tx, lines[3])
+    correctable(tx, frame, 2, 0, 2)
     used.add(frame)
 
     # an uncorrectable codeword on each lane, at the first line of a slice row

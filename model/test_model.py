@@ -3,6 +3,7 @@ import unittest
 
 import codes
 import rs
+from frame import MTP_SLOTS
 from receive import link_words, receive
 from transmit import Transmitter
 
@@ -171,6 +172,23 @@ class LinkTest(unittest.TestCase):
         result = receive(transmitter.lane_words())
         self.assertEqual(len(result.packets), 4)
         self.assertEqual((result.corrected, result.uncorrectable, result.config_errors), (0, 0, 0))
+        for packet, line in zip(result.packets[0::2], transmitter.lines):
+            self.assertEqual(packet.payload, b"".join(line.chunks[:2]))
+
+    def test_mtp_check_errors(self):
+        transmitter = Transmitter(16, skews=(0, 100, 300, 20))
+        transmitter.stuffing_until_frame(7)
+        lines = transmitter.picture(4, 256, 1, 2)
+        inside = next(m for m in range(len(transmitter.schedule.before))
+                      if transmitter.schedule.before[m] > lines[0].first)
+        transmitter.mtp_check_error(inside, count=20)
+        after = transmitter.schedule.global_slot(transmitter.slots) // MTP_SLOTS + 2
+        transmitter.mtp_check_error(after)
+        transmitter.mtp_check_error(after + 1)
+        transmitter.finish(tail_frames=2)
+        result = receive(transmitter.lane_words())
+        self.assertEqual(len(result.packets), 4)
+        self.assertEqual(result.resyncs, 1)
         for packet, line in zip(result.packets[0::2], transmitter.lines):
             self.assertEqual(packet.payload, b"".join(line.chunks[:2]))
 

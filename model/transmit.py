@@ -95,6 +95,7 @@ class Transmitter:
         self.active_valid = False
         self.symbol_errors = defaultdict(dict)
         self.header_errors = {}
+        self.mtp_headers = {}
         self.slots_global = None
         self.frames = 0
 
@@ -167,15 +168,20 @@ class Transmitter:
         self.pictures += 1
         self.active_valid = self.pending_valid
 
-    def line(self, slices, chunk, height, index, chunks=None, length=None):
+    def pad_line(self, slices, chunk):
+        line_slots = slices * (1 + slots_for(chunk))
+        self._pad_for_link(line_slots * SLOT_NS * 64 / 36)
+
+    def line(self, slices, chunk, height, index, chunks=None, length=None, row_start=None, pad=True):
         picture_start = index == 0
-        row_start = height > 0 and index % height == 0
+        if row_start is None:
+            row_start = height > 0 and index % height == 0
         if picture_start:
             self.start_picture()
         valid = self.active_valid
         words = link_words(slices, chunk) if valid else 0
-        line_slots = slices * (1 + slots_for(chunk))
-        self._pad_for_link(line_slots * SLOT_NS * 64 / 36)
+        if pad:
+            self.pad_line(slices, chunk)
         if chunks is None:
             chunks = [self.random.randbytes(chunk) for _ in range(slices)]
         first = self.slots
@@ -188,6 +194,11 @@ class Transmitter:
                     row_start, picture_start, words)
         self.lines.append(line)
         return line
+
+    def stray_header(self, number, slice_index, length, picture_start=False, row_start=False,
+                     line_start=False):
+        header = chunk_header(number, slice_index, length, picture_start, row_start, line_start)
+        return self._append(header, "stray")
 
     def picture(self, slices, chunk, height, lines, width=None, vc_a=0, dt_a=0x2B, vc_b=0,
                 dt_b=0x2B, irq=0, send_pps=True, send_vendor=True, gap=0):
@@ -215,7 +226,8 @@ class Transmitter:
             base = mtp * MTP_SLOTS
             first, count = self.schedule.allocation(mtp)
             if base < total:
-                slots[base] = np.frombuffer(mtp_header(first, count), dtype=np.uint8)
+                header = self.mtp_headers.get(mtp, mtp_header(first, count))
+                slots[base] = np.frombuffer(header, dtype=np.uint8)
             for position in range(first, first + count):
                 if base + position < total and index < len(stream):
                     slots[base + position] = stream[index]
@@ -301,6 +313,20 @@ class Transmitter:
                     self.add_symbol_error(frame, lane, 2 * p + codeword, v)
                 return errors, corrections
         raise RuntimeError("no miscorrecting pattern found")
+
+    def mtp_check_error(self, mtp, first=None, count=None):
+        # A transmitter fault with no symbol error: the sync is right and the check is not. The
+        # receiver keeps the allocation of the MTP before, so the schedule must not move here.
+        if self.slots_global is not None:
+            raise RuntimeError("MTP headers are placed by finish")
+        scheduled = self.schedule.allocation(mtp)
+        if scheduled != self.schedule.allocation(mtp - 1):
+            raise ValueError(f"the allocation moves at MTP {mtp}")
+        first = scheduled[0] if first is None else first
+        count = scheduled[1] if count is None else count
+        header = bytearray(mtp_header(first, count))
+        header[3] ^= 0xFF
+        self.mtp_headers[mtp] = bytes(header)
 
     def corrupt_header(self, frame, lane, block, header=0b0000):
         if header in (DATA_HEADER, CONTROL_HEADER):
