@@ -15,17 +15,19 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 
 .PHONY: synth floorplan gplace place timing cts route final ci clean
 
+# ORFS synthesizes again whenever a source is newer, so the later stages call its
+# unconditional steps and never synthesize with the wrong list of cells
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
 gplace: floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gplace
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 timing: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" TIMING_STAGE=3_place TIMING_REPORT=$(CURDIR)/runs/timing_place.txt run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl

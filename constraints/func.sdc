@@ -1,14 +1,14 @@
 # lane clock
 create_clock -name clk_ln -period 889 [get_ports clk_ln]
 
-# divided clocks are defined on the bypass mux outputs and never on the divider register,
-# so that the tree builder sees one clock on each pin
+# the divided clocks sit on the bypass mux outputs, never on the divider register, so that
+# the tree builder sees one clock on each pin.
 create_generated_clock -name clk_h -source [get_ports clk_ln] -master_clock clk_ln -divide_by 2 \
     [get_pins */u_h_mux/u_and_or/Y]
 create_generated_clock -name clk_q -source [get_ports clk_ln] -master_clock clk_ln -divide_by 4 \
     [get_pins */u_q_mux/u_and_or/Y]
 
-# clk_q leaves the block on st_clk, and the status outputs are timed at that pin
+# clk_q leaves the block on st_clk, and the status outputs are timed at that pin.
 create_generated_clock -name st_clk -source [get_pins */u_q_mux/u_and_or/Y] -master_clock clk_q \
     -divide_by 1 [get_ports st_clk]
 
@@ -27,7 +27,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the macros have a typical view only, so they get 10% instead of 5%
+# the macros have a typical view only, so they are derated by 10% instead of 5%.
 set macro_cells [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64 */fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
@@ -67,26 +67,40 @@ set status_outputs [get_ports {st_irq st_lock[*] st_*_count[*]}]
 set_output_delay {*}[at_mean_arrival st_clk] -max 1900 $status_outputs
 set_output_delay {*}[at_mean_arrival st_clk] -min 0 $status_outputs
 
-# Every path into the first stage of a synchronizer is a crossing from another clock or
+# every path into the first stage of a synchronizer is a crossing from another clock or
 # from an asynchronous reset pin. It is bounded by one clk_ln period regardless of clock
 # latency, and has no hold check, since the second stage resolves whatever the first samples.
 set synchronizer_inputs [get_pins */u_stage0/D]
+if {[llength $synchronizer_inputs] == 0} {
+  error "no synchronizer found"
+}
 set_max_delay 889 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
-# A link FIFO's sideband flops are written on clk_h and read on the byte clock only after
+# a link FIFO's sideband flops are written on clk_h and read on the byte clock only after
 # the synchronized write pointer shows the entry, at least two byte clock cycles later.
-# The path is bounded by one clk_h period, and its hold check is removed.
-set sideband_heads [get_pins {*/rd_last$*/D */rd_mark$*/D */head_size*/D}]
+# The path is bounded by one clk_h period, and its hold check is removed. An empty list
+# would silently widen both exceptions to every path from clk_h, so it stops the read.
+set sideband_heads [get_pins {*/rd_last?_*/D */rd_mark?_*/D */head_size*/D}]
+if {[llength $sideband_heads] == 0} {
+  error "no link FIFO sideband flops found"
+}
 set_max_delay 1778 -ignore_clock_latency -from [get_clocks clk_h] -to $sideband_heads
 set_false_path -hold -from [get_clocks clk_h] -to $sideband_heads
 
-# scan ports
-# They carry nothing while scan_en is low, and keep the tester's 40% of the clock period
-# on each side only so that no port goes unconstrained.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}[at_mean_arrival clk_ln] -max 356 $scan_inputs
-set_input_delay {*}[at_mean_arrival clk_ln] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival clk_ln] -max 356 $scan_outputs
-set_output_delay {*}[at_mean_arrival clk_ln] -min 0 $scan_outputs
+# the scan ports carry nothing while scan_en is low. They keep the tester's 40% of the
+# period of their chain's clock on each side only so that no port goes unconstrained, and
+# the scan stitching puts the two byte clock chains on ports 14 and 15.
+foreach {first last clock} {0 13 clk_ln 14 14 clk_dsa 15 15 clk_dsb} {
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend scan_inputs [get_ports "scan_in\[$i\]"]
+    lappend scan_outputs [get_ports "scan_out\[$i\]"]
+  }
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
+  set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
+  set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
+}

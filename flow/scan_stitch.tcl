@@ -24,18 +24,21 @@ foreach clock [lreverse $domains] {
   }
 }
 
-# chains per domain in proportion to its flops, at least one for each domain that has any
-set shares [dict create]
-set used 0
-foreach clock $domains {
+# each byte clock gets one chain, which makes them chains 14 and 15 as the SDC expects, and
+# the other domains share the rest in proportion to their flops
+set shares [dict create clk_dsa 1 clk_dsb 1]
+set used 2
+set divided {clk_ln clk_h clk_q}
+set total [expr {$total - [llength [dict get $flops clk_dsa]] - [llength [dict get $flops clk_dsb]]}]
+foreach clock $divided {
   set count [llength [dict get $flops $clock]]
-  set share [expr {$count == 0 ? 0 : max(1, int(double($count) * $chain_count / $total))}]
+  set share [expr {$count == 0 ? 0 : max(1, int(double($count) * ($chain_count - 2) / $total))}]
   dict set shares $clock $share
   incr used $share
 }
 while {$used < $chain_count} {
   set best ""
-  foreach clock $domains {
+  foreach clock $divided {
     set load [expr {[llength [dict get $flops $clock]] / double(max(1, [dict get $shares $clock]))}]
     if {$best eq "" || $load > $best_load} {
       set best $clock
@@ -47,7 +50,7 @@ while {$used < $chain_count} {
 }
 while {$used > $chain_count} {
   set best ""
-  foreach clock $domains {
+  foreach clock $divided {
     if {[dict get $shares $clock] < 2} continue
     set load [expr {[llength [dict get $flops $clock]] / double([dict get $shares $clock] - 1)}]
     if {$best eq "" || $load < $best_load} {

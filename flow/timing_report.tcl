@@ -10,11 +10,13 @@ set file [open $report w]
 puts $file "$::env(TIMING_STAGE): slow corner, placement parasitics, ideal clocks"
 close $file
 
-# worst setup slack by capturing clock
+# worst setup slack by capturing clock, over all endpoints and between registers alone
 foreach clock {clk_ln clk_h clk_q st_clk clk_dsa clk_dsb} {
   report_checks -path_delay max -corner slow -to [get_clocks $clock] -format end \
     -group_path_count 3 >> $report
 }
+report_checks -path_delay max -corner slow -from [all_registers -clock_pins] \
+  -to [all_registers -data_pins] -format end -group_path_count 3 >> $report
 report_tns -max >> $report
 report_wns -max >> $report
 

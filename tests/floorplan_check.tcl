@@ -167,32 +167,62 @@ foreach clock {clk_dsb clk_dsa clk_q clk_h clk_ln} {
   }
 }
 set enable [[$block findBTerm scan_en] getNet]
+
+# the scan inputs, and the chain's own scan output, that a net reaches directly or through
+# buffers and inverters that repair added
+proc scan_loads {net target} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    foreach port [$current getBTerms] {
+      if {$port eq $target} {
+        lappend found $port
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set chained [dict create]
 set loose_enables 0
 set lengths [dict create]
 for {set i 0} {$i < 16} {incr i} {
-  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
-  set target [[$block findBTerm "scan_out\[$i\]"] getNet]
+  set target [$block findBTerm "scan_out\[$i\]"]
+  set loads [scan_loads [[$block findBTerm "scan_in\[$i\]"] getNet] $target]
   set members {}
   set clocks {}
-  while {$net ne "NULL" && $net ne $target && [llength $members] < 100000} {
-    set next "NULL"
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] eq "SI"} {
-        set next [$term getInst]
-      }
+  set reached 0
+  while {[llength $loads] == 1 && [llength $members] < 100000} {
+    set next [lindex $loads 0]
+    if {$next eq $target} {
+      set reached 1
+      break
     }
-    if {$next eq "NULL"} break
+    if {[string match *dbBTerm* $next] || [dict exists $chained $next]} break
     lappend members $next
     dict set chained $next $i
     lappend clocks [expr {[dict exists $domain $next] ? [dict get $domain $next] : "none"}]
     if {[[$next findITerm SE] getNet] ne $enable} {
       incr loose_enables
     }
-    set net [[$next findITerm QN] getNet]
+    set loads [scan_loads [[$next findITerm QN] getNet] $target]
   }
   set clocks [lsort -unique $clocks]
-  check {$net eq $target && [llength $members] > 0} "chain $i reaches scan_out\[$i\] through [llength $members] flops"
+  check {$reached && [llength $members] > 0} "chain $i reaches scan_out\[$i\] through [llength $members] flops"
   check {[llength $clocks] == 1 && $clocks ne "none"} "chain $i lies in one clock domain ($clocks)"
   set last [lindex $members end]
   check {$last eq "" || ![string match */u_stage0 [$last getName]]} "chain $i does not end on a synchronizer's first stage"
