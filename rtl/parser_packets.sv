@@ -139,7 +139,7 @@ module parser_packets (
   logic [3:0]   slice [6];
   logic [10:0]  own_slots [6];
 
-  // pending parameters
+  // pending parameters as a picture start sees them
   logic [15:0]  fresh_crc;
   logic [7:0]   fresh_slices;
   logic [15:0]  fresh_chunk;
