@@ -77,16 +77,14 @@ if {[llength $synchronizer_inputs] == 0} {
 set_max_delay 889 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
-# a link FIFO's sideband flops are written on clk_h and read on the byte clock only after
-# the synchronized write pointer shows the entry, at least two byte clock cycles later.
-# The path is bounded by one clk_h period, and its hold check is removed. An empty list
-# would silently widen both exceptions to every path from clk_h, so it stops the read.
-set sideband_heads [get_pins {*/rd_last?_*/D */rd_mark?_*/D */head_size*/D}]
-if {[llength $sideband_heads] == 0} {
-  error "no link FIFO sideband flops found"
-}
-set_max_delay 1778 -ignore_clock_latency -from [get_clocks clk_h] -to $sideband_heads
-set_false_path -hold -from [get_clocks clk_h] -to $sideband_heads
+# the link FIFOs hold the only paths from clk_h to the byte clocks: the pointer and
+# handshake bits into their synchronizers, bounded above, and the sideband flops, which
+# are read on the byte clock only after the synchronized write pointer shows the entry, at
+# least two byte clock cycles later. These paths are bounded by one clk_h period and have
+# no hold check. The bound names the clocks because scan replacement rebuilds the reading
+# flops, which would drop them from a pin list and widen the exception.
+set_max_delay 1778 -ignore_clock_latency -from [get_clocks clk_h] -to [get_clocks {clk_dsa clk_dsb}]
+set_false_path -hold -from [get_clocks clk_h] -to [get_clocks {clk_dsa clk_dsb}]
 
 # the scan ports carry nothing while scan_en is low. They keep the tester's 40% of the
 # period of their chain's clock on each side only so that no port goes unconstrained, and

@@ -46,6 +46,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -137,3 +137,6 @@ foreach chain $chains {
   puts [format "scan chain %2d: %-7s %5d flops" $index $clock [llength $members]]
   incr index
 }
+
+# cells that placement added join the supplies too
+global_connect

@@ -1,8 +1,10 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TIMING_STAGE).odb 2_floorplan.sdc
-
-# the flow's copy of the SDC lost its procedures, so the project's own is read again
-source $::env(SDC_FILE)
+# the project's own SDC is read, not the flow's written copy, which has lost its
+# procedures and any exception on an instance that scan replacement rebuilt
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)

@@ -1,6 +1,7 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CHECK_STAGE).odb 2_floorplan.sdc
-source $::env(SDC_FILE)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
+read_sdc $::env(SDC_FILE)
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
@@ -107,6 +108,25 @@ if {![string match 3_3* $::env(CHECK_STAGE)]} {
     }
   }
   check {$intruders == 0} "$intruders cells within the 2 um halo of a macro"
+}
+
+# supplies: every supply pin on its net, and each net's grid connected
+set loose_supplies 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [$term getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr loose_supplies
+      }
+    }
+  }
+}
+check {$loose_supplies == 0} "$loose_supplies supply pins off their net"
+foreach net {VDD VSS} {
+  set connected [expr {![catch {check_power_grid -net $net} message]}]
+  check {$connected} "$net grid passes check_power_grid"
 }
 
 # pins by edge

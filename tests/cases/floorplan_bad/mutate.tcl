@@ -33,3 +33,11 @@ foreach term [[[$first findITerm QN] getNet] getITerms] {
     $term disconnect
   }
 }
+
+# a cell cut off its supply
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
