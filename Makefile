@@ -51,7 +51,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/cheonan_css.toml --only lock,design,bench
+	signoff run signoff/cheonan_css.toml --only lock,design,bench,mutants
 
 ci-flow: gplace
 
