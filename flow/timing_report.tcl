@@ -25,5 +25,10 @@ report_wns -max >> $report
 # worst paths
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
   -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_check_types -max_slew -max_capacitance -max_fanout >> $report
+set file [open $report a]
+puts $file "slew violations [sta::max_slew_violation_count]"
+puts $file "capacitance violations [sta::max_capacitance_violation_count]"
+puts $file "fanout violations [sta::max_fanout_violation_count]"
+close $file
 check_setup -verbose >> $report

@@ -84,6 +84,23 @@ decoder counters' paths have to share.
    * - run time on 8 threads: synthesis, floorplan, global placement, repair, detailed placement
      - 6.2, 2.6, 7.7, 4.6 and 4.1 min
 
+Slew on the constant nets
+-------------------------
+
+The placed design had 8,885 slew violations, nearly all on the SE pins of the scan flops
+(640 in each decoder, 1,633 in steering, 1,535 in the parser) and on the test_mode net.
+Both inputs are constant under the functional case analysis, so repair_design leaves
+their nets alone, and scan_en reached some 8,800 pins unbuffered:
+
+::
+
+    u_clock_gen/u_q_mux/u_and_or/B2       320.00  514.49 -194.49 (VIOLATED)
+    test_mode                             320.00  340.77  -20.77 (VIOLATED)
+
+Buffering the two nets with their case analysis lifted, on this database, inserted 427
+buffers on scan_en and 3 on test_mode and left 2 of the 8,885 violations. The stitching
+script now does this after global placement.
+
 Hold, the clock tree, routing and DRC were not run. The floorplan check passed on
 this database after ``global_connect``, which the flow now runs after global and
 detailed placement.

@@ -124,9 +124,12 @@ foreach inst [$block getInsts] {
   }
 }
 check {$loose_supplies == 0} "$loose_supplies supply pins off their net"
+# before legalization the cells sit off their rows, so only the grid and the macros count
+set legalized [expr {![string match 3_3* $::env(CHECK_STAGE)]}]
 foreach net {VDD VSS} {
-  set connected [expr {![catch {check_power_grid -net $net} message]}]
-  check {$connected} "$net grid passes check_power_grid"
+  set options [expr {$legalized ? "" : "-floorplanning"}]
+  set connected [expr {![catch {check_power_grid -net $net {*}$options} message]}]
+  check {$connected} "$net grid passes check_power_grid $options"
 }
 
 # pins by edge
