@@ -220,6 +220,26 @@ proc scan_loads {net target} {
   return [lsort -unique $found]
 }
 
+# whether a net is the given one or is fed from it through buffers
+proc fed_by {net source} {
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    if {$net eq $source} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set chained [dict create]
 set loose_enables 0
 set lengths [dict create]
@@ -239,7 +259,7 @@ for {set i 0} {$i < 16} {incr i} {
     lappend members $next
     dict set chained $next $i
     lappend clocks [expr {[dict exists $domain $next] ? [dict get $domain $next] : "none"}]
-    if {[[$next findITerm SE] getNet] ne $enable} {
+    if {![fed_by [[$next findITerm SE] getNet] $enable]} {
       incr loose_enables
     }
     set loads [scan_loads [[$next findITerm QN] getNet] $target]
