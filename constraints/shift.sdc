@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the macros have a typical view only, so they get 10% instead of 5%
+# the macros have a typical view only, so they are derated by 10% instead of 5%.
 set macro_cells [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64 */fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
@@ -23,7 +23,7 @@ set_load 10 [get_ports st_*]
 
 source /opt/signoff/sdc.tcl
 
-# The tester drives and strobes every pin against test_clk and keeps 40% of the period for
+# the tester drives and strobes every pin against test_clk and keeps 40% of the period for
 # itself on each side, so the block has 6 ns from an input and up to an output.
 set tester_inputs [get_ports {rst_n rx*_data[*] dsa_rst_n dsa_ready dsb_rst_n dsb_ready scan_in[*]}]
 set tester_outputs [get_ports {st_clk dsa_data[*] dsa_keep[*] dsa_last dsa_mark dsa_valid

@@ -30,7 +30,7 @@ proc macro_size {master} {
   return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
 }
 
-# Every macro keeps R0 (pins west) or MY (pins east), so that its M4 pin edge faces its
+# every macro keeps R0 (pins west) or MY (pins east), so that its M4 pin edge faces its
 # logic. Its origin goes on the 48 nm pitch of those pins, below the requested point, which
 # keeps the pins on the M4 tracks and the macro inside the core.
 proc put {name x y orientation} {
