@@ -49,8 +49,13 @@ padded or cut.
 - Clock tree synthesis, global and detailed routing, GDS, and the whole sign-off run in both
   modes, with the clock, crossing-skew, divider-phase, scan-shift, four-state, SLVT and
   utilization scripts that go with them.
-- The sign-off `sdc` check in the early run fails where the locked limits give the scan ports,
-  and every port in shift mode, no budget yet.
+- The sign-off `sdc` check in the early run is open where the locked limits give the scan ports,
+  and every port in shift mode, no budget. The specification gives them 40% of their clock's
+  period, and `signoff/pending` lists the items.
+- Synthesis merges the clock generator's divider copies with the divider registers, since they
+  are equal, so the data paths that the copies were to start on the clk_ln tree start on the
+  divider instead. This has to be settled before the clock tree.
+- Shift-mode hold is not repaired yet, since the flow runs on the functional constraints.
 - The parser can drop a parser word when several picture starts or discards fall within a few
   words of each other at full rate. The drop is counted as an MTP framing loss and the parser
   restarts as after a resynchronization. No bench case reaches it.
