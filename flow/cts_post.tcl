@@ -1,0 +1,223 @@
+global detached_pins
+
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+# mean clock arrival of each clock's registers at the slow corner, in ps
+proc slow_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners slow]
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+  }
+  return $means
+}
+
+# A buffer goes between the net's driver and its loads, except those listed, and sits at
+# the driver. The new net takes the loads.
+proc insert_stage {net master name {keep {}}} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set loads [odb::dbNet_create $block ${name}_net]
+  $loads setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $keep $iterm] < 0} {
+      $iterm disconnect
+      $iterm connect $loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $loads
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $loads
+  set box [[$driver getInst] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# buffers of the tree below a net that drive a sink other than a tree buffer
+proc leaf_buffers {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkmacro_* [$inst getName]]} {
+        # dummy loads have no output net
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        set sinks 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$sinks && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+# bypass muxes beside the divider, each driving its clock's trunk through one buffer
+foreach {divider bypass} {divider_h u_h_mux divider_q u_q_mux} {
+  foreach inst [$block getInsts] {
+    if {[string match "u_clock_gen/$divider\$*" [$inst getName]]} {
+      set register $inst
+    }
+  }
+  set mux [$block findInst u_clock_gen/$bypass/u_and_or]
+  lassign [$register getLocation] x y
+  $mux setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
+  $mux setPlacementStatus LOCKED
+  insert_stage [[$mux findITerm Y] getNet] BUFx12_ASAP7_75t_L clktrunk_[string range $divider end end]
+}
+
+# divider and test inputs on the root net, unbalanced
+set root_pins {}
+foreach entry $detached_pins {
+  lassign $entry inst_name pin net_name kind
+  if {$kind ne "root"} {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  $iterm connect [$block findNet $net_name]
+  lappend root_pins $iterm
+}
+
+# Each macro clock pin gets a buffer of its own beside it, driven from the parent net of the
+# nearest leaf buffer of its clock's tree, so that the pin's 25 fF is not added to a leaf
+# balanced without it.
+set macro_buffers {}
+set index 0
+foreach entry $detached_pins {
+  lassign $entry inst_name pin net_name kind
+  if {$kind ne "macro"} {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set parent [$block findNet $net_name]
+  set nearest ""
+  foreach leaf [leaf_buffers $parent] {
+    set distance [expr {abs([lindex [$leaf getLocation] 0] - $x) + abs([lindex [$leaf getLocation] 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set parent [[$leaf findITerm A] getNet]
+    }
+  }
+  set name clkmacro_$index
+  set inst [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $parent
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend macro_buffers $inst
+  incr index
+}
+estimate_parasitics -placement
+
+# each macro buffer takes the size whose pin arrival lies nearest its clock's mean
+set means [slow_means]
+set best {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
+  foreach inst $macro_buffers {
+    $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+  }
+  sta::worst_slack_cmd max
+  foreach inst $macro_buffers {
+    set pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set clock [lindex [dict keys $arrivals] 0]
+    set arrival [dict get $arrivals $clock slow]
+    set error [expr {abs($arrival * 1e12 - [dict get $means $clock])}]
+    if {![dict exists $best $inst] || $error < [lindex [dict get $best $inst] 1]} {
+      dict set best $inst [list $size $error]
+    }
+  }
+}
+dict for {inst choice} $best {
+  lassign $choice size error
+  $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+  puts [format "macro clock %s %s %.0f ps from its clock's mean" [$inst getName] $size $error]
+}
+
+# balancing delay
+# The divided clocks start after the divider, so delay goes on the lower divided branch up
+# to the other, and on the clk_ln register branch below the divider's tap up to clk_h. A
+# stage is a plain buffer, placed at the root and legalized later.
+set stage_cell BUFx2_ASAP7_75t_R
+set means [slow_means]
+puts [format "before balancing: clk_ln %.0f, clk_h %.0f, clk_q %.0f ps" \
+  [dict get $means clk_ln] [dict get $means clk_h] [dict get $means clk_q]]
+
+set h_net [[[$block findInst u_clock_gen/u_h_mux/u_and_or] findITerm Y] getNet]
+set q_net [[[$block findInst u_clock_gen/u_q_mux/u_and_or] findITerm Y] getNet]
+if {[dict get $means clk_q] < [dict get $means clk_h]} {
+  set branches [list clk_q $q_net clk_h]
+} else {
+  set branches [list clk_h $h_net clk_q]
+}
+lappend branches clk_ln [$block findNet clk_ln_root] clk_h
+
+# The clk_ln registers stop at 350 ps, the top of their window.
+foreach {clock net target} $branches {
+  set keep [expr {$clock eq "clk_ln" ? $root_pins : {}}]
+  set step 30.0
+  for {set stage 0} {$stage < 16} {incr stage} {
+    set means [slow_means]
+    set goal [dict get $means $target]
+    if {$clock eq "clk_ln"} {
+      set goal [expr {min($goal, 350.0 - $step / 2)}]
+    }
+    set gap [expr {$goal - [dict get $means $clock]}]
+    if {$stage > 0} {
+      set step [expr {$last_gap - $gap}]
+    }
+    if {$gap < $step / 2} {
+      break
+    }
+    set last_gap $gap
+    insert_stage $net $stage_cell clkdelay_${clock}_$stage $keep
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d balancing stages, %.0f ps short of %s" $clock $stage $gap $target]
+}
+
+detailed_placement
+estimate_parasitics -placement
+set means [slow_means]
+puts [format "after balancing: clk_ln %.0f, clk_h %.0f, clk_q %.0f ps" \
+  [dict get $means clk_ln] [dict get $means clk_h] [dict get $means clk_q]]
+
+# port budgets from the built tree, then repair at both corners
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
