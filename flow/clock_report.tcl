@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC_FILE)
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
+} elseif {[info exists ::env(CLOCK_GUIDES)]} {
+  read_guides $::env(CLOCK_GUIDES)
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

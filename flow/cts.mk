@@ -8,3 +8,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M5
+
+# The kit has neither antenna rules nor a diode cell, and the repair step after global
+# routing ran for over 15 minutes without a result.
+export SKIP_ANTENNA_REPAIR = 1

@@ -2,13 +2,13 @@
 cts_trial: first clock tree and routing trial
 =============================================
 
-The trial took the detailed placement of the integrated design (72,777 instances after
-placement) through clock tree synthesis, timing repair at both corners and global routing,
-on 6 threads. The clock tree follows the clock tree section of the specification: clock
-wires are estimated on M5 and routed on M5 to M7, the macro clock pins and the divider are
-taken off the tree builder's nets, and the divider hangs on the root mux output, unbalanced.
-The tree was built, but the divided clocks came out 44 to 48 ps over their insertion limit
-at SS, and the crossings from clk_ln to the divided clocks 40 ps over their skew limit.
+The trial took the detailed placement of the integrated design (68,418 cells) through
+clock tree synthesis, timing repair at both corners and global routing, on 6 threads. The
+clock tree follows the clock tree section of the specification: clock wires are estimated
+on M5 and routed on M5 to M7, the macro clock pins and the divider are taken off the tree
+builder's nets, and the divider hangs on the root mux output, unbalanced. The tree was
+built, but the divided clocks came out 44 to 48 ps over their insertion limit at SS, and
+the crossings from clk_ln to the divided clocks up to 43 ps over their skew limit.
 
 Flow
 ----
@@ -45,10 +45,10 @@ flow/cts_post.tcl:
      - ``set ::clock_tree_built 1``, the functional constraints read again, repair of setup
        and hold at both corners with a 10 ps hold margin, detailed placement
 
-flow/cts.mk holds the variables. flow/clock_report.tcl reports the tree from a session with
-one corner loaded, with placement parasitics: the mean of early and late arrival at each
-sink, from the ``clk_ln`` pin, and the skew at every register pair that a timed path joins
-across clk_ln, clk_h and clk_q.
+flow/cts.mk holds the variables. flow/clock_report.tcl reports the tree from a session
+with one corner loaded, with placement parasitics: the mean of early and late arrival at
+each sink, from the ``clk_ln`` pin, and the skew at every register pair that a timed path
+joins across clk_ln, clk_h and clk_q.
 
 Clock tree
 ----------
@@ -127,12 +127,12 @@ The divider's clock pins see 52 ps at SS and 26 ps at FF.
 
 No timed path runs from clk_h or clk_q into clk_ln.
 
-The divided clocks start late: 52 ps to the divider at SS, then the divider's
-clock-to-output, the inverter before the mux, the bypass mux and the trunk buffer, and the
-clk_h register tree from there is die-wide. clk_h and clk_q land at 464 and 468 ps. The
-plan counted about 150 ps for the part ahead of the tree, and its clk_ln window, from the
-clk_h delay less 80 ps up to 350 ps, is then empty: clk_ln, held at 350, trails clk_h by up
-to 120 ps. The part ahead of the tree has not been measured apart yet. Two ways out are a
+The divided clocks start late: 52 ps to the divider at SS, then the divider's clock-to-
+output, the inverter before the mux, the bypass mux and the trunk buffer, and the clk_h
+register tree from there is die-wide. clk_h and clk_q land at 464 and 468 ps. The plan
+counted about 150 ps for the part ahead of the tree, and its clk_ln window, from the clk_h
+delay less 80 ps up to 350 ps, is then empty: clk_ln, held at 350, trails clk_h by up to
+120 ps. The part ahead of the tree has not been measured apart yet. Two ways out are a
 shorter source path (a stronger divider register and no inverter between it and the mux)
 and SLVT clock buffers on the clk_h and clk_q trees.
 
@@ -141,12 +141,13 @@ at SS, against 459 in a session with the slow corner alone, so the stage count f
 came out one or two stages short of what the window allowed. The balancing should read the
 same one-corner figures that the report does.
 
-Two placement effects were found on the way. The placer put both bypass muxes in the middle
-of their registers, 70 um from the divider, and the tree builder moved them back there after
-they had been placed beside it. The 70 um wires from the divider inverters and from the root
-mux then gave the divided clocks 250 ps before their trees. The muxes are now locked beside
-the divider. The second link FIFO's write clock pin stays 64 ps early at SS even on the smallest
-buffer: the parent of its nearest leaf is too early for it, and it needs a later tap.
+Two placement effects were found on the way. The placer put both bypass muxes in the
+middle of their registers, 70 um from the divider, and the tree builder moved them back
+there after they had been placed beside it. The 70 um wires from the divider inverters and
+from the root mux then gave the divided clocks 250 ps before their trees. The muxes are
+now locked beside the divider. The second link FIFO's write clock pin stays 64 ps early at
+SS even on the smallest buffer: the parent of its nearest leaf is too early for it, and it
+needs a later tap.
 
 The tree step's own run stopped in the hook after the tree was built, on an unconnected
 dummy load. The corrected hook then ran on the step's snapshot of the built tree
@@ -158,10 +159,10 @@ Timing
 ------
 
 Setup repair found no violation. Hold repair found 2,379 endpoints at up to -217 ps, ran
-for 24 minutes, inserted 3,106 hold buffers (1.9% of the area) and stopped with endpoints
-left (RSZ-0064). The worst were scan inputs of the first register of a chain, which are
-timed against clk_ln but enter clk_h registers, 126 ps later at FF. In the two-corner session
-setup then read -5 ps.
+for 24 minutes, inserted 3,106 hold buffers (2.1% more area), resized 141 cells and
+stopped at -112 ps and -947 ps TNS in the two-corner session (RSZ-0064). The worst were
+scan inputs of the first register of a chain, which are timed against clk_ln but enter
+clk_h registers, 126 ps later at FF. In the two-corner session setup then read -5 ps.
 
 .. list-table:: Worst slack by capturing clock, in ps, after repair (placement parasitics)
    :header-rows: 1
@@ -203,5 +204,64 @@ setup then read -5 ps.
      - 10
 
 Setup TNS was 0 in each one-corner session. The tree, the macro leaf buffers, the
-balancing stages and the hold buffers took the design from 68,418 cells and 9,370 um2 after
-placement to 74,442 cells and 9,985 um2 (taps and macros left out).
+balancing stages and the hold buffers took the design from 68,418 cells and 9,370 um2
+after placement to 74,442 cells and 9,985 um2 (taps and macros left out).
+
+Global route
+------------
+
+Global routing ran on the repaired tree with the platform's layer adjustment of 0.25 on M2
+to M7, clock nets on M5 to M7 and no change to the placement density. Pin access took 7.5
+minutes and the route about 3 minutes. Its final report showed no overflow on any layer:
+
+.. list-table:: Global route usage
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - M2
+     - 43.9%
+     - 0
+   * - M3
+     - 38.8%
+     - 0
+   * - M4
+     - 14.1%
+     - 0
+   * - M5
+     - 7.8%
+     - 0
+   * - M6
+     - 6.9%
+     - 0
+   * - M7
+     - 0.6%
+     - 0
+
+The wire length was 514,191 um over 74,565 nets, 1,147 of them clock nets. The unbuffered
+``scan_en`` net reaches 8,856 pins, which the router warns about.
+
+With global route parasitics, repair_design fixed one slew violation with two buffers.
+Setup repair then started from 80 failing endpoints at -32 ps in the two-corner session
+and swapped seven cells to a faster threshold voltage; hold repair found 238 endpoints,
+inserted 32 buffers and again stopped with endpoints left (RSZ-0064).
+
+The step then spent 17 minutes in antenna repair without output (the kit has no diode
+cell, GRT-0246) and was stopped, so no global-route database was written and the repaired
+timing at global route was not reported. flow/cts.mk now skips that repair. Detailed
+routing was not started.
+
+Next steps
+----------
+
+- Measure the divided clocks' path ahead of their trees and shorten it, then balance from
+  one-corner figures; clk_h and clk_q must come down by about 50 ps before the clk_ln
+  window exists.
+- Give the second link FIFO's write clock a later tap.
+- Time the scan inputs of chains that start in a divided clock against that clock, and
+  buffer ``scan_en``.
+- Run global routing again with antenna repair skipped, report the tree from its guides
+  (flow/clock_report.tcl has a CLOCK_GUIDES option for that, not yet tried), and start
+  detailed routing once setup holds
+  there.

@@ -3,3 +3,4 @@ synth_count,2026-12-24,working tree on 3c2174f,synthesis,,,,,,8763
 place1,2026-12-24,working tree on 4836604,detailed placement,0.172,0.0,,0.21% tiles,,9135
 place2,2026-12-24,working tree on c2882fe,detailed placement,0.056,0.0,,0.18% tiles,,9370
 cts_trial,2026-12-24,working tree on cfdbd55,clock tree,0.014,0.0,-0.024,,,9985
+cts_trial,2026-12-24,working tree on cfdbd55,global route,,,,0,,
