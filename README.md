@@ -16,8 +16,9 @@ buffers east of centre and the link FIFOs on the east edge.
 
 ## Targets and results
 
-The design is **not signed off**. It has reached detailed placement. Clock tree, routing, GDS
-and the whole sign-off run are open. Functional figures are from `signoff run
+The design is **not signed off**. It has reached detailed placement, and a first clock tree
+trial reached global routing with no overflow (runs/cts_trial.rst), with the hooks in `flow/`
+not yet part of the default flow. Detailed routing, GDS and the whole sign-off run are open. Functional figures are from `signoff run
 signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants` on commit 2d237d0;
 physical figures are from run place2 (runs/place2.rst) on the sources of commit c2882fe.
 
@@ -36,7 +37,9 @@ physical figures are from run place2 (runs/place2.rst) on the sources of commit 
 | starting utilization | 56% | 56% at floorplan, 58.3% placed | place2 |
 | SLVT share | at most 25% of cells | 0.9% | place2 |
 | placed instances | about 50,000 (plan) | 72,763 | place2 |
-| insertion delay, skew, inter-domain skew | 350/420 ps, 80 ps, 80 ps | not built yet | |
+| insertion delay at SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 354 / 464 / 468 ps (missed) | cts_trial |
+| skew within each domain at SS | 80 ps | 16 to 40 ps, 80 with the SRAM clock pins | cts_trial |
+| skew between clk_ln and the divided clocks at SS | 80 ps | 98 to 123 ps (missed) | cts_trial |
 | setup and hold at SS and FF with extracted parasitics | no violation | not routed yet | |
 | static IR drop | 3% per rail | not run yet | |
 
@@ -55,6 +58,11 @@ padded or cut.
 - Synthesis merges the clock generator's divider copies with the divider registers, since they
   are equal, so the data paths that the copies were to start on the clk_ln tree start on the
   divider instead. This has to be settled before the clock tree.
+- In the clock tree trial the divided clocks exceed 420 ps by about 45 ps, through the path from
+  the root mux over the divider and the bypass mux to their trunk, so the clk_ln balancing window
+  of the specification (clk_h insertion less 80 ps, up to 350 ps) is empty and the crossings from
+  clk_ln are up to 123 ps apart. Hold repair stopped at -112 ps (RSZ-0064), and the worst hold
+  paths start at scan inputs budgeted against clk_ln but entering clk_h flops.
 - Shift-mode hold is not repaired yet, since the flow runs on the functional constraints.
 - The parser can drop a parser word when several picture starts or discards fall within a few
   words of each other at full rate. The drop is counted as an MTP framing loss and the parser
