@@ -15,43 +15,93 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 
 .PHONY: synth floorplan gplace place timing cts route final ci clean
 
-# ORFS synthesizes again whenever a source is newer, so the later stages call its
-# unconditional steps and never synthesize with the wrong list of cells
+# A stage runs again only when the content of its inputs or of the stage before it changed.
+# ORFS's own targets go by file dates, so its unconditional steps are called.
+STAMPS = $(WORK_HOME)/stamps
+STAGE = /usr/bin/python3 $(CURDIR)/flow/stage.py
+DESIGN_FILES := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+define stage
+	@if $(STAGE) fresh $(STAMPS) $(1) $(2) $(3); then echo "$(1): inputs unchanged"; \
+	else rm -f $(STAMPS)/$(1) && $(4) && $(STAGE) done $(STAMPS) $(1) $(2) $(3); fi
+endef
+
+SYNTH_INPUTS = design.json $(DESIGN_FILES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
+FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+GPLACE_INPUTS = flow/scan_stitch.tcl
+PLACE_INPUTS = flow/supplies.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_repair.tcl constraints/func.sdc
+ROUTE_INPUTS = flow/route.mk
+FINAL_INPUTS = flow/final_layers.tcl
+
 synth:
-	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(call stage,synth,-,$(SYNTH_INPUTS),$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan)
 
 gplace: floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage,gplace,floorplan,$(GPLACE_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: gplace
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage,place,gplace,$(PLACE_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 timing: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" TIMING_STAGE=3_place TIMING_REPORT=$(CURDIR)/runs/timing_place.txt run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl
 
-cts route final:
-	@echo "make $@: not part of the flow yet" >&2
-	@false
+# the tree is built and balanced with the slow corner alone, and repaired at both
+CTS_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && rm -f $(RESULTS)/4_cts.odb && \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_2_cts_repair run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl && \
+	test -f $(RESULTS)/4_cts.odb
+
+cts: place
+	$(call stage,cts,place,$(CTS_INPUTS),$(CTS_STEPS))
+
+route: cts
+	$(call stage,route,cts,$(ROUTE_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call stage,final,route,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# the project's own checks; each tests/*.mk adds its targets to OWN_CHECKS and the
+# demonstrations that they fail on a damaged input to OWN_CHECKS_BAD
+OWN_CHECKS =
+OWN_CHECKS_BAD =
+include $(sort $(wildcard tests/*.mk))
+
+# every check runs even after an earlier one failed, and the last line counts them
+define run_all
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(2): $$step failed"; fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+.PHONY: signoff own-checks own-checks-bad signoff-run
+signoff: final
+	$(call run_all,own-checks own-checks-bad signoff-run,signoff)
+
+own-checks:
+	$(call run_all,$(OWN_CHECKS),own checks)
+
+own-checks-bad:
+	$(call run_all,$(OWN_CHECKS_BAD),own checks on damaged inputs)
+
+signoff-run:
+	signoff run signoff/cheonan_css.toml
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
-# every step runs even after an earlier one failed, and the last line counts them
 CI_STEPS = ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-bad
 .PHONY: $(CI_STEPS)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_all,$(CI_STEPS),ci)
 
 ci-signoff:
-	signoff run signoff/cheonan_css.toml --only lock,design,bench,mutants
+	signoff run signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: gplace
 

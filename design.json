@@ -4,6 +4,7 @@
     "rtl/cheonan_pkg.sv",
     "rtl/rs_pkg.sv",
     "rtl/cheonan_css.sv",
+    "rtl/clock_flop.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_gen.sv",
     "rtl/clock_mux.sv",

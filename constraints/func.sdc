@@ -87,9 +87,9 @@ set_max_delay 1778 -ignore_clock_latency -from [get_clocks clk_h] -to [get_clock
 set_false_path -hold -from [get_clocks clk_h] -to [get_clocks {clk_dsa clk_dsb}]
 
 # the scan ports carry nothing while scan_en is low. They keep the tester's 40% of the
-# period of their chain's clock on each side only so that no port goes unconstrained, and
-# the scan stitching puts the two byte clock chains on ports 14 and 15.
-foreach {first last clock} {0 13 clk_ln 14 14 clk_dsa 15 15 clk_dsb} {
+# period of their chain's clock on each side only so that no port goes unconstrained. The
+# scan stitching fixes the chains' clocks.
+foreach {first last clock} {0 0 clk_ln 1 10 clk_h 11 13 clk_q 14 14 clk_dsa 15 15 clk_dsb} {
   set scan_inputs {}
   set scan_outputs {}
   for {set i $first} {$i <= $last} {incr i} {

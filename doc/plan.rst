@@ -517,7 +517,8 @@ Scan port budgets
 
 The scan ports carry no function in func mode, and the tester drives and samples them in shift
 mode. In func mode each scan input and output is budgeted 40% of the period of its chain's
-clock outside the block (chains 0 to 13 on the clk_ln family, 14 on clk_dsa, 15 on clk_dsb). In
+clock outside the block (chain 0 on clk_ln, 1 to 10 on clk_h, 11 to 13 on clk_q, 14 on clk_dsa
+and 15 on clk_dsb). In
 shift mode every input and output port is budgeted 40% of the test_clk period, 4 ns, outside the
 block, with ``test_clk`` at 10 ns.
 

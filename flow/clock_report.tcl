@@ -56,7 +56,7 @@ foreach clock {clk_ln clk_h clk_q clk_dsa clk_dsb} {
   dict for {pin corners} [dict get $arrivals $clock] {
     set time [ps $corners]
     # the divider hangs on the root net, unbalanced, and is reported apart
-    if {[string match {u_clock_gen/divider_[hq]$*} [sta::get_full_name [$pin instance]]]} {
+    if {[string match {u_clock_gen/u_divider_[hq]/u_flop} [sta::get_full_name [$pin instance]]]} {
       lappend divider [format "%s %.0f" [sta::get_full_name $pin] $time]
       continue
     }

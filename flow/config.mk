@@ -51,3 +51,6 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -76,16 +76,12 @@ proc leaf_buffers {root} {
 
 # bypass muxes beside the divider, each driving its clock's trunk through one buffer
 foreach {divider bypass} {divider_h u_h_mux divider_q u_q_mux} {
-  foreach inst [$block getInsts] {
-    if {[string match "u_clock_gen/$divider\$*" [$inst getName]]} {
-      set register $inst
-    }
-  }
+  set register [$block findInst u_clock_gen/u_$divider/u_flop]
   set mux [$block findInst u_clock_gen/$bypass/u_and_or]
   lassign [$register getLocation] x y
   $mux setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
   $mux setPlacementStatus LOCKED
-  insert_stage [[$mux findITerm Y] getNet] BUFx12_ASAP7_75t_L clktrunk_[string range $divider end end]
+  insert_stage [[$mux findITerm Y] getNet] BUFx12_ASAP7_75t_SL clktrunk_[string range $divider end end]
 }
 
 # divider and test inputs on the root net, unbalanced
@@ -209,15 +205,3 @@ estimate_parasitics -placement
 set means [slow_means]
 puts [format "after balancing: clk_ln %.0f, clk_h %.0f, clk_q %.0f ps" \
   [dict get $means clk_ln] [dict get $means clk_h] [dict get $means clk_q]]
-
-# port budgets from the built tree, then repair at both corners
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC_FILE)
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min

@@ -9,12 +9,7 @@ set_wire_rc -clock -layer M5
 # from there once its tree stands.
 set block [ord::get_db_block]
 foreach {divider bypass} {divider_h u_h_mux divider_q u_q_mux} {
-  set register ""
-  foreach inst [$block getInsts] {
-    if {[string match "u_clock_gen/$divider\$*" [$inst getName]]} {
-      set register $inst
-    }
-  }
+  set register [$block findInst u_clock_gen/u_$divider/u_flop]
   set mux [$block findInst u_clock_gen/$bypass/u_and_or]
   lassign [$register getLocation] x y
   $mux setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
@@ -29,7 +24,7 @@ foreach {divider bypass} {divider_h u_h_mux divider_q u_q_mux} {
 set detached_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set divider [string match {u_clock_gen/divider_[hq]$*} $name]
+  set divider [string match {u_clock_gen/u_divider_[hq]/u_flop} $name]
   set bypass [string match {u_clock_gen/u_[hq]_mux/u_and_or} $name]
   set macro [[$inst getMaster] isBlock]
   if {!$divider && !$bypass && !$macro} {

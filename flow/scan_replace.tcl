@@ -3,7 +3,7 @@ set db [ord::get_db]
 
 # the divider and the synchronizers stay plain flops: the divider is bypassed in shift
 # and a synchronizer's stages must feed nothing but each other
-set keep_patterns {*/divider_* */u_stage0 */u_stage1}
+set keep_patterns {*/divider_* */u_divider_*/u_flop */u_stage0 */u_stage1}
 
 set replaced 0
 set kept 0

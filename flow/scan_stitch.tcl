@@ -24,42 +24,14 @@ foreach clock [lreverse $domains] {
   }
 }
 
-# each byte clock gets one chain, which makes them chains 14 and 15 as the SDC expects, and
-# the other domains share the rest in proportion to their flops
-set shares [dict create clk_dsa 1 clk_dsb 1]
-set used 2
-set divided {clk_ln clk_h clk_q}
-set total [expr {$total - [llength [dict get $flops clk_dsa]] - [llength [dict get $flops clk_dsb]]}]
-foreach clock $divided {
-  set count [llength [dict get $flops $clock]]
-  set share [expr {$count == 0 ? 0 : max(1, int(double($count) * ($chain_count - 2) / $total))}]
-  dict set shares $clock $share
-  incr used $share
-}
-while {$used < $chain_count} {
-  set best ""
-  foreach clock $divided {
-    set load [expr {[llength [dict get $flops $clock]] / double(max(1, [dict get $shares $clock]))}]
-    if {$best eq "" || $load > $best_load} {
-      set best $clock
-      set best_load $load
-    }
+# the chain count of each domain is fixed, since the SDC budgets each scan port against its
+# chain's clock: chain 0 on clk_ln, 1 to 10 on clk_h, 11 to 13 on clk_q, 14 and 15 on the
+# byte clocks
+set shares [dict create clk_ln 1 clk_h 10 clk_q 3 clk_dsa 1 clk_dsb 1]
+foreach clock $domains {
+  if {[llength [dict get $flops $clock]] < [dict get $shares $clock]} {
+    error "$clock has [llength [dict get $flops $clock]] scan flops for [dict get $shares $clock] chains"
   }
-  dict incr shares $best
-  incr used
-}
-while {$used > $chain_count} {
-  set best ""
-  foreach clock $divided {
-    if {[dict get $shares $clock] < 2} continue
-    set load [expr {[llength [dict get $flops $clock]] / double([dict get $shares $clock] - 1)}]
-    if {$best eq "" || $load < $best_load} {
-      set best $clock
-      set best_load $load
-    }
-  }
-  dict incr shares $best -1
-  incr used -1
 }
 
 # a domain's flops are cut into vertical strips of equal count, one strip a chain, and
@@ -67,7 +39,6 @@ while {$used > $chain_count} {
 set chains {}
 foreach clock $domains {
   set share [dict get $shares $clock]
-  if {$share == 0} continue
   set members [lsort -integer -index 1 [dict get $flops $clock]]
   set count [llength $members]
   for {set i 0} {$i < $share} {incr i} {

@@ -43,18 +43,26 @@ module clock_gen (
   assign rst_ln = test_mode ? !rst_n : !rst_n_sync;
 
   // divider
-  // The pair has no reset input: the synchronized reset loads (0,0) and holds it, so the
-  // divided clocks stop low and restart from a known phase.
-  always_ff @(posedge clk_ln_root) begin
-    if (rst_ln) begin
-      divider_h <= 1'b0;
-      divider_q <= 1'b0;
-    end else begin
-      divider_h <= !divider_h;
-      if (!divider_h)
-        divider_q <= !divider_q;
-    end
-  end
+  // Each register holds its clock inverted and drives the bypass mux from QN, so that no
+  // gate sits between the divider and the mux. A synchronous load of ones holds both
+  // clocks low under reset.
+  logic divider_h_d;
+  logic divider_q_d;
+
+  assign divider_h_d = rst_ln | divider_h;
+  assign divider_q_d = rst_ln | (divider_q ^ divider_h);
+
+  clock_flop u_divider_h (
+    .clk (clk_ln_root),
+    .d   (divider_h_d),
+    .q_n (divider_h)
+  );
+
+  clock_flop u_divider_q (
+    .clk (clk_ln_root),
+    .d   (divider_q_d),
+    .q_n (divider_q)
+  );
 
   // bypass muxes
   clock_mux u_h_mux (
