@@ -43,6 +43,21 @@ module DFFHQNx1_ASAP7_75t_R (
 
 endmodule
 
+module DFFHQNx2_ASAP7_75t_L (
+  QN,
+  D,
+  CLK
+);
+
+  output reg QN;
+  input      D;
+  input      CLK;
+
+  always @(posedge CLK)
+    QN <= ~D;
+
+endmodule
+
 // enable latch is open while CLK is low
 module ICGx1_ASAP7_75t_R (
   GCLK,
