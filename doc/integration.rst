@@ -181,9 +181,12 @@ within one clock domain, with lengths balanced within a domain. The divider and 
 synchronizers are not on a chain. The shift-mode constraints give the budgets of the scan ports.
 
 ``scan_en`` must be 0 whenever ``test_mode`` is 0. ``test_mode`` should change only while
-``rst_n`` is low and ``test_clk`` is low, because the clock muxes are built from logic cells and
-do not suppress glitches. After a return to functional mode, ``rst_n`` must be applied for at
-least its minimum length. In shift mode ``st_clk`` follows ``test_clk`` and the link and status
+``rst_n``, ``test_clk`` and ``clk_ln`` are low, because the clock muxes are built from logic cells
+and do not suppress glitches. Before ``test_mode`` falls, ``rst_n`` must be low on at least two
+rising edges of ``test_clk``: they load the divider with its reset state and fill the reset
+synchronizer with the asserted reset, which otherwise still holds the released reset of the
+shift and lets the divider pass a short pulse on clk_h and clk_q after the switch. After the
+return to functional mode, ``rst_n`` stays low for at least its minimum length. In shift mode ``st_clk`` follows ``test_clk`` and the link and status
 outputs carry scan state, so the transmitters and the status controller must ignore them.
 
 Floorplan

@@ -529,9 +529,11 @@ Test
        ``test_clk``. The link and status outputs carry scan state and must be ignored.
 
 The 16 chains each lie in one clock domain, with lengths balanced within a domain. The divider
-and the synchronizers are not on a chain. ``test_mode`` may change only while ``rst_n`` is low
-and ``test_clk`` is low, and ``rst_n`` must be held for at least its minimum length after the
-return to functional mode before traffic is used.
+and the synchronizers are not on a chain. ``test_mode`` may change only while ``rst_n``,
+``test_clk`` and ``clk_ln`` are low. Before ``test_mode`` falls, ``rst_n`` must be low on at least
+two rising edges of ``test_clk``, so that the divider holds its reset state and the reset
+synchronizer holds the asserted reset at the switch. ``rst_n`` is then held for at least its
+minimum length in functional mode before traffic is used.
 
 Concurrent events
 =================

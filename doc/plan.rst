@@ -512,6 +512,12 @@ location, each inside one clock domain, with lengths balanced within a domain. T
 the synchronizers are left out of the chains. The RTL carries the scan ports with
 ``scan_out`` tied low.
 
+The return to functional mode needs ``rst_n`` low on at least two rising edges of ``test_clk``
+before ``test_mode`` falls, with ``clk_ln`` low at the switch. In shift mode the divider runs on
+``test_clk`` and the reset synchronizer is bypassed but still clocked, so without those edges the
+synchronizer keeps the released reset of the shift, and clk_h and clk_q leave the switch with a
+pulse shorter than a clk_ln period. The divider-phase simulation follows this sequence.
+
 Scan port budgets
 -----------------
 
