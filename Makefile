@@ -49,6 +49,11 @@ place: gplace
 timing: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" TIMING_STAGE=3_place TIMING_REPORT=$(CURDIR)/runs/timing_place.txt run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl
 
+# bump sites for the [power] sources of the sign-off configuration
+bumps: floorplan
+	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_OUT=$(WORK_HOME)/bumps.toml openroad -no_splash -exit flow/bumps.tcl
+	cat $(WORK_HOME)/bumps.toml
+
 # the tree is built and balanced with the slow corner alone, and repaired at both
 CTS_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && rm -f $(RESULTS)/4_cts.odb && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_2_cts_repair run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl && \
