@@ -158,6 +158,36 @@ dict for {inst choice} $best {
   puts [format "macro clock %s %s %.0f ps from its clock's mean" [$inst getName] $size $error]
 }
 
+# A pin that stays more than 20 ps early on the smallest buffer gets BUFx2 stages ahead of
+# its buffer, up to four.
+estimate_parasitics -placement
+foreach inst $macro_buffers {
+  for {set stage 0} {$stage < 4} {incr stage} {
+    sta::worst_slack_cmd max
+    set pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set clock [lindex [dict keys $arrivals] 0]
+    set early [expr {[dict get $means $clock] - [dict get $arrivals $clock slow] * 1e12}]
+    if {$early < 20.0} {
+      break
+    }
+    set name [$inst getName]_delay_$stage
+    set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set input [$inst findITerm A]
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    puts [format "macro clock %s %.0f ps early, delay stage %d" [$inst getName] $early $stage]
+  }
+}
+
 # balancing delay
 # The divided clocks start after the divider, so delay goes on the lower divided branch up
 # to the other, and on the clk_ln register branch below the divider's tap up to clk_h. A
