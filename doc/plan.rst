@@ -862,7 +862,10 @@ clocks. The clk_ln register tree hangs below that tap, and its balancing delay i
 branch alone, to a window from the clk_h insertion delay less 80 ps up to 350 ps. The clock
 wires run on M5 and above. The SRAM clock pins are taken off the macro tree and hung on the
 register tree as ordinary sinks with their real pin capacitance (25 fF), each on a leaf buffer
-sized for it.
+sized for it, with delay stages ahead of it where the smallest buffer still leaves the pin early.
+Each divider register drives its bypass mux from QN with no gate between them. The tree is built
+from SLVT BUFx12 buffers and balanced with the slow corner alone, whose latencies sign-off reads,
+and timing is then repaired at both corners.
 
 .. list-table:: Clock tree targets (SS and FF, both modes)
    :header-rows: 1
