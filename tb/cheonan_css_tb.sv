@@ -715,6 +715,27 @@ module cheonan_css_tb;
     $display("ready of link %s low for %0.1f ns, released at %0.3f ns", link_name(link), duration, $realtime);
   endtask
 
+  // ready high for one edge in every period edges
+  task automatic throttle(input int link, input int period, input real duration);
+    realtime stop;
+    stop = $realtime + duration;
+    while ($realtime < stop) begin
+      link_clock_edge(link);
+      after_edge();
+      set_ready(link, 1'b1);
+      link_clock_edge(link);
+      after_edge();
+      set_ready(link, 1'b0);
+      repeat (period - 2)
+        link_clock_edge(link);
+    end
+    link_clock_edge(link);
+    after_edge();
+    set_ready(link, 1'b1);
+    $display("ready of link %s high one edge in %0d for %0.1f ns, released at %0.3f ns", link_name(link), period,
+             duration, $realtime);
+  endtask
+
   task automatic ready_schedule();
     real line_time;
     real packet_time;
@@ -725,25 +746,35 @@ module cheonan_css_tb;
     safe_stall = 0.5 * (line_time - packet_time);
     $display("line time %0.1f ns, longest link A packet %0.1f ns", line_time, packet_time);
     wait_packets(0, 2);
+    fork
+      begin
+        // A stall of half the margin between a line time and a packet time must lose nothing.
+        if (safe_stall > 20.0) begin
+          stall(0, safe_stall);
+          #(3.0 * line_time);
+        end else begin
+          $display("note: line time leaves no margin for a lossless stall");
+        end
 
-    // A stall of half the margin between a line time and a packet time must lose nothing.
-    if (safe_stall > 20.0) begin
-      stall(0, safe_stall);
-      #(3.0 * line_time);
-    end else begin
-      $display("note: line time leaves no margin for a lossless stall");
-    end
+        loss_allowed[0] = 1'b1;
+        stall(0, line_time);
+        #(4.0 * line_time);
+        stall(0, 2.0 * line_time);
+        #(4.0 * line_time);
+        stall(0, 10.0 * line_time);
+      end
 
-    loss_allowed[0] = 1'b1;
-    stall(0, line_time);
-    #(4.0 * line_time);
-    stall(0, 2.0 * line_time);
-    #(4.0 * line_time);
-    stall(0, 10.0 * line_time);
+      // Link B takes a word only every fourth edge, slower than its lines arrive, so that its FIFO
+      // stays full while the read pointer steps through every value and lines are lost inside rows.
+      begin
+        #(2.0 * line_time);
+        loss_allowed[1] = 1'b1;
+        throttle(1, 4, 8.0 * line_time);
+      end
+    join
 
     // link B long enough to fill its FIFO, so that its full flag is exercised
     #(4.0 * line_time);
-    loss_allowed[1] = 1'b1;
     stall(1, 3.0 * line_time);
     schedule_done = 1'b1;
   endtask
