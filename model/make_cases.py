@@ -191,6 +191,11 @@ def case_lock():
     for frame, lane in losses:
         for block, header in zip(range(10, 14), (0b0000, 0b1111, 0b0101, 0b1010)):
             tx.corrupt_header(frame, lane, block, header)
+
+    # an invalid header in place of each lane's control block, where the frame goes on as usual
+    frame = tx.frame_of(lines[22].first) + 1
+    for lane in range(LANES):
+        tx.corrupt_header(frame, lane, 0, 0b1110)
     return tx, {"resyncs": 5, "config_errors": 0, "lines": 14}
 
 
