@@ -169,7 +169,10 @@ layout and by the first synthesis.
      - Five pictures of eight lines in slice rows of four, with stuffing between lines so that a
        short stall loses nothing. The bench holds ``dsa_ready`` low for half the margin of a line,
        and for one, two and ten line times, while link B is checked word for word. A lost line
-       must be followed by discarded lines up to the next slice row start.
+       must be followed by discarded lines up to the next slice row start. After the link A
+       stalls begin, link B takes a word on only one edge in four for eight line times, so that
+       its FIFO stays full while its read pointer steps through every value and lines are lost
+       inside slice rows.
      - R2, D2 (lost line at line N and discard to the row start)
    * - lock
      - Four invalid sync headers in a row on each lane in turn, each in a stretch of stuffing six
@@ -178,6 +181,8 @@ layout and by the first synthesis.
        three of six MTP headers in a row, every other one, have a wrong check and another legal
        allocation, which the block ignores. Two MTP headers with a wrong check in a row between two lines of a row lose
        MTP framing, which counts as a resynchronization, and the rest of that row is discarded.
+       In one frame near the end, each lane carries an invalid header in place of its control
+       block, and the frame goes on.
      - R3 (lock loss and relock on each lane, MTP framing lost and found again)
    * - errors
      - Correctable codewords with one and two symbol errors, an uncorrectable codeword on each
