@@ -821,7 +821,10 @@ Floorplan
 =========
 
 The core is near-square at 1.25:1, wide, sized for 56% starting utilization of cells and
-macros. Data flows west to east. Lanes 0 and 1 and link A occupy the north half, lanes 2 and 3
+macros. Utilization of a placed or routed design is the area of standard cells, taps included
+and fillers and decaps left out, over the core area less the macro outlines. The SLVT share is
+counted by instances of kit cells, ties included and taps, fillers, decaps and macros left out,
+and is at most 25%. Data flows west to east. Lanes 0 and 1 and link A occupy the north half, lanes 2 and 3
 and link B the south half, and the parser sits in the middle.
 
 .. list-table:: Placement by region
