@@ -13,7 +13,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* $(LVT_LOGIC) *_ASAP7_75t_SL
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan gplace place timing cts route final ci clean
+.PHONY: synth floorplan gplace place timing tree cts route final ci clean
 
 # A stage runs again only when the content of its inputs or of the stage before it changed.
 # ORFS's own targets go by file dates, so its unconditional steps are called.
@@ -30,7 +30,8 @@ SYNTH_INPUTS = design.json $(DESIGN_FILES) flow/config.mk flow/synth_canonicaliz
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 GPLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/supplies.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_repair.tcl constraints/func.sdc
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl constraints/func.sdc
+REPAIR_INPUTS = flow/cts_repair.tcl
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/final_layers.tcl
 
@@ -54,13 +55,22 @@ bumps: floorplan
 	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_OUT=$(WORK_HOME)/bumps.toml openroad -no_splash -exit flow/bumps.tcl
 	cat $(WORK_HOME)/bumps.toml
 
-# the tree is built and balanced with the slow corner alone, and repaired at both
-CTS_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && rm -f $(RESULTS)/4_cts.odb && \
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_2_cts_repair run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl && \
+# The tree is built and balanced with the slow corner alone. Setup is then repaired at the
+# slow corner, hold at the fast corner, and setup again at the slow corner, each in a session
+# with that corner alone.
+REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
+TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts
+REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
+	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_cts RUN_LOG_NAME_STEM=4_4_cts_setup && \
 	test -f $(RESULTS)/4_cts.odb
 
-cts: place
-	$(call stage,cts,place,$(CTS_INPUTS),$(CTS_STEPS))
+tree: place
+	$(call stage,tree,place,$(CTS_INPUTS),$(TREE_STEPS))
+
+cts: tree
+	$(call stage,cts,tree,$(REPAIR_INPUTS),$(REPAIR_STEPS))
 
 route: cts
 	$(call stage,route,cts,$(ROUTE_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -1,7 +1,8 @@
-# The tree is built and balanced in a session with the slow corner alone, whose clock
-# latencies are the ones that sign-off reads. Repair needs both corners, so it runs here.
+# Each repair runs in a session with one corner loaded. With both corners loaded, the divided
+# clocks took the fast corner's latency up to the divider at the slow one, and setup repair
+# chased a -165 ps miss that the slow corner alone showed as +765 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_cts.odb 4_cts.sdc
+load_design $::env(REPAIR_FROM).odb 4_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # port budgets from the built tree
@@ -10,8 +11,7 @@ source $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold at both corners
-repair_timing_helper
+repair_timing_helper -$::env(REPAIR_CHECK)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -22,5 +22,4 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
-orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_TO).odb
