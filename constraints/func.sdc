@@ -88,15 +88,16 @@ set_false_path -hold -from [get_clocks clk_h] -to [get_clocks {clk_dsa clk_dsb}]
 
 # the scan ports carry nothing while scan_en is low. They keep the tester's 40% of the
 # period of their chain's clock on each side only so that no port goes unconstrained. The
-# scan stitching fixes the chains' clocks.
-foreach {first last clock} {0 0 clk_ln 1 10 clk_h 11 13 clk_q 14 14 clk_dsa 15 15 clk_dsb} {
+# scan stitching fixes the chains' clocks. A generated clock has no period until timing is
+# updated, so the periods are written out.
+foreach {first last clock period} {0 0 clk_ln 889 1 10 clk_h 1778 11 13 clk_q 3556 14 14 clk_dsa 4000 15 15 clk_dsb 4000} {
   set scan_inputs {}
   set scan_outputs {}
   for {set i $first} {$i <= $last} {incr i} {
     lappend scan_inputs [get_ports "scan_in\[$i\]"]
     lappend scan_outputs [get_ports "scan_out\[$i\]"]
   }
-  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set budget [expr {0.4 * $period}]
   set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
   set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
   set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
