@@ -32,7 +32,7 @@ GPLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/supplies.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl constraints/func.sdc
 REPAIR_INPUTS = flow/cts_repair.tcl
-ROUTE_INPUTS = flow/route.mk
+ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl
 FINAL_INPUTS = flow/final_layers.tcl
 
 synth:
@@ -72,8 +72,17 @@ tree: place
 cts: tree
 	$(call stage,cts,tree,$(REPAIR_INPUTS),$(REPAIR_STEPS))
 
+# global route, repair at global-route parasitics one corner a session, detailed route
+GRT_REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl
+ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt REPAIR_TO=5_1_grt_setup RUN_LOG_NAME_STEM=5_1_grt_setup && \
+	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_setup REPAIR_TO=5_1_grt_hold RUN_LOG_NAME_STEM=5_1_grt_hold && \
+	rm -f $(RESULTS)/5_1_grt.odb && \
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt_hold REPAIR_TO=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_setup2 && \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,cts,$(ROUTE_INPUTS),$(ROUTE_STEPS))
 
 final: route
 	$(call stage,final,route,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -1,4 +1,9 @@
 # global route
+# Repair after global routing runs in sessions with one corner each (Makefile), so the
+# stage's own two-corner repair is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_sdc.tcl
+
 # The kit has neither antenna rules nor a diode cell, and the repair step after global
 # routing ran for over 15 minutes without a result.
 export SKIP_ANTENNA_REPAIR = 1

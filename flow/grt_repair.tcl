@@ -1,0 +1,25 @@
+# Repair with global-route parasitics, one corner a session, as after the tree.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPAIR_FROM).odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing_helper -$::env(REPAIR_CHECK)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_TO).odb
