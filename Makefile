@@ -118,7 +118,7 @@ signoff-run:
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
-CI_STEPS = ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS = ci-signoff ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -126,6 +126,10 @@ ci:
 
 ci-signoff:
 	signoff run signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants
+
+# the four-state and divider-phase simulations need no layout
+ci-sims:
+	$(MAKE) --no-print-directory check-fourstate check-fourstate-bad check-divider check-divider-bad
 
 ci-flow: gplace
 
