@@ -1,6 +1,7 @@
 # Each repair runs in a session with one corner loaded. With both corners loaded, the divided
-# clocks took the fast corner's latency up to the divider at the slow one, and setup repair
-# chased a -165 ps miss that the slow corner alone showed as +765 ps.
+# clocks mix the corners' latency up to the divider, and hold repair started from 3,880
+# endpoints at -186 ps and stood at -165 ps after 570 iterations; with the fast corner alone
+# it found 2,398 at -110 ps and closed them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_FROM).odb 4_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)

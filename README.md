@@ -94,13 +94,33 @@ OpenROAD-flow-scripts with its ASAP7 platform in `/opt/orfs/flow`, Yosys with `r
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 The test command is `make ci` (called by `.ci/run`). It runs `signoff run
-signoff/cheonan_css.toml --only lock,design,bench,mutants`, the flow through global placement,
+signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants`, the four-state and
+divider-phase simulations with their failing cases, the flow through global placement,
 `signoff run --early` on the placed database, and the floorplan and scan check, also on a
 damaged database that it must reject.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow to each stage, in `build/flow` |
+| `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
+| `make tree`, `cts` | clock tree built and balanced at SS, then repaired at SS, FF and SS |
+| `make route` | global route, repair at global-route parasitics one corner a session, detailed route |
+| `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
+| `make signoff` | `make final`, the project's own checks, their failing cases and the whole sign-off |
+| `make own-checks`, `own-checks-bad` | the own checks alone, on the final layout |
 | `make timing` | worst setup slack per clock of the placed design, into `runs/` |
+| `make bumps` | the bump sites of the sign-off configuration's `[power]` sources |
 | `python3 model/make_cases.py` | regenerates the bench cases (`--check` compares them) |
 | `signoff run signoff/cheonan_css.toml` | the whole sign-off |
+
+A stage of the flow runs again only when the content of its inputs or of the stage before it
+has changed (`flow/stage.py` keeps a digest of each in `build/flow/stamps`).
+
+| own check | what it measures | limit |
+|---|---|---|
+| `check-clock` | insertion delay, skew within each domain and at every crossing among clk_ln, clk_h and clk_q, SS and FF, func and shift; writes the inter-domain skew report | 350 / 420 / 420 ps, 80 ps |
+| `check-scan` | shifts a pattern through each of the 16 chains of the final netlist | every chain returns it |
+| `check-util` | SLVT share and utilization of the final database, die outline | SLVT at most 25% |
+| `check-fourstate` | no control output unknown after reset (Icarus, RTL) | none unknown |
+| `check-divider` | clk_h and clk_q rise with clk_ln after reset and after return from shift | every case |
+
+Each has a `-bad` twin that passes only when the check fails on a damaged input.
