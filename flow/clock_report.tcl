@@ -3,160 +3,435 @@
 # corner's delay up to its divider at the fast corner too.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  error "clock report: load one corner, not $::env(CORNERS)"
+}
+set corner $::env(CORNERS)
+set corner_name [dict get {slow SS fast FF} $corner]
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_STAGE).odb
+
+set mode func
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
+if {$mode ni {func shift}} {
+  error "clock report: no mode $mode"
+}
+set sdc [file dirname [file dirname [file normalize [info script]]]]/constraints/$mode.sdc
+
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
+  source $::env(CLOCK_CASE)
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-source $::env(PROJECT_SDC_FILE)
+source $sdc
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and
+# leaves the registers behind it without a clock in shift mode. The test enables are set
+# to 0 for the measurement. The gate's delay from CLK to GCLK does not depend on them.
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {$mode eq "shift" && [llength $gates]} {
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
+
+# parasitics
+# Guides or a SPEF that miss pins of this database, such as guides from a later run, leave
+# those wires out and show the tree early, so every such warning fails the check.
+utl::teeStringBegin
+set spef $::env(RESULTS_DIR)/$::env(CLOCK_STAGE).spef
 if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
+  set spef $::env(CLOCK_SPEF)
+}
+if {[info exists ::env(CLOCK_SPEF)] || [file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted ([file tail $spef])"
 } elseif {[info exists ::env(CLOCK_GUIDES)]} {
   read_guides $::env(CLOCK_GUIDES)
   estimate_parasitics -global_routing
-} else {
+  set parasitics "global route estimate ([file tail $::env(CLOCK_GUIDES)])"
+} elseif {[string match {[34]_*} $::env(CLOCK_STAGE)]} {
   estimate_parasitics -placement
+  set parasitics "placement estimate (no routing at this stage)"
+} else {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate (the database's guides)"
 }
+set parasitics_warnings [regexp -all -line {^\[WARNING (EST-0026|STA-)} [utl::teeStringEnd]]
 
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "$::env(CLOCK_STAGE), corner $::env(CORNERS), times in ps"
+set root_pin [dict get {func clk_ln shift test_clk} $mode]
+puts $report "clock tree of $::env(CLOCK_STAGE), $mode mode ([file tail $sdc]), $corner_name corner ($corner)"
+puts $report "parasitics: $parasitics"
+puts $report "arrival: mean of early and late clock arrival at each sink from the $root_pin pin, in ps"
+puts $report "insertion: mean arrival over a domain's registers"
+puts $report "skew: latest less earliest sink, macro clock pins included"
+if {$mode eq "shift"} {
+  puts $report "clock gates: test enables held at 0 in this session, since OpenSTA clocks nothing behind a gate whose test enable is 1"
+}
+puts $report ""
 
-# sink arrivals by clock, registers and macro pins apart
-set macro_masters [::clock_arrival::macros]
-set arrivals [::clock_arrival::latencies $macro_masters]
-set macro_arrivals {}
-foreach master $macro_masters {
-  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {![string match *clk [get_property $pin lib_pin_name]]} {
+set failures 0
+proc note {line} {
+  global report
+  puts $line
+  puts $report $line
+}
+proc check {condition message} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    note "pass  $message"
+  } else {
+    note "FAIL  $message"
+    incr failures
+  }
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# Follows a clock from its mux output through buffers, inverters and clock gates to the
+# register and macro clock pins that it reaches, and stops at the other clocks' muxes.
+# Returns the sinks and every pin passed on the way.
+proc walk_tree {root stops macro_masters} {
+  set sinks {}
+  set passed [list $root]
+  set drivers [list $root]
+  set seen {}
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    set net [$driver net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_load] || [$pin is_top_level_port]} {
         continue
       }
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-        dict set macro_arrivals $clock $pin $corners
+      set instance [$pin instance]
+      if {[get_full_name $instance] in $stops} {
+        continue
+      }
+      lappend passed $pin
+      set outputs {}
+      foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          lappend outputs $output
+        }
+      }
+      if {[llength $outputs]} {
+        lappend passed {*}$outputs
+        lappend drivers {*}$outputs
+      } elseif {[get_property $pin is_register_clock] || [get_name [$instance cell]] in $macro_masters} {
+        lappend sinks $pin
+      } else {
+        puts "clock reaches [get_full_name $pin], neither a sink nor a tree cell"
+      }
+    }
+    $pins finish
+  }
+  return [list $sinks $passed]
+}
+
+# sinks by domain
+# In shift mode test_clk passes every mux, and a sink keeps the domain of the mux it hangs
+# below, so that the former domains are measured apart.
+set domains {clk_ln clk_h clk_q clk_dsa clk_dsb}
+set muxes [dict create clk_ln u_clock_gen/u_root_mux/u_and_or clk_h u_clock_gen/u_h_mux/u_and_or \
+  clk_q u_clock_gen/u_q_mux/u_and_or clk_dsa u_clock_gen/u_dsa_mux/u_and_or clk_dsb u_clock_gen/u_dsb_mux/u_and_or]
+set macro_masters [::clock_arrival::macros]
+set domain_of {}
+set tree_pins {}
+set sinks {}
+foreach domain $domains {
+  set mux [dict get $muxes $domain]
+  set root [get_pins -quiet $mux/Y]
+  if {$root eq ""} {
+    error "clock report: no $mux"
+  }
+  lassign [walk_tree $root [dict values $muxes] $macro_masters] found passed
+  foreach pin [get_pins -of_objects [get_cells $mux]] {
+    if {[sta::is_clock $pin]} {
+      lappend tree_pins $pin
+    }
+  }
+  lappend tree_pins {*}$passed
+  dict set sinks $domain {}
+  foreach pin $found {
+    set name [get_full_name $pin]
+    dict set domain_of $name $domain
+    dict lappend sinks $domain $pin
+  }
+}
+
+# arrivals
+set clock_of {}
+set arrival {}
+dict for {clock pins} [::clock_arrival::latencies $macro_masters] {
+  dict for {pin corners} $pins {
+    set name [get_full_name $pin]
+    dict set clock_of $name $clock
+    dict set arrival $name [ps [dict get $corners $corner]]
+  }
+}
+set registers_outside 0
+dict for {name clock} $clock_of {
+  if {![dict exists $domain_of $name]} {
+    incr registers_outside
+    puts "outside the clock trees: $name ($clock)"
+  }
+}
+check {$parasitics_warnings == 0} "$parasitics_warnings warnings of missing routes or unknown pins in the parasitics"
+check {$registers_outside == 0} "$registers_outside clocked registers outside the five clock trees"
+set macros_outside 0
+foreach master $macro_masters {
+  foreach instance [get_cells -quiet -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+      if {[sta::is_clock $pin] && ![dict exists $domain_of [get_full_name $pin]]} {
+        incr macros_outside
+        puts "outside the clock trees: [get_full_name $pin]"
       }
     }
   }
 }
+check {$macros_outside == 0} "$macros_outside macro clock pins outside the five clock trees"
 
-proc ps {corners} {
-  return [expr {[lindex [dict values $corners] 0] * 1e12}]
-}
-
-# insertion delay and skew per clock
-set row "%-8s %8s %8s %8s %8s %8s %8s %8s"
-puts $report ""
-puts $report [format $row clock sinks min mean max skew macros skew_all]
-set latency {}
+set unclocked 0
+set misplaced 0
 set divider {}
-foreach clock {clk_ln clk_h clk_q clk_dsa clk_dsb} {
-  if {![dict exists $arrivals $clock]} {
-    puts $report "$clock: no register reached"
+set divider_lines {}
+set macro_pins {}
+foreach domain $domains {
+  foreach pin [dict get $sinks $domain] {
+    set name [get_full_name $pin]
+    if {[get_name [[$pin instance] cell]] in $macro_masters} {
+      set clocks [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict size $clocks] != 1} {
+        incr unclocked
+        puts "no single clock at $name"
+        continue
+      }
+      dict set clock_of $name [lindex [dict keys $clocks] 0]
+      dict set arrival $name [ps [dict get [lindex [dict values $clocks] 0] $corner]]
+      lappend macro_pins $name
+    }
+    if {![dict exists $arrival $name]} {
+      incr unclocked
+      puts "no clock arrival at $name"
+      continue
+    }
+    if {$mode eq "func" && [dict get $clock_of $name] ne $domain} {
+      incr misplaced
+      puts "$name hangs below the $domain mux but is clocked by [dict get $clock_of $name]"
+    }
+    if {$mode eq "shift" && [dict get $clock_of $name] ne "test_clk"} {
+      incr misplaced
+      puts "$name is clocked by [dict get $clock_of $name] in shift mode"
+    }
+  }
+}
+check {$unclocked == 0} "$unclocked clock tree sinks without a clock arrival"
+check {$misplaced == 0} "$misplaced sinks clocked other than by their tree's clock"
+
+# insertion delay and skew per domain
+# The divider hangs on the root net, unbalanced, and is reported apart. Older databases
+# name its registers after their signals.
+set insertion_limits {clk_ln 350 clk_h 420 clk_q 420}
+set skew_limit 80
+set row "%-8s %6s %6s %8s %8s %8s %8s %8s %8s"
+set table [list [format $row domain sinks macros earliest mean latest skew regs_skew limit]]
+foreach domain $domains {
+  set registers {}
+  set all {}
+  foreach pin [dict get $sinks $domain] {
+    set name [get_full_name $pin]
+    if {![dict exists $arrival $name]} {
+      continue
+    }
+    set time [dict get $arrival $name]
+    set instance [get_full_name [$pin instance]]
+    if {[string match {u_clock_gen/u_divider_[hq]/u_flop} $instance] \
+        || [string match {u_clock_gen/divider_[hq]$*} $instance]} {
+      lappend divider $name
+      lappend divider_lines [format "divider %-50s %8.0f" $name $time]
+      continue
+    }
+    lappend all [list $time $name]
+    if {$name ni $macro_pins} {
+      lappend registers $time
+    }
+  }
+  if {[llength $registers] == 0} {
+    check 0 "$domain reaches no register"
     continue
   }
-  set times {}
-  dict for {pin corners} [dict get $arrivals $clock] {
-    set time [ps $corners]
-    # the divider hangs on the root net, unbalanced, and is reported apart
-    if {[string match {u_clock_gen/u_divider_[hq]/u_flop} [sta::get_full_name [$pin instance]]]} {
-      lappend divider [format "%s %.0f" [sta::get_full_name $pin] $time]
+  set all [lsort -real -index 0 $all]
+  lassign [lindex $all 0] earliest earliest_pin
+  lassign [lindex $all end] latest latest_pin
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set skew [expr {$latest - $earliest}]
+  set register_skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+  set limit "-"
+  if {[dict exists $insertion_limits $domain]} {
+    set limit [dict get $insertion_limits $domain]
+  }
+  lappend table [format "%-8s %6d %6d %8.0f %8.0f %8.0f %8.0f %8.0f %8s" $domain [llength $all] \
+    [expr {[llength $all] - [llength $registers]}] $earliest $mean $latest $skew $register_skew $limit]
+  set insertion [format "%s insertion %.0f ps from the %s pin, mean of %d registers (latest sink %.0f ps), limit %s" \
+    $domain $mean $root_pin [llength $registers] $latest $limit]
+  if {$limit ne "-" && $mode eq "func"} {
+    check {$mean <= $limit} $insertion
+  } elseif {$limit ne "-"} {
+    note "figure $insertion, [expr {$mean <= $limit ? "within" : "over"}] and not judged in shift mode"
+  }
+  check {$skew <= $skew_limit} [format "%s skew %.0f ps with %d macro clock pins (%.0f ps registers alone), limit %d; earliest %s, latest %s" \
+    $domain $skew [expr {[llength $all] - [llength $registers]}] $register_skew $skew_limit $earliest_pin $latest_pin]
+}
+check {[llength $divider] == 2} "[llength $divider] divider registers on the clk_ln root"
+puts $report ""
+puts $report [join $table "\n"]
+puts $report ""
+puts $report [join $divider_lines "\n"]
+
+# crossing pairs
+# Skew at a crossing is the capturing sink's arrival less the launching one's, for every
+# pair of sinks that a timed path joins between two of clk_ln, clk_h and clk_q. Divider
+# registers count as clk_ln launches. In shift mode the pairs join former domains.
+set related {clk_ln clk_h clk_q}
+foreach name $divider {
+  dict set domain_of $name clk_ln
+}
+set pairs {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  set clock_path [$path target_clk_path]
+  if {![$path is_check] || $clock_path eq "NULL"} {
+    continue
+  }
+  set capture [get_full_name [$clock_path pin]]
+  if {![dict exists $domain_of $capture] || [dict get $domain_of $capture] ni $related \
+      || ![dict exists $arrival $capture]} {
+    continue
+  }
+  set to [dict get $domain_of $capture]
+  foreach start [get_fanin -to [$path pin] -startpoints_only -flat -trace_arcs enabled] {
+    set launch [get_full_name $start]
+    if {![dict exists $domain_of $launch] || ![dict exists $arrival $launch]} {
       continue
     }
-    lappend times $time
-    dict set latency [sta::get_full_name [$pin instance]] [list $clock $time]
-  }
-  set all $times
-  set macro_count 0
-  if {[dict exists $macro_arrivals $clock]} {
-    dict for {pin corners} [dict get $macro_arrivals $clock] {
-      lappend all [ps $corners]
-      incr macro_count
-    }
-  }
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts $report [format "%-8s %8d %8.0f %8.0f %8.0f %8.0f %8d %8.0f" $clock [llength $times] $low $mean \
-    $high [expr {$high - $low}] $macro_count \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
-}
-
-# macro clock pins and divider
-puts $report ""
-foreach line $divider {
-  puts $report "divider $line"
-}
-dict for {clock pins} $macro_arrivals {
-  dict for {pin corners} $pins {
-    puts $report [format "macro %-60s %-8s %8.0f" [sta::get_full_name $pin] $clock [ps $corners]]
-  }
-}
-
-# Skew at each crossing is the capturing register's arrival less the launching one's, for
-# every register pair joined by a timed path between two of the three related clocks.
-puts $report ""
-puts $report [format "%-14s %8s %8s %8s  %s" crossing pairs min max worst_pair]
-foreach {from to} {clk_ln clk_h clk_h clk_ln clk_h clk_q clk_q clk_h clk_ln clk_q clk_q clk_ln} {
-  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set pairs 0
-  set low ""
-  set high ""
-  set worst ""
-  foreach path $paths {
-    set endpoint [$path pin]
-    set capture [sta::get_full_name [$endpoint instance]]
-    if {![dict exists $latency $capture]} {
+    set from [dict get $domain_of $launch]
+    if {$from eq $to || $from ni $related} {
       continue
     }
-    set capture_time [lindex [dict get $latency $capture] 1]
-    foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs timing] {
-      if {[catch {sta::get_full_name [$start instance]} launch] || ![dict exists $latency $launch]} {
-        continue
-      }
-      lassign [dict get $latency $launch] clock launch_time
-      if {$clock ne $from} {
-        continue
-      }
-      set skew [expr {$capture_time - $launch_time}]
-      incr pairs
+    dict set pairs $from>$to [list $launch $capture] \
+      [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
+  }
+}
+
+set crossing_count 0
+set row "%-14s %7s %7s %7s  %s"
+set table [list "$mode mode, $corner_name corner, $::env(CLOCK_STAGE), parasitics: $parasitics" \
+  [format $row crossing pairs min max "worst pair (launch -> capture)"]]
+foreach from $related {
+  foreach to $related {
+    if {$from eq $to} {
+      continue
+    }
+    if {![dict exists $pairs $from>$to]} {
+      lappend table [format $row $from>$to 0 - - -]
+      continue
+    }
+    set low ""
+    set high ""
+    set worst ""
+    dict for {pair skew} [dict get $pairs $from>$to] {
       if {$low eq "" || $skew < $low} {
         set low $skew
       }
       if {$high eq "" || $skew > $high} {
         set high $skew
       }
-      if {$worst eq "" || abs($skew) > [lindex $worst 0]} {
-        set worst [list [expr {abs($skew)}] $launch $capture]
+      if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
+        set worst [list $skew {*}$pair]
       }
     }
-  }
-  if {$pairs == 0} {
-    puts $report [format "%-14s %8d" $from>$to 0]
-  } else {
-    puts $report [format "%-14s %8d %8.0f %8.0f  %s -> %s" $from>$to $pairs $low $high \
+    set count [dict size [dict get $pairs $from>$to]]
+    incr crossing_count $count
+    lappend table [format "%-14s %7d %7.0f %7.0f  %s -> %s" $from>$to $count $low $high \
       [lindex $worst 1] [lindex $worst 2]]
+    check {max(abs($low), abs($high)) <= $skew_limit} [format "%s skew %.0f to %.0f ps over %d pairs, limit %d; worst %s -> %s" \
+      $from>$to $low $high $count $skew_limit [lindex $worst 1] [lindex $worst 2]]
+  }
+}
+if {$mode eq "func"} {
+  check {$crossing_count > 0} "timed paths join the clk_ln, clk_h and clk_q domains"
+} elseif {$crossing_count == 0} {
+  note "no timed path joins two former domains in shift mode"
+}
+puts $report ""
+puts $report [join [lrange $table 1 end] "\n"]
+if {[info exists ::env(CLOCK_CROSSINGS)]} {
+  set crossings [open $::env(CLOCK_CROSSINGS) w]
+  puts $crossings [join $table "\n"]
+  puts $crossings ""
+  close $crossings
+}
+
+# clock pin slew
+# It is judged only where the constraints limit the slew on clock paths.
+set constraints [open $sdc]
+set text [read $constraints]
+close $constraints
+set slew_limit ""
+if {[regexp -line {^\s*set_max_transition\M.*-clock_path.*$} $text command]} {
+  if {![regexp {\s([0-9.]+)(\s|$)} $command -> slew_limit]} {
+    error "clock report: no value in '$command'"
+  }
+}
+if {$slew_limit eq ""} {
+  note "clock pin slew: [file tail $sdc] sets no transition limit on clock paths, so it is not judged"
+} else {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [lsort -unique $tree_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  check {$over == 0} [format "clock pin slew at most %.0f ps (%s) over %d pins, %d over the limit of %s ps" \
+    $worst $worst_pin [llength [lsort -unique $tree_pins]] $over $slew_limit]
+}
+
+# sink arrivals
+puts $report ""
+puts $report [format "%-8s %8s  %s" domain arrival sink]
+foreach domain $domains {
+  foreach pin [dict get $sinks $domain] {
+    set name [get_full_name $pin]
+    if {[dict exists $arrival $name]} {
+      puts $report [format "%-8s %8.0f  %s" $domain [dict get $arrival $name] $name]
+    }
   }
 }
 
-# worst setup and hold slack by capturing clock
-puts $report ""
-puts $report [format "%-8s %10s %10s %10s" clock setup_wns setup_tns hold_wns]
-foreach clock {clk_ln clk_h clk_q st_clk clk_dsa clk_dsb} {
-  set setup ""
-  set hold ""
-  set total 0.0
-  foreach path [find_timing_paths -to [get_clocks $clock] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0] {
-    set total [expr {$total + [$path slack]}]
-  }
-  foreach path [find_timing_paths -to [get_clocks $clock] -path_delay max] {
-    set setup [$path slack]
-  }
-  foreach path [find_timing_paths -to [get_clocks $clock] -path_delay min] {
-    set hold [$path slack]
-  }
-  puts $report [format "%-8s %10s %10s %10s" $clock \
-    [expr {$setup eq "" ? "-" : [format %.0f [sta::time_sta_ui $setup]]}] \
-    [format %.0f [sta::time_sta_ui $total]] \
-    [expr {$hold eq "" ? "-" : [format %.0f [sta::time_sta_ui $hold]]}]]
+if {$failures > 0} {
+  puts $report "\nclock check: $failures failed"
+  close $report
+  puts "clock check: $failures failed"
+  exit 1
 }
+puts $report "\nclock check: all passed"
 close $report
+puts "clock check: all passed"
