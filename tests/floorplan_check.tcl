@@ -281,8 +281,8 @@ set wrongly_scanned 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  set excluded [expr {[string match */divider_* $name] || [string match */u_stage0 $name] \
-    || [string match */u_stage1 $name]}]
+  set excluded [expr {[string match */divider_* $name] || [string match */u_divider_*/u_flop $name] \
+    || [string match */u_stage0 $name] || [string match */u_stage1 $name]}]
   if {[string match SDFH* $master]} {
     if {$excluded} {
       incr wrongly_scanned
