@@ -47,3 +47,35 @@ reason = "scan chains are stitched after global placement"
 top = "rs_decoder_tb"
 files = ["tb/rs_decoder_tb.sv"]
 plusargs = ["+test=clean +seed=1", "+test=errors +seed=2", "+test=stall +seed=3", "+test=flush +seed=5"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.link_request", "u_fifo_a.read_count[6]", "u_fifo_a.read_gray", "u_fifo_a.read_hold", "u_fifo_a.write_count[6]", "u_fifo_a.write_gray", "u_fifo_a.write_hold", "u_fifo_b.link_request", "u_fifo_b.read_count[6]", "u_fifo_b.read_gray", "u_fifo_b.read_hold", "u_fifo_b.write_count[6]", "u_fifo_b.write_gray", "u_fifo_b.write_hold"]
+reason = "link FIFO pointers in Gray code and the FIFO reset handshake, each bit through a two-flop sync_cell into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_gen.u_reset_sync.u_stage0"]
+modes = ["func"]
+reason = "block reset, synchronized to clk_ln by a sync_cell and released synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsa_rst_n"]
+to = ["u_fifo_a.u_link_rst.u_stage0"]
+modes = ["func"]
+reason = "link A reset, synchronized to clk_dsa by a sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsb_rst_n"]
+to = ["u_fifo_b.u_link_rst.u_stage0"]
+modes = ["func"]
+reason = "link B reset, synchronized to clk_dsb by a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.side_mark", "u_fifo_a.side_last", "u_fifo_a.side_size", "u_fifo_b.side_mark", "u_fifo_b.side_last", "u_fifo_b.side_size"]
+to = ["u_fifo_a.rd_mark", "u_fifo_a.rd_last", "u_fifo_a.head_size", "u_fifo_b.rd_mark", "u_fifo_b.rd_last", "u_fifo_b.head_size"]
+reason = "sideband of a FIFO entry, written on clk_h and loaded on the byte clock only once the synchronized write pointer shows the entry"
