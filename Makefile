@@ -13,7 +13,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* $(LVT_LOGIC) *_ASAP7_75t_SL
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan gplace place timing tree cts route final ci clean
+.PHONY: synth floorplan gplace place timing tree cts route eco final ci clean
 
 # A stage runs again only when the content of its inputs or of the stage before it changed.
 # ORFS's own targets go by file dates, so its unconditional steps are called.
@@ -84,8 +84,13 @@ ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
 route: cts
 	$(call stage,route,cts,$(ROUTE_INPUTS),$(ROUTE_STEPS))
 
-final: route
-	$(call stage,final,route,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+# cells that a script placed take their row's orientation, and their nets are routed again
+ECO_INPUTS = flow/eco_orient.tcl
+eco: route
+	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_FROM=5_3_fillcell ECO_TO=5_route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco_orient.tcl)
+
+final: eco
+	$(call stage,final,eco,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # the project's own checks; each tests/*.mk adds its targets to OWN_CHECKS and the
 # demonstrations that they fail on a damaged input to OWN_CHECKS_BAD

@@ -1,0 +1,68 @@
+# A cell placed by a script keeps its old orientation, and one that sits in a row of the other
+# kind has its rails on the neighbouring rows' supplies. Each such cell takes its row's
+# orientation, its signal wires are removed, and the router joins them again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_FROM).odb 5_route.sdc
+set block [ord::get_db_block]
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set turned {}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  if {![dict exists $row_orient $y]} {
+    continue
+  }
+  set row [dict get $row_orient $y]
+  set orient [$inst getOrient]
+  if {($row eq "R0" && $orient in {R0 MY}) || ($row eq "MX" && $orient in {MX R180})} {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    error "[$inst getName] moved while turning"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  lappend turned "[$inst getName] [[$inst getMaster] getName] $orient to [$inst getOrient] in a row $row"
+}
+global_connect
+
+foreach line $turned {
+  puts "turned $line"
+}
+puts "eco: [llength $turned] cells turned, [llength [lsort -unique $nets]] nets to route again"
+
+if {[llength $turned] > 0} {
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb

@@ -104,6 +104,7 @@ damaged database that it must reject.
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
 | `make tree`, `cts` | clock tree built and balanced at SS, then repaired at SS, FF and SS |
 | `make route` | global route, repair at global-route parasitics one corner a session, detailed route |
+| `make eco` | cells that a script placed take their row's orientation, and their nets are routed again |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
 | `make signoff` | `make final`, the project's own checks, their failing cases and the whole sign-off |
 | `make own-checks`, `own-checks-bad` | the own checks alone, on the final layout |
