@@ -108,9 +108,28 @@ define run_all
 	echo "$(2): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-.PHONY: signoff own-checks own-checks-bad signoff-run
+# the same, side by side, each step's output kept in build/checks and shown at the end
+define run_side_by_side
+	@mkdir -p build/checks; \
+	for step in $(1); do \
+	  ( $(MAKE) --no-print-directory $$step > build/checks/$$step.log 2>&1; echo $$? > build/checks/$$step.status ) & \
+	done; wait; \
+	passed=0; failed=0; \
+	for step in $(1); do \
+	  cat build/checks/$$step.log; \
+	  if [ "$$(cat build/checks/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(2): $$step failed"; fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# the own checks share built models, so they run one after another, beside the sign-off
+.PHONY: signoff own-all own-checks own-checks-bad signoff-run
 signoff: final
-	$(call run_all,own-checks own-checks-bad signoff-run,signoff)
+	$(call run_side_by_side,own-all signoff-run,signoff)
+
+own-all:
+	$(call run_all,own-checks own-checks-bad,own checks)
 
 own-checks:
 	$(call run_all,$(OWN_CHECKS),own checks)
