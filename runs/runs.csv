@@ -4,3 +4,6 @@ place1,2026-12-24,working tree on 4836604,detailed placement,0.172,0.0,,0.21% ti
 place2,2026-12-24,working tree on c2882fe,detailed placement,0.056,0.0,,0.18% tiles,,9370
 cts_trial,2026-12-24,working tree on cfdbd55,clock tree,0.014,0.0,-0.024,,,9985
 cts_trial,2026-12-24,working tree on cfdbd55,global route,,,,0,,
+cts1,2026-12-24,a3f884d (RTL) in working tree,clock tree and repair,0.035,0.0,0.010,,,
+signoff1,2026-12-24,clean checkout of 3523e4c,global route,0.004,0.0,0.010,0,,
+signoff1,2026-12-24,clean checkout of 3523e4c,detailed route,,,,0,0,
