@@ -3,7 +3,7 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit a3f884d, the last commit that changed ``rtl/``. It is the RTL of
-runs route1 and signoff1. A later RTL change needs a reason from a report, a review finding or
+runs cts1 and signoff1. A later RTL change needs a reason from a report, a review finding or
 a failing test, and names it in its commit message.
 
 The last changes before the freeze came from the clock tree trial: each divider register is a
@@ -16,7 +16,7 @@ divider.
 Die outline
 -----------
 
-The floorplan of run route1 sizes the core for 56% starting utilization of cells and macros,
+The floorplan of runs cts1 and signoff1 sizes the core for 56% starting utilization of cells and macros,
 with an aspect ratio of 0.8 and a 2 um margin, from the synthesized netlist of the frozen RTL.
 Read from its floorplan database:
 

@@ -8,40 +8,46 @@ right slices on link B, each line as one compressed-pixel long packet with a new
 CRC-16. It is one flat block, `cheonan_css`, implemented in ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/place2.png" width="320" alt="placed design, run place2">
+<img src="runs/signoff1.png" width="360" alt="routed design, run signoff1, M4 to M7">
 
-The picture is the placed design of run place2: lanes enter on the west, the deskew buffers
-stand in a column beside them, the codeword buffers sit on the north and south edges, the chunk
-buffers east of centre and the link FIFOs on the east edge.
+The picture is the routed design of run signoff1 on M4 to M7 with the M5 to M7 straps: the
+codeword buffers sit on the north and south edges west of centre, the deskew buffers in a
+column beside the lanes on the west, the chunk buffers east of centre and the link FIFOs on the
+east edge, with the link pins beside them.
 
 ## Targets and results
 
-The design is **not signed off**. It has reached detailed placement, and a first clock tree
-trial reached global routing with no overflow (runs/cts_trial.rst), with the hooks in `flow/`
-not yet part of the default flow. Detailed routing, GDS and the whole sign-off run are open. Functional figures are from `signoff run
-signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants` on commit 2d237d0;
-physical figures are from run place2 (runs/place2.rst) on the sources of commit c2882fe.
+The design is **not signed off**. The RTL is frozen at a3f884d (runs/rtl_freeze.rst). Run
+signoff1 (runs/signoff1.rst) built it from a clean checkout of 3523e4c through every stage to a
+detailed route without violation and a GDS, and the whole `signoff run` in func and shift mode
+ended SIGNOFF FAIL with 20 checks passed and eight failed, every failing item listed in
+`signoff/pending`. The physical figures below are from that run, the functional ones from its
+sign-off run on the same sources.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | bench, workload |
-| bench runs (9 top level, 4 decoder unit) | all pass | all pass | bench |
+| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff1, bench |
+| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 | signoff1 |
 | decoder latency (requirement 10) | at most 9 clk_h cycles | 8 | decoder unit bench assertion |
-| mutants, all modules | 26 of 30 | 26 of 30 (86.7%) | mutants |
-| mutants, control logic | 14 of 20 | 16 of 20 (80%) | mutants |
-| line and branch coverage | 90% | 99.4% lines, 97.5% branches | coverage |
-| setup slack at placement, clk_ln (SS, 5% OCV, uncertainty) | at least -44 ps | +138 ps | place2 |
-| setup slack at placement, clk_h | at least -89 ps | +56 ps | place2 |
-| setup slack at placement, clk_q | at least -178 ps | +203 ps | place2 |
-| core outline | near-square, 1.25:1 | 174.5 x 139.3 um (1.253:1) | place2 |
-| starting utilization | 56% | 56% at floorplan, 58.3% placed | place2 |
-| SLVT share | at most 25% of cells | 0.9% | place2 |
-| placed instances | about 50,000 (plan) | 72,763 | place2 |
-| insertion delay at SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 354 / 464 / 468 ps (missed) | cts_trial |
-| skew within each domain at SS | 80 ps | 16 to 40 ps, 80 with the SRAM clock pins | cts_trial |
-| skew between clk_ln and the divided clocks at SS | 80 ps | 98 to 123 ps (missed) | cts_trial |
-| setup and hold at SS and FF with extracted parasitics | no violation | not routed yet | |
-| static IR drop | 3% per rail | not run yet | |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff1, mutants |
+| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff1, coverage |
+| setup slack, func, SS / TT / FF (extracted) | no violation | +61 / +233 / +278 ps | signoff1 |
+| hold slack, func, SS / TT / FF | no violation | +27 / +15 / +3 ps | signoff1 |
+| hold slack, shift mode | no violation | -104 ps, 25 endpoints; output hold -63 ps (missed) | signoff1 |
+| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 336 / 368 / 375 ps | signoff1, check-clock |
+| skew within each domain, SS | 80 ps | 10 / 61 / 35 ps (macro clock pins included) | signoff1, check-clock |
+| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -40 to 50 ps at SS, -25 to 63 ps at FF | signoff1, runs/clock_skew_signoff1.txt |
+| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff1 |
+| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff1, check-scan |
+| detailed route | no violation | 0, 385,252 um, 766,586 vias | signoff1 |
+| DRC | no violation | clean on the windows run | signoff1 |
+| LVS, grid, routing shorts | clean | one mis-turned cell: VDD to VSS short (missed) | signoff1 |
+| static IR drop | 3% per rail | not measured (grid not in one piece) | signoff1 |
+| power (workload) | | 70.8 mW, 52.3 mW of it in the macros | signoff1 |
+| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 | signoff1 |
+| utilization (cells over core less macros) | | 52.8% | signoff1, check-util |
+| SLVT share | at most 25% of cells | 2.5% | signoff1, check-util |
+| synthesized cells / placed cells | 100,000 (locked) | 70,142 / 75,208 | signoff1 |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
 synthesis (runs/synth_count.rst): `RS_PAR` stays at 3, the lowest setting, and nothing is
@@ -49,29 +55,32 @@ padded or cut.
 
 ## Open items
 
-- Clock tree synthesis, global and detailed routing, GDS, and the whole sign-off run in both
-  modes, with the clock, crossing-skew, divider-phase, scan-shift, four-state, SLVT and
-  utilization scripts that go with them.
-- The sign-off `sdc` check in the early run is open where the locked limits give the scan ports,
-  and every port in shift mode, no budget. The specification gives them 40% of their clock's
-  period, and `signoff/pending` lists the items.
-- Synthesis merges the clock generator's divider copies with the divider registers, since they
-  are equal, so the data paths that the copies were to start on the clk_ln tree start on the
-  divider instead. This has to be settled before the clock tree.
-- In the clock tree trial the divided clocks exceed 420 ps by about 45 ps, through the path from
-  the root mux over the divider and the bypass mux to their trunk, so the clk_ln balancing window
-  of the specification (clk_h insertion less 80 ps, up to 350 ps) is empty and the crossings from
-  clk_ln are up to 123 ps apart. Hold repair stopped at -112 ps (RSZ-0064), and the worst hold
-  paths start at scan inputs budgeted against clk_ln but entering clk_h flops.
-- Shift-mode hold is not repaired yet, since the flow runs on the functional constraints.
+- Run signoff1's layout has the clk_q bypass mux turned MX in an R0 row, which cuts it off from
+  the grid and shorts VDD to VSS on M1 (grid, routing, LVS; IR not measured). The ECO stage that
+  turns it stopped on DRT-1231 at an untouched pin; the tree hooks now set the orientation, and
+  the next run starts again from the tree.
+- Shift-mode hold misses by up to 104 ps (link FIFO pointers into their synchronizers) and
+  shift-mode output hold by up to 63 ps: the flow's constraints hold `scan_en` at 0, so the flow
+  repairs func mode alone, and the shift constraints lack the synchronizer hold exception.
+- `scan_in[14]` and `scan_out[4]` reach logic without a port buffer.
+- No `runs/signoff.csv` is recorded yet, so the sign-off `record` check is open.
+- The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
+  in shift mode, no budget. The specification gives them 40% of their clock's period, and
+  `signoff/pending` lists the items.
+- On the netlists of the trial tree and of run signoff1 the sign-off `rtl` check found 45 registers whose next state
+  differs from the RTL, all in the lane merge: byte positions 5 to 9 of lane 1 and their tags
+  (`u_merge.lane_bytes[1][40]` to `[79]`, `u_merge.lane_tags[1][5]` to `[9]`), and left 532
+  points undecided. The bench passes on the RTL and on both netlists, so no case reaches a
+  difference. The cause is not found yet.
 - The parser can drop a parser word when several picture starts or discards fall within a few
   words of each other at full rate. The drop is counted as an MTP framing loss and the parser
   restarts as after a resynchronization. No bench case reaches it.
-- Surviving mutants that no test catches yet (the bars are met): the gearbox's block-error tag
-  registers, a tag that no later unit reads; a stuck bit on a link B FIFO pointer synchronizer and
-  on its reset handshake; a decoder beat counter whose mutant gives the same values in another
-  order; one slot of the parser's final view; and the lost-line increment on link B's discard
-  path.
+- Four surviving mutants are judged equivalent (no input sequence shows them): the decoder's
+  beat counter with one bit inverted, which reaches 124 and 0 on the same steps; a redundant
+  term in link B's FIFO reset handshake; and two gearbox resets that reach only a block-error
+  tag bit that the deskew stores and never reads.
+- The reference model starts a new frame at a data block where a control block is due, while
+  the specification and the RTL take it as a frame error; no case reaches it.
 
 ## Repository
 
