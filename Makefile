@@ -31,8 +31,8 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.
 GPLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/supplies.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl constraints/func.sdc
-REPAIR_INPUTS = flow/cts_repair.tcl
-ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl
+REPAIR_INPUTS = flow/cts_repair.tcl constraints/shift.sdc
+ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
 FINAL_INPUTS = flow/final_layers.tcl
 
 synth:
@@ -56,14 +56,16 @@ bumps: floorplan
 	cat $(WORK_HOME)/bumps.toml
 
 # The tree is built and balanced with the slow corner alone. Setup is then repaired at the
-# slow corner, hold at the fast corner, and setup again at the slow corner, each in a session
-# with that corner alone.
+# slow corner, hold at the fast corner, shift-mode hold at the slow and the fast corner, and
+# setup again at the slow corner, each in a session with that corner and mode alone.
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
 TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts
 REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
-	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_cts RUN_LOG_NAME_STEM=4_4_cts_setup && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_shift_slow RUN_LOG_NAME_STEM=4_3_cts_shift_slow && \
+	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_shift_slow REPAIR_TO=4_3_cts_shift_fast RUN_LOG_NAME_STEM=4_3_cts_shift_fast && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_3_cts_shift_fast REPAIR_TO=4_cts RUN_LOG_NAME_STEM=4_4_cts_setup && \
 	test -f $(RESULTS)/4_cts.odb
 
 tree: place
@@ -77,8 +79,10 @@ GRT_REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/
 ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
 	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt REPAIR_TO=5_1_grt_setup RUN_LOG_NAME_STEM=5_1_grt_setup && \
 	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_setup REPAIR_TO=5_1_grt_hold RUN_LOG_NAME_STEM=5_1_grt_hold && \
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_hold REPAIR_TO=5_1_grt_shift_slow RUN_LOG_NAME_STEM=5_1_grt_shift_slow && \
+	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_shift_slow REPAIR_TO=5_1_grt_shift_fast RUN_LOG_NAME_STEM=5_1_grt_shift_fast && \
 	rm -f $(RESULTS)/5_1_grt.odb && \
-	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt_hold REPAIR_TO=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_setup2 && \
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt_shift_fast REPAIR_TO=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_setup2 && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: cts

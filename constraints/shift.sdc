@@ -32,3 +32,19 @@ set_input_delay {*}[at_mean_arrival test_clk] -max 4000 $tester_inputs
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 $tester_inputs
 set_output_delay {*}[at_mean_arrival test_clk] -max 4000 $tester_outputs
 set_output_delay {*}[at_mean_arrival test_clk] -min 0 $tester_outputs
+
+# The first stage of a synchronizer has no hold check in shift mode either. It lies outside
+# the scan chains, so shift neither loads nor unloads it, and while scan_en is high no chain
+# flop takes its D input, so nothing that it captures reaches a chain or a port during shift.
+# A hold miss can only leave it holding the launching edge's new value, or a metastable one
+# that its second stage resolves. At the end of shift every chain flop holds a shifted pattern
+# rather than a functional state, and the return from shift resets the block (rst_n low on at
+# least two test_clk edges, then the reset sequence; the specification's Resets and Modes and
+# test sections), which recovers a synchronizer's arbitrary value as it does theirs. Its bound stays
+# at one clk_ln period, as in functional mode.
+set synchronizer_inputs [get_pins */u_stage0/D]
+if {[llength $synchronizer_inputs] == 0} {
+  error "no synchronizer found"
+}
+set_max_delay 889 -ignore_clock_latency -to $synchronizer_inputs
+set_false_path -hold -to $synchronizer_inputs

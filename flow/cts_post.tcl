@@ -231,6 +231,92 @@ foreach {clock net target} $branches {
   puts [format "%s: %d balancing stages, %.0f ps short of %s" $clock $stage $gap $target]
 }
 
+# st_clk in shift mode: the tester strobes st_clk with the other outputs at the registers' mean
+# clock arrival, and st_clk follows test_clk down the clk_q branch, which reached the port
+# 63 ps before that mean at the slow corner (run signoff1, output hold in shift mode). Delay
+# stages go ahead of the port buffer until its input lies 10 ps past the later of the clk_h and
+# clk_q means at the slow corner. In functional mode the status outputs are timed at st_clk,
+# and hold repair keeps them behind it.
+set port_net [[$block findBTerm st_clk] getNet]
+set port_driver [[$port_net getFirstOutput] getInst]
+set port_input [$port_driver findITerm A]
+set step 15.0
+for {set stage 0} {$stage < 10} {incr stage} {
+  sta::worst_slack_cmd max
+  set means [slow_means]
+  set goal [expr {max([dict get $means clk_h], [dict get $means clk_q]) + 10.0}]
+  set pin [get_pins [$port_driver getName]/A]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_q slow]
+  set gap [expr {$goal - $arrival * 1e12}]
+  if {$stage > 0} {
+    set step [expr {max($last_gap - $gap, 1.0)}]
+  }
+  if {$gap < $step / 2} {
+    break
+  }
+  set last_gap $gap
+  set name clkdelay_st_clk_$stage
+  set delay [odb::dbInst_create $block [$db findMaster $stage_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [$port_input getNet]
+  $port_input disconnect
+  $port_input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$port_driver getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts [format "st_clk: %d delay stages, port buffer input %.0f ps short of %.0f ps" $stage $gap $goal]
+
+# Every data port meets a buffer of its own. The flow buffers the ports before the scan chains
+# are stitched and leaves the scan ports out, and in run signoff1 scan_in[14] and scan_out[4]
+# still met a flop and a flop's output net. The clock ports and the two test controls, whose
+# nets the scan stitching buffers as trees, are left out.
+set core [$block getCoreArea]
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"
+      || $name in {clk_ln clk_dsa clk_dsb test_clk test_mode scan_en st_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {[llength $iterms] == 1 && $driver ne "NULL"
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+  }
+  set cell [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] port_$cell]
+  set outer [odb::dbNet_create $block port_${cell}_net]
+  $bterm disconnect
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "port buffer [$buffer getName] on $name"
+  incr port_count
+}
+puts "$port_count port buffers added"
+
 detailed_placement
 estimate_parasitics -placement
 set means [slow_means]

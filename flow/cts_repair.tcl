@@ -3,12 +3,23 @@
 # endpoints at -186 ps and stood at -165 ps after 570 iterations; with the fast corner alone
 # it found 2,398 at -110 ps and closed them.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPAIR_FROM).odb 4_cts.sdc
+# A session in shift mode (REPAIR_MODE=shift) starts from no constraints and reads the shift
+# constraints alone, so that no functional clock or port budget stays behind.
+set repair_mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
+if {$repair_mode eq "func"} {
+  load_design $::env(REPAIR_FROM).odb 4_cts.sdc
+  set repair_sdc $::env(PROJECT_SDC_FILE)
+} else {
+  close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
+  load_design $::env(REPAIR_FROM).odb no_constraints.sdc
+  set repair_sdc [file join [file dirname $::env(PROJECT_SDC_FILE)] $repair_mode.sdc]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # port budgets from the built tree
 set ::clock_tree_built 1
-source $::env(PROJECT_SDC_FILE)
+source $repair_sdc
+puts "repair $::env(REPAIR_CHECK) in $repair_mode mode"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -59,7 +59,37 @@ if {[llength $turned] > 0} {
     }
   }
   set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net that was not
+  # touched, as it did in run signoff1. The named pin's net loses its wires too, and the
+  # router runs again, up to four times. The pin is read from this session's log.
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set pins {}
+    if {[file exists $log]} {
+      set file [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+      close $file
+    }
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] removed for pin $pin"
+      }
+    }
+  }
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
   }

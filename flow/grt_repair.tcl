@@ -1,10 +1,21 @@
 # Repair with global-route parasitics, one corner a session, as after the tree.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPAIR_FROM).odb 5_1_grt.sdc
+# A session in shift mode (REPAIR_MODE=shift) starts from no constraints and reads the shift
+# constraints alone, so that no functional clock or port budget stays behind.
+set repair_mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
+if {$repair_mode eq "func"} {
+  load_design $::env(REPAIR_FROM).odb 5_1_grt.sdc
+  set repair_sdc $::env(PROJECT_SDC_FILE)
+} else {
+  close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
+  load_design $::env(REPAIR_FROM).odb no_constraints.sdc
+  set repair_sdc [file join [file dirname $::env(PROJECT_SDC_FILE)] $repair_mode.sdc]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
-source $::env(PROJECT_SDC_FILE)
+source $repair_sdc
+puts "repair $::env(REPAIR_CHECK) in $repair_mode mode"
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
