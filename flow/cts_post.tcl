@@ -285,7 +285,7 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
   if {[$bterm getIoType] eq "INPUT"} {
-    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       continue
     }
   } else {
