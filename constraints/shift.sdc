@@ -40,11 +40,10 @@ set_output_delay {*}[at_mean_arrival test_clk] -min 0 $tester_outputs
 # that its second stage resolves. At the end of shift every chain flop holds a shifted pattern
 # rather than a functional state, and the return from shift resets the block (rst_n low on at
 # least two test_clk edges, then the reset sequence; the specification's Resets and Modes and
-# test sections), which recovers a synchronizer's arbitrary value as it does theirs. Its bound stays
-# at one clk_ln period, as in functional mode.
+# test sections), which recovers a synchronizer's arbitrary value as it does theirs. Setup
+# stays a single test_clk cycle, since the reset inputs carry the tester's 4 ns.
 set synchronizer_inputs [get_pins */u_stage0/D]
 if {[llength $synchronizer_inputs] == 0} {
   error "no synchronizer found"
 }
-set_max_delay 889 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
