@@ -868,7 +868,13 @@ register tree as ordinary sinks with their real pin capacitance (25 fF), each on
 sized for it, with delay stages ahead of it where the smallest buffer still leaves the pin early.
 Each divider register drives its bypass mux from QN with no gate between them. The tree is built
 from SLVT BUFx12 buffers and balanced with the slow corner alone, whose latencies sign-off reads,
-and timing is then repaired at both corners.
+and timing is then repaired at both corners, in each mode.
+
+In shift mode the tester strobes ``st_clk`` like any other output, at the registers' mean clock
+arrival, while ``st_clk`` follows ``test_clk`` down the clk_q branch, which reaches the pin ahead
+of that mean. Delay stages therefore go ahead of the ``st_clk`` port buffer until its input lies
+10 ps after the later of the clk_h and clk_q mean arrivals at the slow corner. The status outputs
+then leave behind ``st_clk``, and hold repair in functional mode keeps them there.
 
 .. list-table:: Clock tree targets (SS and FF, both modes)
    :header-rows: 1
