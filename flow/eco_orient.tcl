@@ -95,4 +95,31 @@ if {[llength $turned] > 0} {
   }
 }
 
+# A port's net carries the port's name. The tree hook buffers a port by moving the port onto a
+# new net, and the net left with the logic kept the port's name, so the written Verilog joined
+# that net to the port bit itself (run signoff2: scan ports shorted through their buffers in
+# the netlist, the layout being right). Such a net is renamed, and the port's net takes the
+# port's name.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    set inner "[string map {[ _ ] {}} $name]_buffered"
+    if {[$block findNet $inner] ne "NULL"} {
+      error "eco: net $inner exists already"
+    }
+    $other rename $inner
+    puts "eco: net $name renamed $inner"
+  }
+  puts "eco: net [$net getName] renamed $name"
+  $net rename $name
+  incr renamed
+}
+puts "eco: $renamed port nets renamed"
+
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
