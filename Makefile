@@ -142,7 +142,7 @@ own-checks-bad:
 	$(call run_all,$(OWN_CHECKS_BAD),own checks on damaged inputs)
 
 signoff-run:
-	signoff run signoff/cheonan_css.toml
+	signoff run signoff/cheonan_css.toml --record
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
