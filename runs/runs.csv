@@ -7,3 +7,5 @@ cts_trial,2026-12-24,working tree on cfdbd55,global route,,,,0,,
 cts1,2026-12-24,a3f884d (RTL) in working tree,clock tree and repair,0.035,0.0,0.010,,,
 signoff1,2026-12-24,clean checkout of 3523e4c,global route,0.004,0.0,0.010,0,,
 signoff1,2026-12-24,clean checkout of 3523e4c,detailed route,,,,0,0,
+signoff2,2026-12-24,clean checkout of 8fe87c5 brought to da04971 before the tree repair,global route,0.004,0.0,0.010,0,,
+signoff2,2026-12-24,same checkout brought to ee53fa1 from the ECO stage,sign-off (extracted SS),0.064,0.0,0.003,0,0,10280

@@ -8,9 +8,9 @@ right slices on link B, each line as one compressed-pixel long packet with a new
 CRC-16. It is one flat block, `cheonan_css`, implemented in ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/signoff1.png" width="360" alt="routed design, run signoff1, M4 to M7">
+<img src="runs/signoff2.png" width="360" alt="routed design, run signoff2, M4 to M7">
 
-The picture is the routed design of run signoff1 on M4 to M7 with the M5 to M7 straps: the
+The picture is the routed design of run signoff2 on M4 to M7 with the M5 to M7 straps: the
 codeword buffers sit on the north and south edges west of centre, the deskew buffers in a
 column beside the lanes on the west, the chunk buffers east of centre and the link FIFOs on the
 east edge, with the link pins beside them.
@@ -18,36 +18,37 @@ east edge, with the link pins beside them.
 ## Targets and results
 
 The design is **not signed off**. The RTL is frozen at a3f884d (runs/rtl_freeze.rst). Run
-signoff1 (runs/signoff1.rst) built it from a clean checkout of 3523e4c through every stage to a
-detailed route without violation and a GDS, and the whole `signoff run` in func and shift mode
-ended SIGNOFF FAIL with 20 checks passed and eight failed, every failing item listed in
-`signoff/pending`. The physical figures below are from that run, the functional ones from its
-sign-off run on the same sources.
+signoff2 (runs/signoff2.rst) built it with `make signoff` from a clean checkout of 8fe87c5, which
+took two fixes (53fafaf, da04971) before the stages that read them and, after the first GDS,
+the port net renaming of the ECO stage (34dd496) and the pending list of ee53fa1; the stages before
+each change kept their stamps. The whole `signoff run` in func and shift mode ended SIGNOFF
+FAIL with 24 checks passed, ir failed, and rtl, electrical, sdc and record open on their
+`signoff/pending` rows. Every figure below is from that run unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff1, bench |
-| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 | signoff1 |
+| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff1, bench (frozen RTL) |
+| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 on the final netlist | signoff2 |
 | decoder latency (requirement 10) | at most 9 clk_h cycles | 8 | decoder unit bench assertion |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff1, mutants |
-| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff1, coverage |
-| setup slack, func, SS / TT / FF (extracted) | no violation | +61 / +233 / +278 ps | signoff1 |
-| hold slack, func, SS / TT / FF | no violation | +27 / +15 / +3 ps | signoff1 |
-| hold slack, shift mode | no violation | -104 ps, 25 endpoints; output hold -63 ps (missed) | signoff1 |
-| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 336 / 368 / 375 ps | signoff1, check-clock |
-| skew within each domain, SS | 80 ps | 10 / 61 / 35 ps (macro clock pins included) | signoff1, check-clock |
-| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -40 to 50 ps at SS, -25 to 63 ps at FF | signoff1, runs/clock_skew_signoff1.txt |
-| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff1 |
-| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff1, check-scan |
-| detailed route | no violation | 0, 385,252 um, 766,586 vias | signoff1 |
-| DRC | no violation | clean on the windows run | signoff1 |
-| LVS, grid, routing shorts | clean | one mis-turned cell: VDD to VSS short (missed) | signoff1 |
-| static IR drop | 3% per rail | not measured (grid not in one piece) | signoff1 |
-| power (workload) | | 70.8 mW, 52.3 mW of it in the macros | signoff1 |
-| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 | signoff1 |
-| utilization (cells over core less macros) | | 52.8% | signoff1, check-util |
-| SLVT share | at most 25% of cells | 2.5% | signoff1, check-util |
-| synthesized cells / placed cells | 100,000 (locked) | 70,142 / 75,208 | signoff1 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff2, mutants |
+| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff1, coverage (frozen RTL) |
+| setup slack, func, SS / TT / FF (extracted) | no violation | +64 / +203 / +259 ps | signoff2 |
+| hold slack, func, SS / TT / FF | no violation | +3 / +10 / +4 ps | signoff2 |
+| setup and hold slack, shift, SS / TT / FF | no violation | setup +768 / +822 / +853 ps, hold +4 / +8 / +4 ps | signoff2 |
+| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 336 / 367 / 375 ps | signoff2, check-clock |
+| skew within each domain, SS | 80 ps | 10 / 62 / 38 ps (macro clock pins included) | signoff2, check-clock |
+| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -40 to 50 ps at SS, -25 to 64 ps at FF (func) | signoff2, runs/clock_skew_signoff2.txt |
+| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff2 |
+| slew at FF | 320 ps | 5 pins at 321.4 ps (open) | signoff2 |
+| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff2, check-scan |
+| detailed route | no violation | 0, 389,053 um, 777,140 vias | signoff2 |
+| DRC, LVS, grid, routing | clean | clean (DRC on the deck's 54 windows) | signoff2 |
+| static IR drop | 3% per rail | 7.40% VDD, 7.66% VSS (missed) | signoff2 |
+| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff2 |
+| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 | signoff2 |
+| utilization (cells over core less macros) | | 53.4% | signoff2, check-util |
+| SLVT share | at most 25% of cells | 2.5% | signoff2, check-util |
+| synthesized cells / placed cells | 100,000 (locked) | 70,142 / 76,718 | signoff2 |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
 synthesis (runs/synth_count.rst): `RS_PAR` stays at 3, the lowest setting, and nothing is
@@ -55,23 +56,25 @@ padded or cut.
 
 ## Open items
 
-- Run signoff1's layout has the clk_q bypass mux turned MX in an R0 row, which cuts it off from
-  the grid and shorts VDD to VSS on M1 (grid, routing, LVS; IR not measured). The ECO stage that
-  turns it stopped on DRT-1231 at an untouched pin; the tree hooks now set the orientation, and
-  the next run starts again from the tree.
-- Shift-mode hold misses by up to 104 ps (link FIFO pointers into their synchronizers) and
-  shift-mode output hold by up to 63 ps: the flow's constraints hold `scan_en` at 0, so the flow
-  repairs func mode alone, and the shift constraints lack the synchronizer hold exception.
-- `scan_in[14]` and `scan_out[4]` reach logic without a port buffer.
-- No `runs/signoff.csv` is recorded yet, so the sign-off `record` check is open.
+- Static IR drop is 7.40% on VDD and 7.66% on VSS against 3%, worst at the deskew buffers on
+  the west edge. The drop is 1.6 to 7.4% across the die and its cause is not traced yet; one
+  source point a bump on M9 and the M8 and M9 strap width are the first suspects.
+- Five pins on one steering net (`u_steer/place4376`, BUFx10 with 95 loads) are 1.4 ps over the
+  fast corner's 320 ps slew limit in both modes. The flow repairs slew only in its slow-corner
+  sessions.
+- The sign-off `rtl` check calls 45 lane merge registers different and 54 unmatched, and leaves
+  588 points undecided. The flow's synthesis joins the lane merge's four lane words into two of
+  double width, and the check pairs registers by name; a yosys induction proof of the lane merge,
+  run while diagnosing this, with the widened names mapped back found all 566 points equal. The
+  fix, packed lane arrays or no widening, waits for the next synthesis.
+- No `runs/signoff.csv` is recorded yet; `make signoff` now passes `--record`.
 - The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
   in shift mode, no budget. The specification gives them 40% of their clock's period, and
   `signoff/pending` lists the items.
-- On the netlists of the trial tree and of run signoff1 the sign-off `rtl` check found 45 registers whose next state
-  differs from the RTL, all in the lane merge: byte positions 5 to 9 of lane 1 and their tags
-  (`u_merge.lane_bytes[1][40]` to `[79]`, `u_merge.lane_tags[1][5]` to `[9]`), and left 532
-  points undecided. The bench passes on the RTL and on both netlists, so no case reaches a
-  difference. The cause is not found yet.
+- Shift-mode hold repair added 1,486 hold buffers, most of them on the link outputs, whose
+  byte-clock trees are some 170 ps shorter than the clk_h tree in shift mode.
+- `make signoff` has not yet run uninterrupted on one commit from a clean checkout: run signoff2
+  took fixes between stages (above).
 - The parser can drop a parser word when several picture starts or discards fall within a few
   words of each other at full rate. The drop is counted as an MTP framing loss and the parser
   restarts as after a resynchronization. No bench case reaches it.
@@ -111,11 +114,11 @@ damaged database that it must reject.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
-| `make tree`, `cts` | clock tree built and balanced at SS, then repaired at SS, FF and SS |
-| `make route` | global route, repair at global-route parasitics one corner a session, detailed route |
-| `make eco` | cells that a script placed take their row's orientation, and their nets are routed again |
+| `make tree`, `cts` | clock tree built and balanced at SS, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS |
+| `make route` | global route, the same repair sessions at global-route parasitics, detailed route |
+| `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
-| `make signoff` | `make final`, the project's own checks, their failing cases and the whole sign-off |
+| `make signoff` | `make final`, the project's own checks, their failing cases and the whole sign-off, recorded in `runs/signoff.csv` |
 | `make own-checks`, `own-checks-bad` | the own checks alone, on the final layout |
 | `make timing` | worst setup slack per clock of the placed design, into `runs/` |
 | `make bumps` | the bump sites of the sign-off configuration's `[power]` sources |
