@@ -27,8 +27,10 @@ module lane_merge (
   logic        take;
   logic        push;
   logic        flush_pending;
-  logic [7:0]  lane_bytes [4][DEPTH];
-  logic        lane_tags [4][DEPTH];
+  // packed, so that synthesis keeps one register per lane byte and does not merge the lanes
+  // into a wider memory
+  logic [3:0][DEPTH-1:0][7:0] lane_bytes;
+  logic [3:0][DEPTH-1:0]      lane_tags;
   logic [7:0]  word_bytes [4][6];
   logic        word_tags [4][6];
 
