@@ -32,9 +32,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # floorplan
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.8
-export CORE_MARGIN = 2
+# The outline that 56% starting utilization gave at the RTL freeze, fixed so that the grid and
+# the bump sites stay where they are when synthesis changes the cell area.
+export DIE_AREA = 0 0 178.548 143.638
+export CORE_AREA = 2.052 2.16 176.526 141.48
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
