@@ -10,8 +10,8 @@ gds = "build/flow/results/asap7/cheonan_css/base/6_final.gds"
 # Assumed bump sites of the specification's floorplan section, each on the nearest M9 strap of
 # its rail. Written by flow/bumps.tcl from the floorplan database (BUMPS_ODB, BUMPS_OUT).
 [power]
-sources.VDD = [["M9", 6.052, 25.000], ["M9", 70.852, 25.000], ["M9", 114.052, 25.000], ["M9", 157.252, 25.000], ["M9", 27.652, 75.000], ["M9", 92.452, 75.000], ["M9", 135.652, 75.000], ["M9", 6.052, 125.000], ["M9", 70.852, 125.000], ["M9", 114.052, 125.000], ["M9", 157.252, 125.000]]
-sources.VSS = [["M9", 47.252, 25.000], ["M9", 90.452, 25.000], ["M9", 133.652, 25.000], ["M9", 68.852, 75.000], ["M9", 112.052, 75.000], ["M9", 155.252, 75.000], ["M9", 47.252, 125.000], ["M9", 90.452, 125.000], ["M9", 133.652, 125.000]]
+sources.VDD = [["M9", 13.052, 25.000], ["M9", 61.052, 25.000], ["M9", 115.052, 25.000], ["M9", 163.052, 25.000], ["M9", 37.052, 75.000], ["M9", 85.052, 75.000], ["M9", 139.052, 75.000], ["M9", 13.052, 125.000], ["M9", 61.052, 125.000], ["M9", 115.052, 125.000], ["M9", 163.052, 125.000]]
+sources.VSS = [["M9", 40.052, 25.000], ["M9", 88.052, 25.000], ["M9", 136.052, 25.000], ["M9", 64.052, 75.000], ["M9", 112.052, 75.000], ["M9", 160.052, 75.000], ["M9", 40.052, 125.000], ["M9", 88.052, 125.000], ["M9", 136.052, 125.000]]
 
 [[mode]]
 name = "func"
