@@ -20,6 +20,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+# The flow repairs slew and capacitance at placement alone, and a heavy net read 321 ps against
+# 320 at the fast corner after routing, so each session repairs them first with a margin.
+if {$repair_mode eq "func"} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 repair_timing_helper -$::env(REPAIR_CHECK)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
