@@ -226,7 +226,8 @@ and link B in the south half.
      - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 Signals inside the block route on M2 to M7. The power grid uses M1 and M2 followpins, straps on
-M5 and M6, and straps on M7, M8 and M9, with M8 and M9 carrying power alone. Every metal layer
+M5 and M6, and straps on M7, M8 and M9, with M8 and M9 carrying power alone (2 um straps, one of
+each rail every 6 um, whose M9 straps are the block's supply pins). Every metal layer
 of the kit is taken by the block's signals or grid, so chip signals go around the block. The
 static IR drop of at most 3% per rail is analysed with each rail fed at assumed bump sites on M9
 on a 50 um staggered pitch. The chip must feed the block's M9 straps at least that densely, and

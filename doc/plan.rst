@@ -821,7 +821,8 @@ Floorplan
 =========
 
 The core is near-square at 1.25:1, wide, sized for 56% starting utilization of cells and
-macros. Utilization of a placed or routed design is the area of standard cells, taps included
+macros at the RTL freeze and fixed from then on: the die is 178.548 x 143.638 um and the core
+runs from (2.052, 2.16) to (176.526, 141.48) um. Utilization of a placed or routed design is the area of standard cells, taps included
 and fillers and decaps left out, over the core area less the macro outlines. The SLVT share is
 counted by instances of kit cells, ties included and taps, fillers, decaps and macros left out,
 and is at most 25%. Data flows west to east. Lanes 0 and 1 and link A occupy the north half, lanes 2 and 3
@@ -851,9 +852,47 @@ and link B the south half, and the parser sits in the middle.
 
 Macros keep R0 or MY so that their M4 pins face their logic. They sit on the manufacturing grid
 with a 2 um halo, and a channel beside a macro is at least 14 um wide or closed. Soft blockages
-keep logic out of channel mouths. Signals route on M2 to M7. The grid uses M1 and M2 followpins,
-M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 carrying power alone. Macro grids join
-each macro's M4 rails with M5.
+keep logic out of channel mouths. Signals route on M2 to M7.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of each rail (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - followpins on the cell rows
+   * - M5
+     - 0.12
+     - 5.4 (1.08 over a macro)
+     - joins the rails and each macro's M4 rails
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.544
+     - 5.4
+     - shared with signals
+   * - M8, M9
+     - 2.0
+     - 6.0
+     - power alone, 1 um between the rails
+
+For static IR each rail is fed at assumed bump sites on a 50 um staggered pitch, at the nearest
+point of one of its M9 straps, and each macro adds 1.5 mW (256x64 and 128x64) or 0.6 mW (32x46
+and 64x64) to its Liberty power. At about 71 mW the block draws 100 mA, or some 11 mA a site.
+From a point feed the current spreads over the M8 and M9 mesh with a drop of about
+I Rs ln(r/r0) / 2 pi, where Rs is the mesh's sheet resistance for one rail (0.401 ohm a square
+times pitch over width), r0 is the feed's half width and r the distance to the next site. With
+1.6 um straps at 21.6 um (Rs = 5.4 ohm) that term alone came to about 4.6% of the 0.7 V supply,
+and with 2 um straps at 6 um (Rs = 1.2 ohm) it is about 1%. The deck allows M8 and M9 no wider
+than 2 um and wants 1 um beside a strap that wide. A macro draws its current through its M4
+rails, and the core's 5.4 um M5 pitch crossed a 6 um wide regfile with one strap of each rail, so
+each macro has M5 straps of its own at 1.08 um, joined to the M6 straps above.
 
 Clock tree
 ==========
