@@ -13,6 +13,25 @@ start the clk_ln data paths stay registers of their own in the synthesized netli
 (``divider_copy_h`` and ``divider_copy_q`` in ``1_2_yosys.v``); they were not merged with the
 divider.
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 2f6922e
+     - ``rtl/lane_merge.sv``: the lane byte and tag buffers are packed arrays
+     - The rtl check of run signoff2 found 45 lane merge registers different and 54 unmatched.
+       The flow's synthesis had joined the four lane words of each unpacked buffer into two
+       memory words of double width, so a register name held other lanes than the RTL's. The
+       logic is unchanged, and the bench of the sign-off command passed 15 of 15 on it.
+
+From 2f6922e the floorplan no longer derives the outline from the synthesized area. The die and
+core below are fixed in the flow's configuration.
+
 Die outline
 -----------
 
