@@ -79,6 +79,8 @@ foreach {divider bypass} {divider_h u_h_mux divider_q u_q_mux} {
   set register [$block findInst u_clock_gen/u_$divider/u_flop]
   set mux [$block findInst u_clock_gen/$bypass/u_and_or]
   lassign [$register getLocation] x y
+  # locked before the tree, and the legalizer may have flipped the divider since
+  $mux setPlacementStatus PLACED
   $mux setOrient [$register getOrient]
   $mux setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
   $mux setPlacementStatus LOCKED
