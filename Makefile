@@ -167,12 +167,13 @@ ci-early:
 ci-floorplan:
 	$(CHECK)
 
-# the check must catch a turned macro, a pin on the wrong edge, a broken chain and a
-# cell without supply
+# the check must catch a turned macro, a taller die, a pin on the wrong edge, a broken chain
+# and a cell without supply
 ci-floorplan-bad:
 	! $(CHECK) CHECK_CASE=$(CURDIR)/tests/cases/floorplan_bad/mutate.tcl > $(WORK_HOME)/floorplan_bad.log 2>&1
 	grep -q "FAIL  .* keeps R0 or MY" $(WORK_HOME)/floorplan_bad.log
-	grep -q "FAIL  pins on their interface's edge" $(WORK_HOME)/floorplan_bad.log
+	grep -q "FAIL  die and core outline" $(WORK_HOME)/floorplan_bad.log
+	grep -q "FAIL  pins on their interface's edge.*rx0_data\[0\] (east)" $(WORK_HOME)/floorplan_bad.log
 	grep -q "FAIL  chain 0 reaches" $(WORK_HOME)/floorplan_bad.log
 	grep -q "FAIL  1 supply pins off their net" $(WORK_HOME)/floorplan_bad.log
 

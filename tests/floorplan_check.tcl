@@ -24,10 +24,15 @@ proc microns {value} {
 }
 
 # flow settings
-check {$::env(CORE_UTILIZATION) == 56} "starting utilization is set to 56% ($::env(CORE_UTILIZATION))"
-check {abs($::env(CORE_ASPECT_RATIO) - 0.8) < 1e-6} "core aspect ratio is set to 1.25:1 wide"
 check {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"} \
   "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+# outline of the RTL freeze
+set die [$block getDieArea]
+set outline [format "%.3f %.3f %.3f %.3f %.3f %.3f" [microns [$die dx]] [microns [$die dy]] \
+  [microns [[$block getCoreArea] xMin]] [microns [[$block getCoreArea] yMin]] \
+  [microns [[$block getCoreArea] xMax]] [microns [[$block getCoreArea] yMax]]]
+check {$outline eq "178.548 143.638 2.052 2.160 176.526 141.480"} "die and core outline ($outline)"
 
 # outline and utilization
 set core [$block getCoreArea]

@@ -41,3 +41,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# a die 1 um taller than the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::Rect taller_die 0 0 [$die xMax] [expr {[$die yMax] + 1000}]]
