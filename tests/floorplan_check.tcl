@@ -225,9 +225,10 @@ proc scan_loads {net target} {
   return [lsort -unique $found]
 }
 
-# whether a net is the given one or is fed from it through buffers
+# whether a net is the given one or is fed from it through buffers; placement's repair strings
+# more than 30 buffers in a row on scan_en
 proc fed_by {net source} {
-  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     if {$net eq $source} {
       return 1
     }
