@@ -9,3 +9,5 @@ signoff1,2026-12-24,clean checkout of 3523e4c,global route,0.004,0.0,0.010,0,,
 signoff1,2026-12-24,clean checkout of 3523e4c,detailed route,,,,0,0,
 signoff2,2026-12-24,clean checkout of 8fe87c5 brought to da04971 before the tree repair,global route,0.004,0.0,0.010,0,,
 signoff2,2026-12-24,same checkout brought to ee53fa1 from the ECO stage,sign-off (extracted SS),0.064,0.0,0.003,0,0,10280
+signoff3,2026-12-24,clean checkout of 94c49af brought to db19aa1 from the tree stage,global route,0.003,0.0,0.010,0,,
+signoff3,2026-12-24,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330

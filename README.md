@@ -8,47 +8,49 @@ right slices on link B, each line as one compressed-pixel long packet with a new
 CRC-16. It is one flat block, `cheonan_css`, implemented in ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/signoff2.png" width="360" alt="routed design, run signoff2, M4 to M7">
+<img src="runs/signoff3.png" width="360" alt="routed design, run signoff3, M4 to M7">
 
-The picture is the routed design of run signoff2 on M4 to M7 with the M5 to M7 straps: the
+The picture is the routed design of run signoff3 on M4 to M7 with the M5 to M7 straps: the
 codeword buffers sit on the north and south edges west of centre, the deskew buffers in a
 column beside the lanes on the west, the chunk buffers east of centre and the link FIFOs on the
 east edge, with the link pins beside them.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at a3f884d (runs/rtl_freeze.rst). Run
-signoff2 (runs/signoff2.rst) built it with `make signoff` from a clean checkout of 8fe87c5, which
-took two fixes (53fafaf, da04971) before the stages that read them and, after the first GDS,
-the port net renaming of the ECO stage (34dd496) and the pending list of ee53fa1; the stages before
-each change kept their stamps. The whole `signoff run` in func and shift mode ended SIGNOFF
-FAIL with 24 checks passed, ir failed, and rtl, electrical, sdc and record open on their
-`signoff/pending` rows. Every figure below is from that run unless the row says otherwise.
+The design is **not signed off**. The RTL was frozen at a3f884d, and the lane merge changed after
+it at 2f6922e for a reason from the rtl check (runs/rtl_freeze.rst). Run signoff3
+(runs/signoff3.rst) built it with `make signoff` from a clean checkout of 94c49af; after the
+tree hook stopped on a locked cell, the checkout was brought to db19aa1 and `make signoff` went
+on from the tree stage, the earlier stages keeping their stamps. The whole `signoff run` in func
+and shift mode ended SIGNOFF FAIL with 24 checks passed. Static IR, the fast-corner slew and the
+record then passed, and ir, electrical and record failed only on their old pending rows, which
+are removed. rtl failed on its random runs (below) and sdc stayed open on its pending rows. Every
+figure below is from that run unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff1, bench (frozen RTL) |
-| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 on the final netlist | signoff2 |
+| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff3, bench |
+| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 on the final netlist | signoff3 |
 | decoder latency (requirement 10) | at most 9 clk_h cycles | 8 | decoder unit bench assertion |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff2, mutants |
-| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff1, coverage (frozen RTL) |
-| setup slack, func, SS / TT / FF (extracted) | no violation | +64 / +203 / +259 ps | signoff2 |
-| hold slack, func, SS / TT / FF | no violation | +3 / +10 / +4 ps | signoff2 |
-| setup and hold slack, shift, SS / TT / FF | no violation | setup +768 / +822 / +853 ps, hold +4 / +8 / +4 ps | signoff2 |
-| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 336 / 367 / 375 ps | signoff2, check-clock |
-| skew within each domain, SS | 80 ps | 10 / 62 / 38 ps (macro clock pins included) | signoff2, check-clock |
-| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -40 to 50 ps at SS, -25 to 64 ps at FF (func) | signoff2, runs/clock_skew_signoff2.txt |
-| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff2 |
-| slew at FF | 320 ps | 5 pins at 321.4 ps (open) | signoff2 |
-| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff2, check-scan |
-| detailed route | no violation | 0, 389,053 um, 777,140 vias | signoff2 |
-| DRC, LVS, grid, routing | clean | clean (DRC on the deck's 54 windows) | signoff2 |
-| static IR drop | 3% per rail | 7.40% VDD, 7.66% VSS (missed) | signoff2 |
-| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff2 |
-| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 | signoff2 |
-| utilization (cells over core less macros) | | 53.4% | signoff2, check-util |
-| SLVT share | at most 25% of cells | 2.5% | signoff2, check-util |
-| synthesized cells / placed cells | 100,000 (locked) | 70,142 / 76,718 | signoff2 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff3, mutants |
+| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff3, coverage |
+| setup slack, func, SS / TT / FF (extracted) | no violation | +34 / +256 / +310 ps | signoff3 |
+| hold slack, func, SS / TT / FF | no violation | +5 / +12 / +7 ps | signoff3 |
+| setup and hold slack, shift, SS / TT / FF | no violation | setup +778 / +829 / +858 ps, hold +1.4 / +6 / +7 ps | signoff3 |
+| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 331 / 381 / 377 ps | signoff3, check-clock |
+| skew within each domain, SS | 80 ps | 11 / 57 / 38 ps (macro clock pins included) | signoff3, check-clock |
+| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -35 to 66 ps at SS, -23 to 62 ps at FF (func) | signoff3, runs/clock_skew_signoff3.txt |
+| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff3 |
+| slew, every corner and mode | 320 ps | 271 ps at SS, 261 ps at FF | signoff3 |
+| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff3, check-scan |
+| detailed route | no violation | 0, 390,494 um, 783,441 vias | signoff3 |
+| DRC, LVS, grid, routing | clean | clean (DRC on the deck's 54 windows) | signoff3 |
+| static IR drop | 3% per rail | 1.49% VDD, 2.16% VSS | signoff3 |
+| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff3 |
+| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 (fixed since baf0861) | signoff3 |
+| utilization (cells over core less macros) | | 53.6% | signoff3, check-util |
+| SLVT share | at most 25% of cells | 3.1% | signoff3, check-util |
+| synthesized cells / placed cells | 100,000 (locked) | 70,483 / 77,220 | signoff3 |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
 synthesis (runs/synth_count.rst): `RS_PAR` stays at 3, the lowest setting, and nothing is
@@ -56,25 +58,19 @@ padded or cut.
 
 ## Open items
 
-- Static IR drop is 7.40% on VDD and 7.66% on VSS against 3%, worst at the deskew buffers on
-  the west edge. The drop is 1.6 to 7.4% across the die and its cause is not traced yet; one
-  source point a bump on M9 and the M8 and M9 strap width are the first suspects.
-- Five pins on one steering net (`u_steer/place4376`, BUFx10 with 95 loads) are 1.4 ps over the
-  fast corner's 320 ps slew limit in both modes. The flow repairs slew only in its slow-corner
-  sessions.
-- The sign-off `rtl` check calls 45 lane merge registers different and 54 unmatched, and leaves
-  588 points undecided. The flow's synthesis joins the lane merge's four lane words into two of
-  double width, and the check pairs registers by name; a yosys induction proof of the lane merge,
-  run while diagnosing this, with the widened names mapped back found all 566 points equal. The
-  fix, packed lane arrays or no widening, waits for the next synthesis.
-- No `runs/signoff.csv` is recorded yet; `make signoff` now passes `--record`.
+- The sign-off `rtl` check proves 8,935 of 8,945 registers, all outputs and all macro inputs
+  equal to the RTL. Its 10 undecided points (the gearboxes' `fill[0]` and `fill[1]` and two
+  parser registers) rest on 64 random runs, which found 465 differences, the first in cycle 0
+  on points that the proof calls equal. The cause is not traced yet; `signoff/pending` lists it.
 - The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
   in shift mode, no budget. The specification gives them 40% of their clock's period, and
   `signoff/pending` lists the items.
-- Shift-mode hold repair added 1,486 hold buffers, most of them on the link outputs, whose
-  byte-clock trees are some 170 ps shorter than the clk_h tree in shift mode.
-- `make signoff` has not yet run uninterrupted on one commit from a clean checkout: run signoff2
-  took fixes between stages (above).
+- Shift-mode hold repair added 1,545 hold buffers in run signoff3, most of them on the link
+  outputs, whose byte-clock trees are shorter than the clk_h tree in shift mode.
+- `make signoff` has not yet run uninterrupted on one commit from a clean checkout: run signoff3
+  went on from the tree stage after a fix to the tree hook (above).
+- Placement's repair strings more than 30 buffers in a row on `scan_en`. Shift-mode timing is
+  met, but the net is not built as a tree.
 - The parser can drop a parser word when several picture starts or discards fall within a few
   words of each other at full rate. The drop is counted as an MTP framing loss and the parser
   restarts as after a resynchronization. No bench case reaches it.
