@@ -110,7 +110,7 @@ damaged database that it must reject.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
-| `make tree`, `cts` | clock tree built and balanced at SS, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS |
+| `make tree`, `cts` | clock tree built and balanced at SS, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS; each functional session repairs slew and capacitance first with a 5% margin |
 | `make route` | global route, the same repair sessions at global-route parasitics, detailed route |
 | `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
