@@ -61,7 +61,9 @@ padded or cut.
 - The sign-off `rtl` check proves 8,935 of 8,945 registers, all outputs and all macro inputs
   equal to the RTL. Its 10 undecided points (the gearboxes' `fill[0]` and `fill[1]` and two
   parser registers) rest on 64 random runs, which found 465 differences, the first in cycle 0
-  on points that the proof calls equal. The cause is not traced yet; `signoff/pending` lists it.
+  on points that the proof calls equal. The cause is not traced yet. All four lanes differ in the
+  first cycle, so the first suspect is the divided clocks' start phase in the random runs rather
+  than the gearboxes, whose `fill[1:0]` stay 0 after reset. `signoff/pending` lists the item.
 - The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
   in shift mode, no budget. The specification gives them 40% of their clock's period, and
   `signoff/pending` lists the items.
