@@ -77,8 +77,9 @@ The whole ``signoff run`` in func and shift mode ended:
 
 Of the checks that failed, ir, electrical and record failed only on pending rows that nothing
 matched any more: static IR, the fast-corner slew and the record now pass, and the rows were
-removed. ``signoff run --only ir,electrical`` on the same layout with the new pending list then
-passed both (13 of 13 and 2 of 2 items); record can be judged only in a whole run. The rtl check now proves 8,935 of 8,945 registers' next states, all 220 outputs and all
+removed. ``signoff run --only ir,electrical,record`` on the same layout with the new pending list then
+passed ir (2 of 2 items) and electrical (13 of 13). Its record item ended in an error ("the
+checks that ran gave no figure"), since it needs the figures of a whole run. The rtl check now proves 8,935 of 8,945 registers' next states, all 220 outputs and all
 1,596 macro inputs equal to the RTL, where signoff2 had 219 registers different. Its 10 undecided
 points (the four gearboxes' ``fill[0]`` and ``fill[1]``, ``pending_ok_q`` and ``pps_reject`` of
 the parser) rest on 64 random runs, and these found 465 differences, the first in cycle 0 on
