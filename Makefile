@@ -146,7 +146,7 @@ signoff-run:
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
-CI_STEPS = ci-signoff ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS = ci-signoff ci-model ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -154,6 +154,11 @@ ci:
 
 ci-signoff:
 	signoff run signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants
+
+# the reference model's unit tests, and the bench cases compared with what the model writes
+ci-model:
+	cd model && $${PYTHON_EXE:-python3} -m unittest -q test_model
+	$${PYTHON_EXE:-python3} model/make_cases.py --check > /dev/null
 
 # the four-state and divider-phase simulations need no layout
 ci-sims:

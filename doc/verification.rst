@@ -97,8 +97,10 @@ timing.
      - timing
    * - Gearbox
      - A frame starts at a control block after lock. A control block at any other place is a
-       framing error. Blocks with an invalid header inside a locked frame are delivered as
-       received, and the decoder judges their symbols.
+       framing error and starts a new frame there. A data block where the control block is due
+       is a framing error, and framing waits for the next control block. Blocks with an invalid
+       header inside a locked frame are delivered as received, and the decoder judges their
+       symbols.
      - rule
    * - Deskew
      - After all four lanes are locked, deskew aligns on the first frame whose markers on every
@@ -437,7 +439,7 @@ the names of the stale files when any differs. The command also prints, for each
 size, packets, counts and payload rate. A case over 1 MiB is refused.
 
 The unit tests of the model run with ``python3 -m unittest`` in ``model/`` and take about one
-second.
+second. ``make ci-model`` runs them and ``make_cases.py --check``, and ``make ci`` includes it.
 
 .. list-table:: Unit tests
    :header-rows: 1
@@ -461,3 +463,7 @@ second.
      - link words, ``keep``, ``last`` and ``mark`` of a short packet, a short stream from lanes
        to link words, and MTP headers with a wrong check: one inside a line is ignored, and two
        in a row lose MTP framing once
+   * - Lane framing
+     - a data block where the control block is due is a framing error, and the next frame
+       starts at the next control block; a control block in mid-frame is a framing error and
+       starts a frame there

@@ -133,6 +133,11 @@ def lane_front_end(bits):
             trace.events.append((time, "control block out of place"))
             frame = [position]
             frame_start = time
+        elif header == DATA_HEADER and not frame:
+            # a data block where the control block is due: a frame error, and framing waits for
+            # the next control block
+            trace.events.append((time, "data block where a control block is due"))
+            frame = None
         else:
             if not frame:
                 frame_start = time

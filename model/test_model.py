@@ -1,10 +1,12 @@
 import random
 import unittest
 
+import numpy as np
+
 import codes
 import rs
-from frame import MTP_SLOTS
-from receive import link_words, receive
+from frame import BLOCK_BITS, CONTROL_HEADER, DATA_HEADER, FRAME_BLOCKS, HEADER_BITS, MTP_SLOTS
+from receive import lane_front_end, link_words, receive
 from transmit import Transmitter
 
 
@@ -191,6 +193,32 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(result.resyncs, 1)
         for packet, line in zip(result.packets[0::2], transmitter.lines):
             self.assertEqual(packet.payload, b"".join(line.chunks[:2]))
+
+
+class LaneFramingTest(unittest.TestCase):
+    @staticmethod
+    def _blocks(headers):
+        bits = []
+        for header in headers:
+            bits += [(header >> k) & 1 for k in range(HEADER_BITS)] + [0] * (BLOCK_BITS - HEADER_BITS)
+        return np.array(bits, dtype=np.uint8)
+
+    def test_data_block_where_control_is_due(self):
+        # plan, framing: a data block where the control block is due is a frame error, and
+        # framing waits for the next control block
+        frame = [CONTROL_HEADER] + [DATA_HEADER] * (FRAME_BLOCKS - 1)
+        headers = [DATA_HEADER] * 10 + frame + [DATA_HEADER] * FRAME_BLOCKS + frame + [CONTROL_HEADER, DATA_HEADER]
+        trace = lane_front_end(self._blocks(headers))
+        starts = [lane_frame.start_bit // BLOCK_BITS for lane_frame in trace.frames]
+        self.assertEqual(starts, [10, 10 + 2 * FRAME_BLOCKS])
+        self.assertEqual([text for _, text in trace.events], ["data block where a control block is due"])
+
+    def test_control_block_out_of_place(self):
+        frame = [CONTROL_HEADER] + [DATA_HEADER] * (FRAME_BLOCKS - 1)
+        headers = [DATA_HEADER] * 10 + frame[:20] + frame + [CONTROL_HEADER, DATA_HEADER]
+        trace = lane_front_end(self._blocks(headers))
+        self.assertEqual([lane_frame.start_bit // BLOCK_BITS for lane_frame in trace.frames], [30])
+        self.assertEqual([text for _, text in trace.events], ["control block out of place"])
 
 
 if __name__ == "__main__":

@@ -80,8 +80,6 @@ padded or cut.
   beat counter with one bit inverted, which reaches 124 and 0 on the same steps; a redundant
   term in link B's FIFO reset handshake; and two gearbox resets that reach only a block-error
   tag bit that the deskew stores and never reads.
-- The reference model starts a new frame at a data block where a control block is due, while
-  the specification and the RTL take it as a frame error; no case reaches it.
 
 ## Repository
 
@@ -104,7 +102,8 @@ OpenROAD-flow-scripts with its ASAP7 platform in `/opt/orfs/flow`, Yosys with `r
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 The test command is `make ci` (called by `.ci/run`). It runs `signoff run
-signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants`, the four-state and
+signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants`, the reference model's
+unit tests and a comparison of the bench cases with what the model writes, the four-state and
 divider-phase simulations with their failing cases, the flow through global placement,
 `signoff run --early` on the placed database, and the floorplan and scan check, also on a
 damaged database that it must reject.
