@@ -11,3 +11,5 @@ signoff2,2026-12-24,clean checkout of 8fe87c5 brought to da04971 before the tree
 signoff2,2026-12-24,same checkout brought to ee53fa1 from the ECO stage,sign-off (extracted SS),0.064,0.0,0.003,0,0,10280
 signoff3,2026-12-24,clean checkout of 94c49af brought to db19aa1 from the tree stage,global route,0.003,0.0,0.010,0,,
 signoff3,2026-12-24,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330
+signoff4,2026-12-25,clean checkout of 7b7c201 (uninterrupted make signoff),global route,0.003,0.0,0.010,0,,
+signoff4,2026-12-25,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330

@@ -8,49 +8,50 @@ right slices on link B, each line as one compressed-pixel long packet with a new
 CRC-16. It is one flat block, `cheonan_css`, implemented in ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/signoff3.png" width="360" alt="routed design, run signoff3, M4 to M7">
+<img src="runs/signoff3.png" width="360" alt="routed design, runs signoff3 and signoff4, M4 to M7">
 
-The picture is the routed design of run signoff3 on M4 to M7 with the M5 to M7 straps: the
-codeword buffers sit on the north and south edges west of centre, the deskew buffers in a
-column beside the lanes on the west, the chunk buffers east of centre and the link FIFOs on the
-east edge, with the link pins beside them.
+The picture is the routed design of runs signoff3 and signoff4 on M4 to M7 with the M5 to M7
+straps (`flow/layout_picture.py` wrote the same file from both runs' GDS): the codeword buffers
+sit on the north and south edges west of centre, the deskew buffers in a column beside the
+lanes on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with
+the link pins beside them.
 
 ## Targets and results
 
 The design is **not signed off**. The RTL was frozen at a3f884d, and the lane merge changed after
-it at 2f6922e for a reason from the rtl check (runs/rtl_freeze.rst). Run signoff3
-(runs/signoff3.rst) built it with `make signoff` from a clean checkout of 94c49af; after the
-tree hook stopped on a locked cell, the checkout was brought to db19aa1 and `make signoff` went
-on from the tree stage, the earlier stages keeping their stamps. The whole `signoff run` in func
-and shift mode ended SIGNOFF FAIL with 24 checks passed. Static IR, the fast-corner slew and the
-record then passed, and ir, electrical and record failed only on their old pending rows, which
-are removed. rtl failed on its random runs (below) and sdc stayed open on its pending rows. Every
-figure below is from that run unless the row says otherwise.
+it at 2f6922e for a reason from the rtl check (runs/rtl_freeze.rst). Run signoff4
+(runs/signoff4.rst) built it with `make signoff NUM_CORES=12` from a clean checkout of 7b7c201,
+uninterrupted, in 3 h 19 min, and the whole `signoff run` in func and shift mode ended **SIGNOFF
+OPEN** with 26 checks passed: rtl is open on its random runs and sdc on the port budgets that
+the locked limits lack (both below, and in `signoff/pending`). Run signoff4 repeats run signoff3
+exactly: the same global-route database, final DEF and netlist. Later commits change the
+reference model, its tests, `make ci` and documents, not the RTL, the constraints or the flow.
+Every figure below is from run signoff4.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff3, bench |
-| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 on the final netlist | signoff3 |
+| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff4, bench |
+| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 on the final netlist | signoff4 |
 | decoder latency (requirement 10) | at most 9 clk_h cycles | 8 | decoder unit bench assertion |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff3, mutants |
-| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff3, coverage |
-| setup slack, func, SS / TT / FF (extracted) | no violation | +34 / +256 / +310 ps | signoff3 |
-| hold slack, func, SS / TT / FF | no violation | +5 / +12 / +7 ps | signoff3 |
-| setup and hold slack, shift, SS / TT / FF | no violation | setup +778 / +829 / +858 ps, hold +1.4 / +6 / +7 ps | signoff3 |
-| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 331 / 381 / 377 ps | signoff3, check-clock |
-| skew within each domain, SS | 80 ps | 11 / 57 / 38 ps (macro clock pins included) | signoff3, check-clock |
-| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -35 to 66 ps at SS, -23 to 62 ps at FF (func) | signoff3, runs/clock_skew_signoff3.txt |
-| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff3 |
-| slew, every corner and mode | 320 ps | 271 ps at SS, 261 ps at FF | signoff3 |
-| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff3, check-scan |
-| detailed route | no violation | 0, 390,494 um, 783,441 vias | signoff3 |
-| DRC, LVS, grid, routing | clean | clean (DRC on the deck's 54 windows) | signoff3 |
-| static IR drop | 3% per rail | 1.49% VDD, 2.16% VSS | signoff3 |
-| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff3 |
-| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 (fixed since baf0861) | signoff3 |
-| utilization (cells over core less macros) | | 53.6% | signoff3, check-util |
-| SLVT share | at most 25% of cells | 3.1% | signoff3, check-util |
-| synthesized cells / placed cells | 100,000 (locked) | 70,483 / 77,220 | signoff3 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff4, mutants |
+| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff4, coverage |
+| setup slack, func, SS / TT / FF (extracted) | no violation | +34 / +256 / +310 ps | signoff4 |
+| hold slack, func, SS / TT / FF | no violation | +4.9 / +12 / +6.5 ps | signoff4 |
+| setup and hold slack, shift, SS / TT / FF | no violation | setup +778 / +829 / +858 ps, hold +1.4 / +6 / +7 ps | signoff4 |
+| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 331 / 381 / 377 ps | signoff4, check-clock |
+| skew within each domain, SS | 80 ps | 11 / 57 / 38 ps (macro clock pins included) | signoff4, check-clock |
+| skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -35 to 66 ps at SS, -23 to 62 ps at FF (func) | signoff4, runs/clock_skew_signoff4.txt |
+| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff4 |
+| slew, every corner and mode | 320 ps | 271 ps at SS, 261 ps at FF | signoff4 |
+| scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff4, check-scan |
+| detailed route | no violation | 0, 390,494 um, 783,441 vias | signoff4 |
+| DRC, LVS, grid, routing | clean | clean (DRC on the deck's 54 windows) | signoff4 |
+| static IR drop | 3% per rail | 1.49% VDD, 2.16% VSS | signoff4 |
+| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff4 |
+| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 (fixed since baf0861) | signoff4 |
+| utilization (cells over core less macros) | | 53.6% | signoff4, check-util |
+| SLVT share | at most 25% of cells | 3.1% | signoff4, check-util |
+| synthesized cells / placed cells | 100,000 (locked) | 70,483 / 77,220 | signoff4 |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
 synthesis (runs/synth_count.rst): `RS_PAR` stays at 3, the lowest setting, and nothing is
@@ -60,17 +61,17 @@ padded or cut.
 
 - The sign-off `rtl` check proves 8,935 of 8,945 registers, all outputs and all macro inputs
   equal to the RTL. Its 10 undecided points (the gearboxes' `fill[0]` and `fill[1]` and two
-  parser registers) rest on 64 random runs, which found 465 differences, the first in cycle 0
-  on points that the proof calls equal. The cause is not traced yet. All four lanes differ in the
-  first cycle, so the first suspect is the divided clocks' start phase in the random runs rather
-  than the gearboxes, whose `fill[1:0]` stay 0 after reset. `signoff/pending` lists the item.
+  parser registers) rest on 64 random runs, which find 465 differences, the first in cycle 0
+  on points that the proof calls equal. The cause is not found. Two reruns of the check on
+  scratch copies ruled out the macros' start state (models started at zero: the same 465) and
+  found the decoders' copies of `read_set`, which synthesis makes when it merges the register
+  into a small array's read port, to be part of it (without them: 372, the first again in cycle
+  0); runs/signoff4.rst gives both. `signoff/pending` lists the item.
 - The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
   in shift mode, no budget. The specification gives them 40% of their clock's period, and
   `signoff/pending` lists the items.
-- Shift-mode hold repair added 1,545 hold buffers in run signoff3, most of them on the link
+- Shift-mode hold repair added 1,545 hold buffers in run signoff4, most of them on the link
   outputs, whose byte-clock trees are shorter than the clk_h tree in shift mode.
-- `make signoff` has not yet run uninterrupted on one commit from a clean checkout: run signoff3
-  went on from the tree stage after a fix to the tree hook (above).
 - Placement's repair strings more than 30 buffers in a row on `scan_en`. Shift-mode timing is
   met, but the net is not built as a tree.
 - The parser can drop a parser word when several picture starts or discards fall within a few
