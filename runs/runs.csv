@@ -13,3 +13,4 @@ signoff3,2026-12-24,clean checkout of 94c49af brought to db19aa1 from the tree s
 signoff3,2026-12-24,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330
 signoff4,2026-12-25,clean checkout of 7b7c201 (uninterrupted make signoff),global route,0.003,0.0,0.010,0,,
 signoff4,2026-12-25,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330
+synth_named,2026-12-25,e556150 with the synthesis hook of 40187c0 (scratch checkout),global route,0.002,0.0,0.002,0,,

@@ -115,5 +115,41 @@ first in cycle 0 on the deskew buffers' ``ren_in`` and a decoder syndrome regist
   The rtl check on run signoff4's placed database, run the same way, gave the 465 differences
   of the final layout, so the placed database stands in for the final one in this check.
 
-The cause is not found. The next suspects are the 72 solver registers that have no RTL name
-and the divided clocks' start phase in the random runs.
+A third rerun found the cause. With the canonicalize hook of synthesis also running ``opt``,
+``wreduce``, ``peepopt`` and ``bmuxmap`` ahead of the memory pass, the solvers' constant tables no
+longer become ROMs either, and the netlist keeps no register without an RTL name (8,856
+registers, against 8,932 with 76 unnamed). ``signoff run --only rtl,equiv`` and ``--only
+size,gatesim,structure,crossings`` on a scratch copy whose ``[files] odb`` named the placed
+database of that synthesis gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 58 s
+   FAIL  rtl          7 of 8 items passed, 1457 s
+         fail pending/random: nothing fails under the pending row cheonan_css:rtl:random: remove the row
+         note: not a full proof: 10 of 28446 compare points rest on 20000 random cycles
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 60 s
+   PASS  crossings    7 of 7 items passed, 200 s
+   PASS  gatesim      18 of 18 items passed, 279 s
+
+The random runs found no difference, so the differences came with the registers that synthesis
+had merged into memory read ports: the random runs evidently do not start them equal to their
+RTL partners, as the proof takes them. The hook change is committed (40187c0), and the
+rtl random row has left the pending list. The 10 undecided points still rest on the random
+runs, which now pass.
+
+The same synthesis gave 71,108 cells (70,483 before) and 13,584 um2 (13,555). At placement
+(``make timing``, ideal clocks, SS) the worst setup slack was +10 ps on clk_h (a decoder's error
+counter; +62 ps in signoff4), +170 ps on clk_ln (+144) and +241 ps on clk_q (+209). After the
+tree and its repair sessions the last session's report gave setup +6.9 ps and hold +1.4 ps
+(signoff4: +8.9 and +8.8 ps), with
+4,189 hold buffers at FF in func mode and 505 and 543 in shift mode (signoff4: 4,681, 762 and
+781).
+
+The same checkout (e556150 with the hook lines that 40187c0 committed) was taken on through
+global route at 12 threads: no overflow, 513,925 um (519,258 in signoff4), and after the last
+repair session setup +1.65 ps and hold +2.0 ps (signoff4: +2.8 and +10.2 ps), with 254 further
+hold buffers at FF and 9 and 29 in shift mode (signoff4: 120, 2 and 0). In all, 5,529 hold
+buffers against 6,346. Detailed routing was stopped as it began: a whole ``make signoff`` on
+the new synthesis is still to run.

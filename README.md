@@ -24,9 +24,14 @@ it at 2f6922e for a reason from the rtl check (runs/rtl_freeze.rst). Run signoff
 uninterrupted, in 3 h 19 min, and the whole `signoff run` in func and shift mode ended **SIGNOFF
 OPEN** with 26 checks passed: rtl is open on its random runs and sdc on the port budgets that
 the locked limits lack (both below, and in `signoff/pending`). Run signoff4 repeats run signoff3
-exactly: the same global-route database, final DEF and netlist. Later commits change the
-reference model, its tests, `make ci` and documents, not the RTL, the constraints or the flow.
-Every figure below is from run signoff4.
+exactly: the same global-route database, final DEF and netlist. Every figure below is from run
+signoff4.
+
+Since 7b7c201, synthesis maps small register arrays and constant tables to registers and logic
+before Yosys's synth script (40187c0), so that no register is left without an RTL name. That
+change answers the rtl check's random-run failure (below), and has been taken through global
+route, not yet through a whole `make signoff` (runs/signoff4.rst). Other later commits change
+the reference model, its tests, `make ci` and documents, not the RTL or the constraints.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,14 +64,13 @@ padded or cut.
 
 ## Open items
 
-- The sign-off `rtl` check proves 8,935 of 8,945 registers, all outputs and all macro inputs
-  equal to the RTL. Its 10 undecided points (the gearboxes' `fill[0]` and `fill[1]` and two
-  parser registers) rest on 64 random runs, which find 465 differences, the first in cycle 0
-  on points that the proof calls equal. The cause is not found. Two reruns of the check on
-  scratch copies ruled out the macros' start state (models started at zero: the same 465) and
-  found the decoders' copies of `read_set`, which synthesis makes when it merges the register
-  into a small array's read port, to be part of it (without them: 372, the first again in cycle
-  0); runs/signoff4.rst gives both. `signoff/pending` lists the item.
+- The sign-off `rtl` check of run signoff4 failed on its random runs (465 differences from cycle
+  0) and is on that run's pending list. The differences came with 76 registers that Yosys's
+  memory pass had merged into small arrays' and tables' read ports, leaving them without an RTL
+  name: on the placed database of a synthesis without them (40187c0), the random runs found none
+  and every rtl item passed, the stale pending row aside. The row has left `signoff/pending`; a
+  whole run on the new synthesis has not been made. The check's 10 undecided points (the
+  gearboxes' `fill[0]` and `fill[1]`, two parser registers) still rest on the random runs.
 - The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
   in shift mode, no budget. The specification gives them 40% of their clock's period, and
   `signoff/pending` lists the items.
