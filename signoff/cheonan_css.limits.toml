@@ -65,6 +65,22 @@ modes = ["func"]
 output_ns = [0.0, 1.9]
 load_ff = 10.0
 
+# Scan ports carry nothing in func mode; each keeps the tester's 40% of its chain clock's
+# period outside the block, measured against the clock of the chain that it feeds or ends.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Scan shift: the tester drives and strobes every port against test_clk with 40% of its
+# period outside the block.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -73,3 +89,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_stream_gbps"
 min = 27.5
+
+# Die outline that 56% starting utilization gave at the RTL freeze: 178.548 x 143.638 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25650
