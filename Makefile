@@ -141,8 +141,10 @@ own-checks:
 own-checks-bad:
 	$(call run_all,$(OWN_CHECKS_BAD),own checks on damaged inputs)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; without it the run is compared with the file
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/cheonan_css.toml --record
+	signoff run signoff/cheonan_css.toml $(SIGNOFF_FLAGS)
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
