@@ -91,6 +91,7 @@
       "+test=params",
       "+test=config",
       "+test=alloc",
+      "+test=burst",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]

@@ -5,9 +5,9 @@ from pathlib import Path
 
 import rs
 from codes import crc16
-from frame import CLK_LN_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header, slots_for
+from frame import CLK_LN_NS, DSI_WORD_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header, slots_for
 from receive import receive
-from transmit import Schedule, Transmitter
+from transmit import BUFFER_GAP_NS, Schedule, Transmitter
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -130,6 +130,46 @@ def region(tx, frames):
     start = tx.frame_of(tx.slots) + 1
     tx.stuffing_until_frame(start)
     return start, start + frames
+
+
+def place(tx, mtp, position):
+    # stuffing up to a global slot that carries stream
+    slot = mtp * MTP_SLOTS + position
+    index = tx.schedule.stream_index_at(slot)
+    if index < tx.slots or tx.schedule.global_slot(index) != slot:
+        raise RuntimeError(f"slot {position} of MTP {mtp} is passed or carries no stream")
+    tx.stuffing_until_slot(index)
+
+
+def buffer_free(tx):
+    # the line about to start reuses the link buffer of the last line but one
+    valid = [line for line in tx.lines if line.valid]
+    if len(valid) > 1:
+        earlier = valid[-2]
+        free = tx.time_ns(earlier.last) + DSI_WORD_NS * earlier.words + BUFFER_GAP_NS
+        if tx.time_ns(tx.slots) < free:
+            raise RuntimeError(f"line at stream slot {tx.slots} reuses a busy buffer")
+
+
+def both_buffers_free(tx):
+    # stuffing until both link buffers are free, for a group of two lines
+    valid = [line for line in tx.lines if line.valid][-2:]
+    tx.stuffing_until_ns(max((tx.time_ns(line.last) + DSI_WORD_NS * line.words + BUFFER_GAP_NS
+                              for line in valid), default=0.0))
+
+
+def short_picture(tx):
+    buffer_free(tx)
+    return tx.line(2, 1, 1, 0, pad=False)
+
+
+def discarded_line(tx, index):
+    # A line without its row start flag where a row starts is discarded on both links, so it
+    # takes no link buffer.
+    line = tx.line(2, 1, 1, index, row_start=False, pad=False)
+    line.valid = False
+    line.words = 0
+    return line
 
 
 # cases
@@ -376,6 +416,59 @@ def case_resets():
     return tx, {"resyncs": 0, "config_errors": 0, "lines": 52}
 
 
+def case_burst():
+    # Pictures of one line of two 1-byte chunks at 36 of 64 slots. Until MTP 96 the allocation
+    # alternates between slots 28 to 63 and 1 to 36, so that 72 stream slots follow each other
+    # with only an MTP header between them.
+    first = 70
+    region = 26
+    moves = [(first + k, 1 if k % 2 else 28, 36) for k in range(1, region + 1)]
+    tx = Transmitter(9, skews=(200, 0, 400, 540), schedule=Schedule(28, 36, moves))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+
+    # Parameter set, picture, a line lost on both links and the next picture, early in a
+    # burst of 72 slots. Each group starts at its own place modulo six slots.
+    mtp = first
+    for place_modulo in range(6):
+        both_buffers_free(tx)
+        while (mtp - first) % 2 or mtp * MTP_SLOTS + 28 < tx.schedule.global_slot(tx.slots):
+            mtp += 1
+        start = mtp * MTP_SLOTS + 34
+        place(tx, mtp, 34 + (place_modulo - start) % 6)
+        tx.pps(128, 1, 1, 2)
+        short_picture(tx)
+        discarded_line(tx, 1)
+        short_picture(tx)
+        mtp += 2
+    if mtp >= first + region:
+        raise RuntimeError("the region of 72-slot bursts is too short")
+
+    # The same group ends in the last six stream slots before two MTP headers with a wrong
+    # check, so that MTP framing is lost a few slots after the picture start. The first stream
+    # word after the hunt carries a parameter set, a picture and three lost lines.
+    mtp = first + region + 2
+    for place_modulo in range(6):
+        both_buffers_free(tx)
+        while (mtp + 1) * MTP_SLOTS - 16 < tx.schedule.global_slot(tx.slots) + 6:
+            mtp += 1
+        end = (mtp + 1) * MTP_SLOTS - 1
+        place(tx, mtp, MTP_SLOTS - 16 - (end - place_modulo) % 6)
+        tx.pps(128, 1, 1, 2)
+        short_picture(tx)
+        discarded_line(tx, 1)
+        short_picture(tx)
+        tx.mtp_check_error(mtp)
+        tx.mtp_check_error(mtp + 1)
+        start = (mtp + 3) * MTP_SLOTS + 28
+        place(tx, mtp + 3, 28 + (place_modulo - start) % 6)
+        tx.pps(128, 1, 1, 2)
+        short_picture(tx)
+        for index in (1, 3, 5):
+            discarded_line(tx, index)
+        mtp += 4
+    tx.finish()
+    return tx, {"resyncs": 6, "config_errors": 0, "lines": 30}
+
 CASES = {
     "workload": case_workload,
     "ready": case_ready,
@@ -385,6 +478,7 @@ CASES = {
     "config": case_config,
     "alloc": case_alloc,
     "resets": case_resets,
+    "burst": case_burst,
 }
 
 
