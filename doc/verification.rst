@@ -207,6 +207,14 @@ layout and by the first synthesis.
      - The allocation moves from slots 28 to 63 to slots 1 to 36 inside a line of 1,024-byte
        chunks, giving 72 stream slots with only an MTP header between them.
      - D4
+   * - burst
+     - Pictures of one line of two 1-byte chunks. Six groups of a parameter set, a picture, a
+       line without its row start flag and the next picture lie early in bursts of 72 stream
+       slots, from an allocation that alternates between slots 28 to 63 and 1 to 36. Six more
+       groups end a few slots before two MTP headers with a wrong check, and the first stream
+       word after the new MTP lock carries a parameter set, a picture and three lines without
+       their row start flag. Each group starts at its own place modulo six slots.
+     - parser word hold (below)
    * - resets, seeds 1 and 2
      - 26 pictures of two lines, each with its own parameter set, long enough for the bench's
        resets: each link reset alone in mid-packet, ``rst_n`` alone with the link FIFOs filled,
@@ -274,6 +282,15 @@ on the frame at which the lanes were aligned, which the model does not fix. A fa
 depends on its place in a parser word is therefore repeated at all six places. MTP headers,
 64 slots apart, reach only every other place for one alignment, so the lock case realigns in
 frames of both parities and repeats its wrong checks after each realignment.
+
+The parser ends a pass early at a picture start or a discarding line start that follows
+delivered slots in the same word, and at a picture start right after a parameter set, which
+holds the word for a second cycle when the set ended in the pass before. The word is then parsed
+again in the next cycle, and the word behind it waits. Each group of the burst case brings three
+to five such ends into at most seven consecutive clk_q cycles. The burst run fails on the RTL.
+The parser drops 23 words, one or two in every group of the 72-slot bursts, in three of the six
+groups before a framing loss and in all six after it. Each drop is counted as an MTP framing
+loss, and link B misses two lines (pictures 1 and 22) that no counter reports.
 
 Case files
 ==========
@@ -417,6 +434,14 @@ left both links before the lanes end.
      - 0
      - 0
      - 181 KiB
+   * - burst
+     - 8,845
+     - 30
+     - 30
+     - 30
+     - 6
+     - 30
+     - 114 KiB
    * - resets
      - 24,677
      - 52
@@ -426,7 +451,7 @@ left both links before the lanes end.
      - 0
      - 447 KiB
 
-The nine runs drive about 207,000 clk_ln cycles of lanes in all, the resets case twice.
+The ten runs drive about 216,000 clk_ln cycles of lanes in all, the resets case twice.
 
 Regeneration
 ============
