@@ -210,10 +210,11 @@ layout and by the first synthesis.
    * - burst
      - Pictures of one line of two 1-byte chunks. Six groups of a parameter set, a picture, a
        line without its row start flag and the next picture lie early in bursts of 72 stream
-       slots, from an allocation that alternates between slots 28 to 63 and 1 to 36. Six more
-       groups end a few slots before two MTP headers with a wrong check, and the first stream
-       word after the new MTP lock carries a parameter set, a picture and three lines without
-       their row start flag. Each group starts at its own place modulo six slots.
+       slots, from an allocation that alternates between slots 28 to 63 and 1 to 36. Six
+       groups fill such a burst with a parameter set, a picture, 13 lines that each skip a line
+       number and the next picture. Six more groups end a few slots before two MTP headers with
+       a wrong check, and the first stream word after the new MTP lock carries a parameter set,
+       a picture and three lost lines. Each group starts at its own place modulo six slots.
      - parser word hold (below)
    * - resets, seeds 1 and 2
      - 26 pictures of two lines, each with its own parameter set, long enough for the bench's
@@ -286,11 +287,11 @@ frames of both parities and repeats its wrong checks after each realignment.
 The parser ends a pass early at a picture start or a discarding line start that follows
 delivered slots in the same word, and at a picture start right after a parameter set, which
 holds the word for a second cycle when the set ended in the pass before. The word is then parsed
-again in the next cycle, and the word behind it waits. Each group of the burst case brings three
-to five such ends into at most seven consecutive clk_q cycles. The burst run fails on the RTL.
-The parser drops 23 words, one or two in every group of the 72-slot bursts, in three of the six
-groups before a framing loss and in all six after it. Each drop is counted as an MTP framing
-loss, and link B misses two lines (pictures 1 and 22) that no counter reports.
+again in the next cycle, and the word behind it waits. The groups of the burst case bring three
+to five such ends within 24 stream slots, or one every four slots over 64 slots in the dense
+groups. The burst run fails on the RTL. The parser drops 46 words in 19 of the 24 groups, and
+counts each drop as an MTP framing loss. Five pictures are neither sent nor counted as lost on both
+links, and two more on link B.
 
 Case files
 ==========
@@ -435,13 +436,13 @@ left both links before the lanes end.
      - 0
      - 181 KiB
    * - burst
-     - 8,845
-     - 30
-     - 30
-     - 30
+     - 10,165
+     - 42
+     - 42
+     - 42
      - 6
-     - 30
-     - 114 KiB
+     - 108
+     - 132 KiB
    * - resets
      - 24,677
      - 52
@@ -451,7 +452,7 @@ left both links before the lanes end.
      - 0
      - 447 KiB
 
-The ten runs drive about 216,000 clk_ln cycles of lanes in all, the resets case twice.
+The ten runs drive about 217,000 clk_ln cycles of lanes in all, the resets case twice.
 
 Regeneration
 ============

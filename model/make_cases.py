@@ -417,11 +417,11 @@ def case_resets():
 
 
 def case_burst():
-    # Pictures of one line of two 1-byte chunks at 36 of 64 slots. Until MTP 96 the allocation
+    # Pictures of one line of two 1-byte chunks at 36 of 64 slots. Until MTP 122 the allocation
     # alternates between slots 28 to 63 and 1 to 36, so that 72 stream slots follow each other
     # with only an MTP header between them.
     first = 70
-    region = 26
+    region = 52
     moves = [(first + k, 1 if k % 2 else 28, 36) for k in range(1, region + 1)]
     tx = Transmitter(9, skews=(200, 0, 400, 540), schedule=Schedule(28, 36, moves))
     tx.stuffing_until_frame(LEAD_IN_FRAMES)
@@ -438,6 +438,22 @@ def case_burst():
         tx.pps(128, 1, 1, 2)
         short_picture(tx)
         discarded_line(tx, 1)
+        short_picture(tx)
+        mtp += 2
+
+    # Parameter set, picture, 13 lost lines and the next picture in one burst of 72 slots,
+    # each lost line a jump in the line number, so that a line start that ends a parser pass
+    # comes every four slots.
+    for place_modulo in range(6):
+        both_buffers_free(tx)
+        while (mtp - first) % 2 or mtp * MTP_SLOTS + 28 < tx.schedule.global_slot(tx.slots):
+            mtp += 1
+        start = mtp * MTP_SLOTS + 28
+        place(tx, mtp, 28 + (place_modulo - start) % 6)
+        tx.pps(128, 1, 1, 2)
+        short_picture(tx)
+        for index in range(1, 27, 2):
+            discarded_line(tx, index)
         short_picture(tx)
         mtp += 2
     if mtp >= first + region:
@@ -467,7 +483,7 @@ def case_burst():
             discarded_line(tx, index)
         mtp += 4
     tx.finish()
-    return tx, {"resyncs": 6, "config_errors": 0, "lines": 30}
+    return tx, {"resyncs": 6, "config_errors": 0, "lines": 42}
 
 CASES = {
     "workload": case_workload,
