@@ -459,9 +459,9 @@ def case_burst():
     if mtp >= first + region:
         raise RuntimeError("the region of 72-slot bursts is too short")
 
-    # The same group ends in the last six stream slots before two MTP headers with a wrong
-    # check, so that MTP framing is lost a few slots after the picture start. The first stream
-    # word after the hunt carries a parameter set, a picture and three lost lines.
+    # A group as in the first set ends in the last six stream slots before two MTP headers
+    # with a wrong check, so that MTP framing is lost a few slots after the picture start. The
+    # first stream word after the hunt carries a parameter set, a picture and three lost lines.
     mtp = first + region + 2
     for place_modulo in range(6):
         both_buffers_free(tx)
@@ -484,6 +484,7 @@ def case_burst():
         mtp += 4
     tx.finish()
     return tx, {"resyncs": 6, "config_errors": 0, "lines": 42}
+
 
 CASES = {
     "workload": case_workload,
