@@ -95,6 +95,10 @@ eco: route
 
 final: eco
 	$(call stage,final,eco,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(MAKE) --no-print-directory pictures
+
+# pictures and worst paths of a final database
+include flow/final_reports.mk
 
 # the project's own checks; each tests/*.mk adds its targets to OWN_CHECKS and the
 # demonstrations that they fail on a damaged input to OWN_CHECKS_BAD

@@ -10,7 +10,7 @@ boxes = []
 with open(boxes_file) as text:
     for line in text:
         kind, *numbers = line.split()
-        boxes.append((kind, *map(float, numbers)))
+        boxes.append((kind, *map(float, numbers[:4])))
 die = next(box for box in boxes if box[0] == "die")
 scale = width / (die[3] - die[1])
 height = int((die[4] - die[2]) * scale) + 1
