@@ -45,4 +45,55 @@ check-clock-bad:
 	grep -q "^FAIL  clk_h skew .* latest u_gearbox0/pair_" $(CLOCK_REPORTS)/clock_bad.txt
 	grep -q "^FAIL  clk_ln>clk_h skew .* -> u_gearbox0/pair_" $(CLOCK_REPORTS)/clock_bad.txt
 
+# divider phase on the final netlist
+# The divider, its reset synchronizer and the bypass muxes are simulated as laid out, in the
+# whole final netlist with zero-delay cell models that Yosys writes from the kit's Liberty.
+DIVIDER_NETLIST ?= $(RESULTS)/$(CLOCK_STAGE).v
+DIVIDER_RUN ?= this build
+DIVIDER_WORK = $(CLOCK_REPORTS)/divider_netlist
+DIVIDER_KIT_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+DIVIDER_MODELS = $(DIVIDER_WORK)/cells.v tests/scan_shift/icg_cells.v $(wildcard tb/macros/*.v)
+DIVIDER_TRACE = $${PYTHON_EXE:-python3} tests/divider/phase_trace.py
+
+OWN_CHECKS += check-divider-netlist
+OWN_CHECKS_BAD += check-divider-netlist-bad
+
+.PHONY: check-divider-netlist check-divider-netlist-bad
+
+# cells without a function in Liberty (the clock gates) take their model from the scan bench
+$(DIVIDER_WORK)/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(DIVIDER_KIT_LIBS); write_verilog -noattr $@"
+
+# $(1) name of the run, $(2) netlist
+define divider_netlist
+echo "netlist $(2)"; \
+test -f $(2) || { echo "FAIL  no netlist"; exit 1; }; \
+iverilog -g2012 -DNETLIST -s divider_tb -o $(DIVIDER_WORK)/$(1).vvp $(DIVIDER_MODELS) $(2) \
+  tests/divider/divider_tb.sv > $(DIVIDER_WORK)/$(1)_compile.txt 2>&1 \
+  || { cat $(DIVIDER_WORK)/$(1)_compile.txt; exit 1; }; \
+vvp -n $(DIVIDER_WORK)/$(1).vvp +vcd=$(DIVIDER_WORK)/$(1).vcd
+endef
+
+check-divider-netlist: $(DIVIDER_WORK)/cells.v
+	@( $(call divider_netlist,final,$(DIVIDER_NETLIST)) ) > $(CLOCK_REPORTS)/divider_netlist.txt 2>&1; \
+	cat $(CLOCK_REPORTS)/divider_netlist.txt; \
+	grep -q '^DIVIDER PASS' $(CLOCK_REPORTS)/divider_netlist.txt || exit 1; \
+	$(DIVIDER_TRACE) $(DIVIDER_WORK)/final.vcd "$(DIVIDER_RUN)" build/divider_phase.txt build/divider_phase.png
+
+# the h and q divider outputs are swapped at their bypass muxes, so clk_h runs at a quarter
+# and clk_q at half the clk_ln rate
+check-divider-netlist-bad: $(DIVIDER_WORK)/cells.v
+	@test -f $(DIVIDER_NETLIST) || { echo "check-divider-netlist-bad: no $(DIVIDER_NETLIST)"; false; }
+	$${PYTHON_EXE:-python3} tests/cases/divider_netlist_bad/swap_muxes.py $(DIVIDER_NETLIST) $(DIVIDER_WORK)/swapped.v
+	@( $(call divider_netlist,swapped,$(DIVIDER_WORK)/swapped.v) ) > $(CLOCK_REPORTS)/divider_netlist_bad.txt 2>&1; \
+	report=$(CLOCK_REPORTS)/divider_netlist_bad.txt; \
+	if ! grep -q '^DIVIDER PASS' $$report \
+	  && grep -q '^DIVIDER FAIL: power-up: clk_h rise 1 on E5, expected E3' $$report \
+	  && grep -q '^DIVIDER FAIL: power-up: clk_q rise 1 on E3, expected E5' $$report; then \
+	  echo "pass  the divider-phase check fails on the swapped mux inputs"; \
+	else \
+	  cat $$report; echo "FAIL  the divider-phase check did not fail on the swapped mux inputs"; exit 1; \
+	fi
+
 .DEFAULT_GOAL := $(CLOCK_GOAL)

@@ -91,12 +91,33 @@ module divider_tb;
   logic rst_h;
   logic rst_q;
 
+`ifdef NETLIST
+  // The final netlist is flat and repair renames nets, so the clocks are taken at the mux
+  // cells. Synthesis merges rst_q into rst_h, which is the same register.
+  assign clk_ln_root = dut.\u_clock_gen/u_root_mux/u_and_or .Y;
+  assign clk_h = dut.\u_clock_gen/u_h_mux/u_and_or .Y;
+  assign clk_q = dut.\u_clock_gen/u_q_mux/u_and_or .Y;
+  assign rst_ln = dut.rst_ln;
+  assign rst_h = dut.rst_h;
+  assign rst_q = dut.rst_h;
+`else
   assign clk_ln_root = dut.clk_ln_root;
   assign clk_h = dut.clk_h;
   assign clk_q = dut.clk_q;
   assign rst_ln = dut.rst_ln;
   assign rst_h = dut.rst_h;
   assign rst_q = dut.rst_q;
+`endif
+
+  // waveform
+  initial begin
+    string vcd;
+    if ($value$plusargs("vcd=%s", vcd)) begin
+      $dumpfile(vcd);
+      $dumpvars(1, clk_ln, rst_n, test_clk, test_mode, clk_ln_root, clk_h, clk_q, rst_ln, rst_h,
+                rst_q, st_clk);
+    end
+  end
 
   // clocks
   initial
