@@ -79,3 +79,33 @@ scheme = "qualified"
 from = ["u_fifo_a.side_mark", "u_fifo_a.side_last", "u_fifo_a.side_size", "u_fifo_b.side_mark", "u_fifo_b.side_last", "u_fifo_b.side_size"]
 to = ["u_fifo_a.rd_mark", "u_fifo_a.rd_last", "u_fifo_a.head_size", "u_fifo_b.rd_mark", "u_fifo_b.rd_last", "u_fifo_b.head_size"]
 reason = "sideband of a FIFO entry, written on clk_h and loaded on the byte clock only once the synchronized write pointer shows the entry"
+
+[[fault]]
+name = "sync_stage_removed"
+patch = "tests/cases/fault_sync_stage/link_fifo.patch"
+build = "make synth NUM_CORES=2 && rm -f build/flow/results/asap7/cheonan_css/base/6_final.odb && cp build/flow/results/asap7/cheonan_css/base/1_synth.odb build/flow/results/asap7/cheonan_css/base/6_final.odb"
+fails = "crossings:synchroniser/u_fifo_a.link_request"
+
+[[fault]]
+name = "divider_phase_reset"
+patch = "tests/cases/fault_divider_reset/clock_gen.patch"
+command = "make check-divider"
+says = "DIVIDER FAIL: power-up: clk_q rise 0 on E3, expected E1"
+
+[[fault]]
+name = "divider_late_q"
+build = "patch -s -p1 < tests/cases/divider_bad/clock_gen.patch"
+command = "make check-divider"
+says = "DIVIDER FAIL: power-up: clk_q rise 0 on E2, expected E1"
+
+[[fault]]
+name = "divider_muxes_swapped"
+build = "python3 tests/cases/divider_netlist_bad/swap_muxes.py build/flow/results/asap7/cheonan_css/base/6_final.v build/swapped.v && mv build/swapped.v build/flow/results/asap7/cheonan_css/base/6_final.v"
+command = "make check-divider-netlist"
+says = "DIVIDER FAIL: power-up: clk_h rise 1 on E5, expected E3"
+needs = ["build/flow/results/asap7/cheonan_css/base/6_final.v"]
+
+[[fault]]
+name = "slice_index_ignored"
+patch = "tests/cases/fault_slice_index/parser_packets.patch"
+fails = "bench"
