@@ -68,6 +68,7 @@ puts $report "parasitics: $parasitics"
 puts $report "arrival: mean of early and late clock arrival at each sink from the $root_pin pin, in ps"
 puts $report "insertion: mean arrival over a domain's registers"
 puts $report "skew: latest less earliest sink, macro clock pins included"
+puts $report "crossing skew: capture less launch arrival for each pair of sinks that a timed path joins, a clock gate's enable captured at its clock pin"
 if {$mode eq "shift"} {
   puts $report "clock gates: test enables held at 0 in this session, since OpenSTA clocks nothing behind a gate whose test enable is 1"
 }
@@ -95,9 +96,10 @@ proc ps {seconds} {
 
 # Follows a clock from its mux output through buffers, inverters and clock gates to the
 # register and macro clock pins that it reaches, and stops at the other clocks' muxes.
-# Returns the sinks and every pin passed on the way.
+# Returns the sinks, every pin passed on the way and the clock pins of the clock gates.
 proc walk_tree {root stops macro_masters} {
   set sinks {}
+  set gates {}
   set passed [list $root]
   set drivers [list $root]
   set seen {}
@@ -128,6 +130,9 @@ proc walk_tree {root stops macro_masters} {
       if {[llength $outputs]} {
         lappend passed {*}$outputs
         lappend drivers {*}$outputs
+        if {[string match ICG* [get_name [$instance cell]]]} {
+          lappend gates $pin
+        }
       } elseif {[get_property $pin is_register_clock] || [get_name [$instance cell]] in $macro_masters} {
         lappend sinks $pin
       } else {
@@ -136,7 +141,7 @@ proc walk_tree {root stops macro_masters} {
     }
     $pins finish
   }
-  return [list $sinks $passed]
+  return [list $sinks $passed $gates]
 }
 
 # sinks by domain
@@ -149,13 +154,14 @@ set macro_masters [::clock_arrival::macros]
 set domain_of {}
 set tree_pins {}
 set sinks {}
+set gates_below {}
 foreach domain $domains {
   set mux [dict get $muxes $domain]
   set root [get_pins -quiet $mux/Y]
   if {$root eq ""} {
     error "clock report: no $mux"
   }
-  lassign [walk_tree $root [dict values $muxes] $macro_masters] found passed
+  lassign [walk_tree $root [dict values $muxes] $macro_masters] found passed gated
   foreach pin [get_pins -of_objects [get_cells $mux]] {
     if {[sta::is_clock $pin]} {
       lappend tree_pins $pin
@@ -168,6 +174,7 @@ foreach domain $domains {
     dict set domain_of $name $domain
     dict lappend sinks $domain $pin
   }
+  dict set gates_below $domain $gated
 }
 
 # arrivals
@@ -236,7 +243,32 @@ foreach domain $domains {
     }
   }
 }
-check {$unclocked == 0} "$unclocked clock tree sinks without a clock arrival"
+
+# clock gates
+# A gate captures its enable at its clock pin, which the crossing pairs below take as a sink.
+# It takes no part in the insertion delay or the skew of its domain.
+set gate_pins {}
+foreach domain $domains {
+  foreach pin [dict get $gates_below $domain] {
+    set name [get_full_name $pin]
+    set clocks [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict size $clocks] != 1} {
+      incr unclocked
+      puts "no single clock at $name"
+      continue
+    }
+    set clock [lindex [dict keys $clocks] 0]
+    if {($mode eq "func" && $clock ne $domain) || ($mode eq "shift" && $clock ne "test_clk")} {
+      incr misplaced
+      puts "$name below the $domain mux is clocked by $clock"
+    }
+    dict set domain_of $name $domain
+    dict set clock_of $name $clock
+    dict set arrival $name [ps [dict get [lindex [dict values $clocks] 0] $corner]]
+    lappend gate_pins $name
+  }
+}
+check {$unclocked == 0} "$unclocked clock tree sinks and clock gates without a clock arrival"
 check {$misplaced == 0} "$misplaced sinks clocked other than by their tree's clock"
 
 # insertion delay and skew per domain
@@ -301,28 +333,55 @@ puts $report [join $divider_lines "\n"]
 
 # crossing pairs
 # Skew at a crossing is the capturing sink's arrival less the launching one's, for every
-# pair of sinks that a timed path joins between two of clk_ln, clk_h and clk_q. Divider
-# registers count as clk_ln launches. In shift mode the pairs join former domains.
+# pair of sinks that a timed path joins between two of clk_ln, clk_h and clk_q. A clock
+# gate's enable counts as captured at the gate. Divider registers count as clk_ln launches.
+# In shift mode the pairs join former domains, and a gate's enable, which its test enable
+# overrides there, is left out. Every timed endpoint is taken, and a launch
+# or capture that is neither a sink nor a gate of the five trees fails the check, so that
+# no crossing goes unmeasured. Output ends are left out: their reference pin is a register's,
+# and they capture nothing.
 set related {clk_ln clk_h clk_q}
 foreach name $divider {
   dict set domain_of $name clk_ln
 }
+set gate_set {}
+foreach name $gate_pins {
+  dict set gate_set $name 1
+}
 set pairs {}
+set endpoints 0
+set unmeasured 0
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint] {
   set clock_path [$path target_clk_path]
-  if {![$path is_check] || $clock_path eq "NULL"} {
+  set endpoint [get_full_name [$path pin]]
+  if {[$path is_output_delay] || ([$path is_path_delay] && $clock_path eq "NULL")} {
+    continue
+  }
+  if {$clock_path eq "NULL"} {
+    incr unmeasured
+    puts "unmeasured capture: $endpoint without a clock path"
     continue
   }
   set capture [get_full_name [$clock_path pin]]
-  if {![dict exists $domain_of $capture] || [dict get $domain_of $capture] ni $related \
-      || ![dict exists $arrival $capture]} {
+  if {![dict exists $domain_of $capture] || ![dict exists $arrival $capture]} {
+    incr unmeasured
+    puts "unmeasured capture: $endpoint at $capture"
     continue
   }
   set to [dict get $domain_of $capture]
+  if {$to ni $related || ($mode eq "shift" && [dict exists $gate_set $capture])} {
+    continue
+  }
+  incr endpoints
   foreach start [get_fanin -to [$path pin] -startpoints_only -flat -trace_arcs enabled] {
+    if {[$start is_top_level_port]} {
+      continue
+    }
     set launch [get_full_name $start]
     if {![dict exists $domain_of $launch] || ![dict exists $arrival $launch]} {
+      incr unmeasured
+      puts "unmeasured launch: $launch to $endpoint"
       continue
     }
     set from [dict get $domain_of $launch]
@@ -333,40 +392,44 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
       [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
   }
 }
+check {$unmeasured == 0} "$endpoints timed endpoints in clk_ln, clk_h and clk_q, with [llength $gate_pins] clock gates as sinks; $unmeasured launches or captures outside the trees"
 
+# registers and clock gates that capture are reported and judged apart
 set crossing_count 0
-set row "%-14s %7s %7s %7s  %s"
+set row "%-14s %-9s %7s %7s %7s  %s"
 set table [list "$mode mode, $corner_name corner, $::env(CLOCK_STAGE), parasitics: $parasitics" \
-  [format $row crossing pairs min max "worst pair (launch -> capture)"]]
+  [format $row crossing capture pairs min max "worst pair (launch -> capture)"]]
 foreach from $related {
   foreach to $related {
     if {$from eq $to} {
       continue
     }
-    if {![dict exists $pairs $from>$to]} {
-      lappend table [format $row $from>$to 0 - - -]
-      continue
-    }
-    set low ""
-    set high ""
-    set worst ""
-    dict for {pair skew} [dict get $pairs $from>$to] {
-      if {$low eq "" || $skew < $low} {
-        set low $skew
-      }
-      if {$high eq "" || $skew > $high} {
-        set high $skew
-      }
-      if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
-        set worst [list $skew {*}$pair]
+    set groups [dict create registers {} gates {}]
+    if {[dict exists $pairs $from>$to]} {
+      dict for {pair skew} [dict get $pairs $from>$to] {
+        set kind [expr {[dict exists $gate_set [lindex $pair 1]] ? "gates" : "registers"}]
+        dict lappend groups $kind [list $skew {*}$pair]
       }
     }
-    set count [dict size [dict get $pairs $from>$to]]
-    incr crossing_count $count
-    lappend table [format "%-14s %7d %7.0f %7.0f  %s -> %s" $from>$to $count $low $high \
-      [lindex $worst 1] [lindex $worst 2]]
-    check {max(abs($low), abs($high)) <= $skew_limit} [format "%s skew %.0f to %.0f ps over %d pairs, limit %d; worst %s -> %s" \
-      $from>$to $low $high $count $skew_limit [lindex $worst 1] [lindex $worst 2]]
+    foreach kind {registers gates} {
+      set found [dict get $groups $kind]
+      if {[llength $found] == 0} {
+        if {$kind eq "registers"} {
+          lappend table [format $row $from>$to $kind 0 - - -]
+        }
+        continue
+      }
+      set found [lsort -real -index 0 $found]
+      set low [lindex $found 0 0]
+      set high [lindex $found end 0]
+      set worst [lindex $found [expr {abs($low) > abs($high) ? 0 : "end"}]]
+      set count [llength $found]
+      incr crossing_count $count
+      lappend table [format "%-14s %-9s %7d %7.0f %7.0f  %s -> %s" $from>$to $kind $count $low $high \
+        [lindex $worst 1] [lindex $worst 2]]
+      check {max(abs($low), abs($high)) <= $skew_limit} [format "%s skew %.0f to %.0f ps over %d pairs into %s, limit %d; worst %s -> %s" \
+        $from>$to $low $high $count $kind $skew_limit [lindex $worst 1] [lindex $worst 2]]
+    }
   }
 }
 if {$mode eq "func"} {

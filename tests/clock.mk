@@ -7,9 +7,9 @@ CLOCK_SESSIONS = func_slow func_fast shift_slow shift_fast
 CLOCK_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CLOCK_STAGE=$(CLOCK_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl
 
 OWN_CHECKS += check-clock
-OWN_CHECKS_BAD += check-clock-bad
+OWN_CHECKS_BAD += check-clock-bad check-clock-cover-bad
 
-.PHONY: check-clock check-clock-bad
+.PHONY: check-clock check-clock-bad check-clock-cover-bad
 
 # Each mode and corner gets a session of its own, since with both corners loaded a divided
 # clock takes the slow corner's delay up to its divider at the fast corner too. All four
@@ -27,7 +27,8 @@ check-clock:
 	  grep -s "^FAIL  \|^clock check" $(CLOCK_REPORTS)/clock_$$session.txt \
 	    || echo "no report, see $(CLOCK_REPORTS)/clock_$$session.log"; \
 	done; \
-	{ echo "clock skew at the crossings among clk_ln, clk_h and clk_q, capture less launch arrival, in ps"; \
+	{ echo "clock skew at the crossings among clk_ln, clk_h and clk_q, capture less launch arrival, in ps;"; \
+	  echo "every timed path between two of them, a clock gate's enable captured at the gate's clock pin (func mode)"; \
 	  echo; cat $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_REPORTS)/clock_$(session).skew); \
 	} > $(CLOCK_REPORTS)/clock_skew.txt || failed=$$((failed + 1)); \
 	echo "check-clock: $$failed failed, reports in $(CLOCK_REPORTS)"; \
@@ -44,6 +45,19 @@ check-clock-bad:
 	  > $(CLOCK_REPORTS)/clock_bad.log 2>&1
 	grep -q "^FAIL  clk_h skew .* latest u_gearbox0/pair_" $(CLOCK_REPORTS)/clock_bad.txt
 	grep -q "^FAIL  clk_ln>clk_h skew .* -> u_gearbox0/pair_" $(CLOCK_REPORTS)/clock_bad.txt
+
+# a flop on the clk_ln pin's net, ahead of the root mux, that samples a clk_h register must be
+# found outside the trees, with its crossing from clk_h unmeasured
+check-clock-cover-bad:
+	@test -f $(RESULTS)/$(CLOCK_STAGE).odb || { echo "check-clock-cover-bad: no $(RESULTS)/$(CLOCK_STAGE).odb"; false; }
+	@mkdir -p $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORTS)/clock_cover_bad.*
+	! $(CLOCK_RUN) CLOCK_MODE=func CORNERS=slow RUN_LOG_NAME_STEM=clock_cover_bad \
+	  CLOCK_CASE=$(CURDIR)/tests/cases/clock_unmeasured/early_flop.tcl CLOCK_REPORT=$(CLOCK_REPORTS)/clock_cover_bad.txt \
+	  > $(CLOCK_REPORTS)/clock_cover_bad.log 2>&1
+	grep -q "^FAIL  1 clocked registers outside the five clock trees" $(CLOCK_REPORTS)/clock_cover_bad.txt
+	grep -q "^FAIL  .* timed endpoints in clk_ln, clk_h and clk_q, .*; 1 launches or captures outside the trees" \
+	  $(CLOCK_REPORTS)/clock_cover_bad.txt
 
 # divider phase on the final netlist
 # The divider, its reset synchronizer and the bypass muxes are simulated as laid out, in the
