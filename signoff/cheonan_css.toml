@@ -106,6 +106,27 @@ says = "DIVIDER FAIL: power-up: clk_h rise 1 on E5, expected E3"
 needs = ["build/flow/results/asap7/cheonan_css/base/6_final.v"]
 
 [[fault]]
+name = "slvt_swapped"
+build = "PLANT_DB=build/flow/results/asap7/cheonan_css/base/6_final.odb PLANT_CASE=tests/cases/util_bad/swap_slvt.tcl PLANT_OUT=build/planted.odb openroad -exit -no_init -no_splash tests/plant_case.tcl && mv build/planted.odb build/flow/results/asap7/cheonan_css/base/6_final.odb"
+command = "make check-util"
+says = "FAIL  SLVT share"
+needs = ["build/flow/results/asap7/cheonan_css/base/6_final.odb"]
+
+[[fault]]
+name = "scan_chains_damaged"
+build = "make check-scan-bad && mv build/checks/scan/bad/damaged.v build/flow/results/asap7/cheonan_css/base/6_final.v"
+command = "make check-scan"
+says = "scan shift: 2 of 16 chains fail"
+needs = ["build/flow/results/asap7/cheonan_css/base/6_final.v"]
+
+[[fault]]
+name = "floorplan_mutated"
+build = "PLANT_DB=build/flow/results/asap7/cheonan_css/base/3_3_place_gp.odb PLANT_CASE=tests/cases/floorplan_bad/mutate.tcl PLANT_OUT=build/planted.odb openroad -exit -no_init -no_splash tests/plant_case.tcl && mv build/planted.odb build/flow/results/asap7/cheonan_css/base/3_3_place_gp.odb"
+command = "make ci-floorplan"
+says = "FAIL  chain 0 reaches scan_out[0] through 1 flops"
+needs = ["build/flow/results/asap7/cheonan_css/base/3_3_place_gp.odb"]
+
+[[fault]]
 name = "slice_index_ignored"
 patch = "tests/cases/fault_slice_index/parser_packets.patch"
 fails = "bench"
