@@ -427,8 +427,16 @@ foreach from $related {
       incr crossing_count $count
       lappend table [format "%-14s %-9s %7d %7.0f %7.0f  %s -> %s" $from>$to $kind $count $low $high \
         [lindex $worst 1] [lindex $worst 2]]
-      check {max(abs($low), abs($high)) <= $skew_limit} [format "%s skew %.0f to %.0f ps over %d pairs into %s, limit %d; worst %s -> %s" \
+      set message [format "%s skew %.0f to %.0f ps over %d pairs into %s, limit %d; worst %s -> %s" \
         $from>$to $low $high $count $kind $skew_limit [lindex $worst 1] [lindex $worst 2]]
+
+      # The limit binds the tree's sinks. A gate's clock pin sits a level above the registers
+      # that it gates, so it is early by design, and its enable is held by the gating checks.
+      if {$kind eq "registers"} {
+        check {max(abs($low), abs($high)) <= $skew_limit} $message
+      } else {
+        note "figure $message, not judged: a clock gate is not a sink of the tree"
+      }
     }
   }
 }
