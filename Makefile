@@ -13,7 +13,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* $(LVT_LOGIC) *_ASAP7_75t_SL
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan gplace place timing tree cts route eco final ci clean
+.PHONY: synth floorplan gplace place timing tree cts route eco final ci clean hold-buffers
 
 # A stage runs again only when the content of its inputs or of the stage before it changed.
 # ORFS's own targets go by file dates, so its unconditional steps are called.
@@ -99,6 +99,21 @@ final: eco
 
 # pictures and worst paths of a final database
 include flow/final_reports.mk
+
+# hold buffers of each repair session by endpoint class (session, its input, corner, mode)
+HOLD_SESSIONS = 4_3_cts_hold:4_2_cts_setup:fast:func 4_3_cts_shift_slow:4_3_cts_hold:slow:shift \
+	4_3_cts_shift_fast:4_3_cts_shift_slow:fast:shift 5_1_grt_hold:5_1_grt_setup:fast:func \
+	5_1_grt_shift_slow:5_1_grt_hold:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift
+hold-buffers:
+	@printf 'session\tmode\tcorner\tbuffers\tmacro_input\tcrossing\tlink_output\tscan_hop\tother\n' > $(WORK_HOME)/hold_buffers.tsv
+	@for entry in $(HOLD_SESSIONS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  test -f $(RESULTS)/$$1.odb || continue; \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$3 REPAIR_MODE=$$4 HOLD_SESSION=$$1 HOLD_BEFORE=$$2 \
+	    HOLD_TABLE=$(WORK_HOME)/hold_buffers.tsv RUN_LOG_NAME_STEM=hold_$$1 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl > /dev/null || exit 1; \
+	done
+	@column -t $(WORK_HOME)/hold_buffers.tsv
 
 # the project's own checks; each tests/*.mk adds its targets to OWN_CHECKS and the
 # demonstrations that they fail on a damaged input to OWN_CHECKS_BAD
