@@ -30,7 +30,7 @@ SYNTH_INPUTS = design.json $(DESIGN_FILES) flow/config.mk flow/synth_canonicaliz
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 GPLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/supplies.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl constraints/func.sdc
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc
 REPAIR_INPUTS = flow/cts_repair.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
 FINAL_INPUTS = flow/final_layers.tcl
@@ -55,13 +55,15 @@ bumps: floorplan
 	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_OUT=$(WORK_HOME)/bumps.toml openroad -no_splash -exit flow/bumps.tcl
 	cat $(WORK_HOME)/bumps.toml
 
-# The tree is built and balanced with the slow corner alone. Setup is then repaired at the
+# The tree is built and balanced with the slow corner alone, and the byte clocks' test leg
+# gets its shift-mode delay. Setup is then repaired at the
 # slow corner, hold at the fast corner, shift-mode hold at the slow and the fast corner, and
 # setup again at the slow corner, each in a session with that corner and mode alone.
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
-TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts
+TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
 REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
-	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_shift REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_shift_slow RUN_LOG_NAME_STEM=4_3_cts_shift_slow && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_shift_slow REPAIR_TO=4_3_cts_shift_fast RUN_LOG_NAME_STEM=4_3_cts_shift_fast && \
