@@ -14,3 +14,4 @@ signoff3,2026-12-24,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10
 signoff4,2026-12-25,clean checkout of 7b7c201 (uninterrupted make signoff),global route,0.003,0.0,0.010,0,,
 signoff4,2026-12-25,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330
 synth_named,2026-12-25,e556150 with the synthesis hook of 40187c0 (scratch checkout),global route,0.002,0.0,0.002,0,,
+hold_buffers,2026-12-25,839b30e on the placement of synth_named,global route,0.002,0.0,0.002,0,,
