@@ -95,6 +95,8 @@ Before
      - 2,045
      - 344
 
+Of the 1,545 shift-mode buffers of run signoff4, 1,460 were on link outputs.
+
 The test below starts from run synth_named (the present synthesis through global route),
 which had 5,529 hold buffers:
 
