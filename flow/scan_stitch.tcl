@@ -109,15 +109,14 @@ foreach chain $chains {
   incr index
 }
 
-# scan_en and test_mode are constant in functional mode, so repair leaves their nets alone
-# and some 8,800 scan enables would see one unbuffered net. They are buffered here while
-# their case analysis is lifted.
+# scan_en and test_mode are constant in functional mode, so repair leaves their nets alone.
+# test_mode reaches some 30 pins and is buffered here while its case analysis is lifted.
 estimate_parasitics -placement
-foreach port {scan_en test_mode} {
-  unset_case_analysis [get_ports $port]
-  rsz::repair_net_cmd [get_nets $port] 0 0 0
-  set_case_analysis 0 [get_ports $port]
-}
+unset_case_analysis [get_ports test_mode]
+rsz::repair_net_cmd [get_nets test_mode] 0 0 0
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] scan_en_tree.tcl]
 
 # cells that placement added join the supplies too
 global_connect
