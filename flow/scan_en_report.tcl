@@ -39,36 +39,41 @@ set_input_delay {*}[at_mean_arrival test_clk] -max 4000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports scan_en]
 puts "scan_en on [file tail $::env(SCAN_EN_ODB)]: slow corner, shift mode, $parasitics, $clocks"
 
-# the tree: every load that scan_en reaches, directly or through buffers, with the buffers
-# on its way
+# the tree of a port: every load that it reaches, directly or through buffers, at its depth,
+# with the buffers and nets on its way
+proc trace {port} {
+  set nets {}
+  set buffers {}
+  set sinks {}
+  set queue [list [list [$port getNet] 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    lassign $current net depth
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      } else {
+        lappend sinks [list $term $depth]
+      }
+    }
+  }
+  return [list $nets $buffers $sinks]
+}
+
 set port [$block findBTerm scan_en]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   puts "FAIL  no scan_en net"
   exit 1
 }
-set tree_nets {}
-set tree_buffers {}
-set sinks {}
-set queue [list [list [$port getNet] 0]]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue current]
-  lassign $current net depth
-  lappend tree_nets $net
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend tree_buffers $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$depth + 1}]]
-        }
-      }
-    } else {
-      lappend sinks [list $term $depth]
-    }
-  }
-}
+lassign [trace $port] tree_nets tree_buffers sinks
 
 # scan flops whose SE pin the tree misses
 set enables {}
@@ -125,7 +130,7 @@ if {$unread > 0 || [llength $arrivals] == 0} {
   exit 1
 }
 
-# worst slew against the pin's own limit over every pin of the tree
+# worst slew over every pin of the tree, against the limit of the design's worst slew check
 set worst_slew 0.0
 set worst_pin ""
 foreach net $tree_nets {
@@ -161,6 +166,15 @@ if {[llength $others] > 0} {
   set other_depths [lmap sink $others {lindex $sink 1}]
   puts [format "other loads: %d at depth %d to %d" [llength $others] \
     [tcl::mathfunc::min {*}$other_depths] [tcl::mathfunc::max {*}$other_depths]]
+}
+
+# test_mode stays constant in both modes, so its buffers are only counted
+set port [$block findBTerm test_mode]
+if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+  lassign [trace $port] nets buffers loads
+  set depths [lmap load $loads {lindex $load 1}]
+  puts [format "test_mode: %d buffers, %d loads at depth %d to %d" [llength $buffers] [llength $loads] \
+    [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
 }
 
 if {$failures > 0} {

@@ -19,8 +19,10 @@ while {[llength $queue] > 0} {
   }
 }
 foreach inst $buffers {
-  set net [[$inst findITerm Y] getNet]
   $inst setDoNotTouch 0
+}
+foreach inst $buffers {
+  set net [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
   foreach term [$net getITerms] {
     $term disconnect
