@@ -170,7 +170,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Repair skips scan_en while it is constant, but the buffers are kept from resizing and
 # removal all the same, because any later repair in a mode that times scan_en would string
-# them into a chain again.
+# them into a chain again. They join the supplies first, since global_connect skips a
+# dont-touch instance.
+global_connect
 foreach level $levels {
   foreach buffer $level {
     $buffer setDoNotTouch 1

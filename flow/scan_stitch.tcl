@@ -116,7 +116,7 @@ unset_case_analysis [get_ports test_mode]
 rsz::repair_net_cmd [get_nets test_mode] 0 0 0
 set_case_analysis 0 [get_ports test_mode]
 
-source [file join [file dirname [info script]] scan_en_tree.tcl]
-
 # cells that placement added join the supplies too
 global_connect
+
+source [file join [file dirname [info script]] scan_en_tree.tcl]
