@@ -15,3 +15,4 @@ signoff4,2026-12-25,clean checkout of 7b7c201 (uninterrupted make signoff),globa
 signoff4,2026-12-25,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10330
 synth_named,2026-12-25,e556150 with the synthesis hook of 40187c0 (scratch checkout),global route,0.002,0.0,0.002,0,,
 hold_buffers,2026-12-25,839b30e on the placement of synth_named,global route,0.002,0.0,0.002,0,,
+scan_en_tree,2026-12-25,4ab1eff on the results of synth_named,clock tree and repair,0.008,0.0,0.009,,,10363

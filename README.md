@@ -76,8 +76,9 @@ padded or cut.
   `signoff/pending` lists the items.
 - Shift-mode hold repair added 1,545 hold buffers in run signoff4, most of them on the link
   outputs, whose byte-clock trees are shorter than the clk_h tree in shift mode.
-- Placement's repair strings more than 30 buffers in a row on `scan_en`. Shift-mode timing is
-  met, but the net is not built as a tree.
+- `scan_en` is built as a balanced tree of depth 4 (run scan_en_tree), but the shift
+  constraints hold it at 1, so sign-off does not time it. `make check-scan-en` times it against
+  the tester's 4 ns and has read it only with placement parasitics, up to the clock tree.
 - The parser can drop a parser word when several picture starts or discards fall within a few
   words of each other at full rate. The drop is counted as an MTP framing loss and the parser
   restarts as after a resynchronization. No bench case reaches it.
