@@ -123,14 +123,18 @@ and after the clock tree on hold as well. With every load moved back onto the po
     FAIL  setup and hold met at SE pins
     scan_en report: 3 checks failed
 
+Supplies
+--------
+
+The first global placement of the run predates the connection of the tree buffers to the
+supplies, which ``global_connect`` skipped because they were already dont-touch (ODB-0383 for
+each of the 293), and the floorplan check counted 586 loose supply pins on it. The flow was
+rerun from global placement with the fix (5653262). The floorplan check then passed with 0
+supply pins off their net, no ODB-0383 warning was left, and the placed tree gave the same
+figures as above.
+
 Not checked
 -----------
 
-The run's global placement predates the connection of the tree buffers to the supplies, which
-``global_connect`` skipped because they were already dont-touch. The floorplan check counted
-586 loose supply pins on that database. With the fix (5653262) the same step on the global
-placement of run synth_named passed the floorplan check, 0 supply pins off their net, but
-the flow was not rerun from global placement. The ``global_connect`` after detailed placement
-still warns once for every tree buffer (ODB-0383). Global routing, its repair and detailed
-routing were not reached in this record, and the tree has not been read with extracted
-parasitics.
+Global routing, its repair and detailed routing were not reached in this record, and the tree
+has not been read with extracted parasitics.
