@@ -130,11 +130,13 @@ The first global placement of the run predates the connection of the tree buffer
 supplies, which ``global_connect`` skipped because they were already dont-touch (ODB-0383 for
 each of the 293), and the floorplan check counted 586 loose supply pins on it. The flow was
 rerun from global placement with the fix (5653262). The floorplan check then passed with 0
-supply pins off their net, no ODB-0383 warning was left, and the placed tree gave the same
-figures as above.
+supply pins off their net, no ODB-0383 warning was left, and the rerun gave the same figures
+as above after placement and after the clock tree and its repair, with the same hold-buffer
+counts.
 
 Not checked
 -----------
 
-Global routing, its repair and detailed routing were not reached in this record, and the tree
+Global routing, its repair and detailed routing were not reached in this record (the rerun
+was stopped in global routing), and the tree
 has not been read with extracted parasitics.
