@@ -439,7 +439,7 @@ module cheonan_css #(
   logic [5:0]   pay_line_start;
   logic [5:0]   pay_row_start;
   logic [5:0]   pay_pic_start;
-  logic         pay_drop;
+  logic [5:0]   pay_drop;
   logic [4:0]   cfg_slices;
   logic [11:0]  cfg_chunk;
   logic [1:0]   cfg_vc_a;

@@ -7,7 +7,6 @@ module parser_framing (
   input  logic [191:0] word_data,
   input  logic [5:0]   word_tag,
   input  logic         word_flush,
-  input  logic         overflow,
 
   // words that carry stream slots
   output logic         frame_valid,
@@ -137,7 +136,7 @@ module parser_framing (
         miss_q      <= 1'b0;
         restart_q   <= 1'b1;
       end
-      mtp_error_count <= mtp_error_count + 4'(loss && word_valid) + 4'(overflow);
+      mtp_error_count <= mtp_error_count + 4'(loss && word_valid);
     end
   end
 

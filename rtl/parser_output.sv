@@ -20,11 +20,11 @@ module parser_output (
   input  logic [11:0]  active_chunk,
   input  logic         picture_event,
   input  logic [2:0]   picture_errors,
-  input  logic         pps_reject,
-  input  logic         vendor_end,
-  input  logic         vendor_late,
-  input  logic         vendor_tag,
-  input  logic [47:0]  vendor_data,
+  input  logic [1:0]   pps_rejects,
+  input  logic [1:0]   vendor_end,
+  input  logic [1:0]   vendor_late,
+  input  logic [1:0]   vendor_tag,
+  input  logic [95:0]  vendor_data,
 
   // slot stream
   output logic [2:0]   pay_count,
@@ -37,7 +37,7 @@ module parser_output (
   output logic [5:0]   pay_line_start,
   output logic [5:0]   pay_row_start,
   output logic [5:0]   pay_pic_start,
-  output logic         pay_drop,
+  output logic [5:0]   pay_drop,
 
   // active configuration
   output logic [4:0]   cfg_slices,
@@ -52,9 +52,10 @@ module parser_output (
   output logic [7:0]   irq_enable
 );
 
-  logic [15:0]  vendor_crc;
-  logic         vendor_ok;
-  logic         vendor_reject;
+  logic [15:0]  vendor_crc [2];
+  logic [1:0]   vendor_ok;
+  logic [1:0]   vendor_reject;
+  logic [1:0]   vendor_early;
   logic [7:0]   pending_a_q;
   logic [7:0]   pending_b_q;
   logic [7:0]   pending_irq_q;
@@ -81,31 +82,58 @@ module parser_output (
   logic [5:0]   line_start;
   logic [5:0]   row_start;
   logic [5:0]   pic_start;
+  logic [5:0]   drop;
 
-  // vendor data packet
-  parser_crc16 #(
-    .BYTES(4)
-  ) u_vendor_crc (
-    .data (vendor_data[31:0]),
-    .crc  (vendor_crc)
-  );
+  // vendor data packets, the first and the second of a word
+  for (genvar v = 0; v < 2; v++) begin : gen_vendor
+    parser_crc16 #(
+      .BYTES(4)
+    ) u_vendor_crc (
+      .data (vendor_data[48*v +: 32]),
+      .crc  (vendor_crc[v])
+    );
 
-  assign vendor_ok     = vendor_end && !vendor_tag && vendor_crc == vendor_data[47:32];
-  assign vendor_reject = vendor_end && !vendor_ok;
-  assign pending_a     = vendor_ok ? vendor_data[7:0] : pending_a_q;
-  assign pending_b     = vendor_ok ? vendor_data[15:8] : pending_b_q;
-  assign pending_irq   = vendor_ok ? vendor_data[23:16] : pending_irq_q;
+    assign vendor_ok[v]     = vendor_end[v] && !vendor_tag[v] && vendor_crc[v] == vendor_data[48*v + 32 +: 16];
+    assign vendor_reject[v] = vendor_end[v] && !vendor_ok[v];
+    assign vendor_early[v]  = vendor_ok[v] && !vendor_late[v];
+  end
+
+  // the last accepted packet wins
+  always_comb begin
+    pending_a   = pending_a_q;
+    pending_b   = pending_b_q;
+    pending_irq = pending_irq_q;
+    for (int v = 0; v < 2; v++) begin
+      if (vendor_ok[v]) begin
+        pending_a   = vendor_data[48*v +: 8];
+        pending_b   = vendor_data[48*v + 8 +: 8];
+        pending_irq = vendor_data[48*v + 16 +: 8];
+      end
+    end
+  end
 
   // Vendor values become active at the picture start header, which can precede its first slot.
-  // A vendor packet that ends after that header in the same word waits for the next picture.
-  assign starting_a   = vendor_late ? pending_a_q : pending_a;
-  assign starting_b   = vendor_late ? pending_b_q : pending_b;
-  assign starting_irq = vendor_late ? pending_irq_q : pending_irq;
-  assign active_a     = picture_event ? starting_a : active_a_q;
-  assign active_b     = picture_event ? starting_b : active_b_q;
+  // A vendor packet that ends after the last picture start header of its word waits for the
+  // next picture.
+  always_comb begin
+    starting_a   = pending_a_q;
+    starting_b   = pending_b_q;
+    starting_irq = pending_irq_q;
+    for (int v = 0; v < 2; v++) begin
+      if (vendor_early[v]) begin
+        starting_a   = vendor_data[48*v +: 8];
+        starting_b   = vendor_data[48*v + 8 +: 8];
+        starting_irq = vendor_data[48*v + 16 +: 8];
+      end
+    end
+  end
 
-  // A picture start or a discard opens its cycle. A discard also carries the active values, for a
-  // picture whose first slot was lost to a resynchronization after its header.
+  assign active_a = picture_event ? starting_a : active_a_q;
+  assign active_b = picture_event ? starting_b : active_b_q;
+
+  // The configuration changes at the first picture start or discard of a word and holds for the
+  // rest of it. A discard also carries the active values, for a picture whose first slot was
+  // lost to a resynchronization after its header.
   assign picture_out = |(slot_deliver & (slot_pic_start | slot_drop));
 
   always_ff @(posedge clk) begin
@@ -127,7 +155,8 @@ module parser_output (
       pending_a_q     <= pending_a;
       pending_b_q     <= pending_b;
       pending_irq_q   <= pending_irq;
-      cfg_error_count <= cfg_error_count + 4'(pps_reject) + 4'(vendor_reject) + 4'(picture_errors);
+      cfg_error_count <= cfg_error_count + 4'(pps_rejects) + 4'(vendor_reject[0]) + 4'(vendor_reject[1])
+                                       + 4'(picture_errors);
       active_a_q      <= active_a;
       active_b_q      <= active_b;
       if (picture_event)
@@ -161,6 +190,7 @@ module parser_output (
     line_start = 6'd0;
     row_start  = 6'd0;
     pic_start  = 6'd0;
+    drop       = 6'd0;
     for (int j = 0; j < 6; j++) begin
       for (int t = j; t < 6; t++) begin
         if (slot_deliver[t] && rank[t] == 3'(j)) begin
@@ -173,6 +203,7 @@ module parser_output (
           line_start[j]    = line_start[j] | slot_line_start[t];
           row_start[j]     = row_start[j] | slot_row_start[t];
           pic_start[j]     = pic_start[j] | slot_pic_start[t];
+          drop[j]          = drop[j] | slot_drop[t];
         end
       end
     end
@@ -181,7 +212,7 @@ module parser_output (
   always_ff @(posedge clk) begin
     if (rst) begin
       pay_count      <= 3'd0;
-      pay_drop       <= 1'b0;
+      pay_drop       <= 6'd0;
       pay_first      <= 6'd0;
       pay_last       <= 6'd0;
       pay_mark       <= 6'd0;
@@ -190,7 +221,7 @@ module parser_output (
       pay_pic_start  <= 6'd0;
     end else begin
       pay_count      <= count;
-      pay_drop       <= |(slot_deliver & slot_drop);
+      pay_drop       <= drop;
       pay_first      <= first;
       pay_last       <= last;
       pay_mark       <= mark;

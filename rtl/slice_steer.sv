@@ -15,7 +15,7 @@ module slice_steer (
   input  logic [5:0]   pay_line_start,
   input  logic [5:0]   pay_row_start,
   input  logic [5:0]   pay_pic_start,
-  input  logic         pay_drop,
+  input  logic [5:0]   pay_drop,
   input  logic [4:0]   cfg_slices,
   input  logic [11:0]  cfg_chunk,
   input  logic [1:0]   cfg_vc_a,
@@ -74,8 +74,34 @@ module slice_steer (
   assign rd_en     = {rd_en_b, rd_en_a};
   assign rd_addr   = '{rd_addr_a, rd_addr_b};
 
+  // Configuration of the word before. The slots of a word ahead of its first picture start or
+  // discard still belong to lines of that configuration.
+  logic [4:0]            prior_slices_q;
+  logic [11:0]           prior_chunk_q;
+  logic [1:0]            prior_vc_a_q;
+  logic [5:0]            prior_dt_a_q;
+  logic [1:0]            prior_vc_b_q;
+  logic [5:0]            prior_dt_b_q;
+  logic [5:0]            word_new;
+
+  always_ff @(posedge clk_h) begin
+    if (h_phase) begin
+      prior_slices_q <= cfg_slices;
+      prior_chunk_q  <= cfg_chunk;
+      prior_vc_a_q   <= cfg_vc_a;
+      prior_dt_a_q   <= cfg_dt_a;
+      prior_vc_b_q   <= cfg_vc_b;
+      prior_dt_b_q   <= cfg_dt_b;
+    end
+  end
+
+  assign word_new[0] = pay_pic_start[0] || pay_drop[0];
+
+  for (genvar s = 1; s < 6; s++) begin : gen_word_new
+    assign word_new[s] = word_new[s-1] || pay_pic_start[s] || pay_drop[s];
+  end
+
   // slots of this clk_h cycle: slots 0 to 2 while h_phase is low, 3 to 5 while it is high
-  logic [3:0]            half_slices;
   logic [2:0]            half_count;
   logic [31:0]           slot_data [3];
   logic [1:0]            slot_size [3];
@@ -86,11 +112,9 @@ module slice_steer (
   logic [2:0]            slot_end;
   logic [2:0]            slot_row;
   logic [2:0]            slot_mark;
+  logic [2:0]            slot_drop;
+  logic [2:0]            slot_new;
   logic                  overflow;
-  logic                  drop_now;
-
-  assign half_slices = cfg_slices[4:1];
-  assign drop_now    = (pay_drop && !h_phase) || overflow;
 
   always_comb begin
     if (h_phase)
@@ -103,20 +127,26 @@ module slice_steer (
     logic [2:0] s;
     logic [3:0] slice;
     logic [2:0] bytes;
+    logic [4:0] slices;
+    logic [3:0] half_slices;
 
-    assign s     = h_phase ? 3'(t + 3) : 3'(t);
-    assign slice = pay_slice[4*s +: 4];
-    assign bytes = pay_bytes[3*s +: 3];
+    assign s           = h_phase ? 3'(t + 3) : 3'(t);
+    assign slice       = pay_slice[4*s +: 4];
+    assign bytes       = pay_bytes[3*s +: 3];
+    assign slices      = word_new[s] ? cfg_slices : prior_slices_q;
+    assign half_slices = slices[4:1];
 
     assign slot_data[t]  = pay_data[32*s +: 32];
     assign slot_size[t]  = 2'(bytes - 3'd1);
     assign slot_valid[t] = 3'(t) < half_count;
-    assign slot_link[t]  = {slice, 1'b0} >= cfg_slices;
+    assign slot_link[t]  = {slice, 1'b0} >= slices;
     assign slot_index[t] = slot_link[t] ? 3'(slice - half_slices) : slice[2:0];
     assign slot_start[t] = slot_link[t] ? pay_first[s] && slice == half_slices : pay_line_start[s];
     assign slot_end[t]   = pay_last[s] && 4'(slot_index[t]) == half_slices - 4'd1;
     assign slot_row[t]   = pay_row_start[s] || pay_pic_start[s];
     assign slot_mark[t]  = pay_mark[s];
+    assign slot_drop[t]  = pay_drop[s];
+    assign slot_new[t]   = word_new[s];
   end
 
   // Line decisions, per link, for the three slots in stream order. A line start takes the
@@ -125,6 +155,7 @@ module slice_steer (
   logic [2:0]            keep_link [2];
   logic [2:0]            buf_link [2];
   logic [1:0]            capture [2];
+  logic [1:0]            capture_new [2];
   logic [7:0]            capture_mark [2][2];
   logic [3:0]            lost_count [2];
   logic [2:0]            keep;
@@ -146,6 +177,7 @@ module slice_steer (
     logic [7:0] sticky_d;
     logic [2:0] lost_inc;
     logic [1:0] capture_d;
+    logic [1:0] capture_new_d;
     logic [7:0] capture_mark_d [2];
     logic       mine;
 
@@ -158,6 +190,7 @@ module slice_steer (
       sticky_d       = sticky_q;
       lost_inc       = 3'd0;
       capture_d      = 2'd0;
+      capture_new_d  = 2'd0;
       capture_mark_d = '{8'd0, 8'd0};
       keep_link[l]   = 3'd0;
       buf_link[l]    = 3'd0;
@@ -170,7 +203,7 @@ module slice_steer (
         open_d     = 1'b0;
         discard_d  = 1'b1;
         next_buf_d = 1'b0;
-      end else if (drop_now) begin
+      end else if (overflow) begin
         if (open_d) begin
           lost_inc           = 3'd1;
           busy_d[fill_buf_d] = 1'b0;
@@ -181,6 +214,16 @@ module slice_steer (
 
       for (int t = 0; t < 3; t++) begin
         mine = slot_valid[t] && slot_link[t] == 1'(l);
+
+        // a discard drops the lines in progress on both links
+        if (slot_valid[t] && slot_drop[t]) begin
+          if (open_d) begin
+            lost_inc           = lost_inc + 3'd1;
+            busy_d[fill_buf_d] = 1'b0;
+            open_d             = 1'b0;
+          end
+          discard_d = 1'b1;
+        end
 
         // a line start while the line is open cuts that line
         if (mine && slot_start[t] && open_d) begin
@@ -220,6 +263,7 @@ module slice_steer (
           next_buf_d                 = !next_buf_d;
           capture_d[fill_buf_d]      = 1'b1;
           capture_mark_d[fill_buf_d] = sticky_d;
+          capture_new_d[fill_buf_d]  = slot_new[t];
         end
       end
     end
@@ -245,6 +289,7 @@ module slice_steer (
     end
 
     assign capture[l]         = capture_d;
+    assign capture_new[l]     = capture_new_d;
     assign capture_mark[l][0] = capture_mark_d[0];
     assign capture_mark[l][1] = capture_mark_d[1];
     assign lost_count[l]      = lost_q;
@@ -274,10 +319,14 @@ module slice_steer (
       );
 
       always_ff @(posedge meta_clk) begin
-        if (l == 0)
-          meta <= {capture_mark[l][b], cfg_dt_a, cfg_vc_a, cfg_chunk, half_slices};
+        if (l == 0 && capture_new[l][b])
+          meta <= {capture_mark[l][b], cfg_dt_a, cfg_vc_a, cfg_chunk, cfg_slices[4:1]};
+        else if (l == 0)
+          meta <= {capture_mark[l][b], prior_dt_a_q, prior_vc_a_q, prior_chunk_q, prior_slices_q[4:1]};
+        else if (capture_new[l][b])
+          meta <= {capture_mark[l][b], cfg_dt_b, cfg_vc_b, cfg_chunk, cfg_slices[4:1]};
         else
-          meta <= {capture_mark[l][b], cfg_dt_b, cfg_vc_b, cfg_chunk, half_slices};
+          meta <= {capture_mark[l][b], prior_dt_b_q, prior_vc_b_q, prior_chunk_q, prior_slices_q[4:1]};
       end
 
       assign meta_q[l][b] = meta;

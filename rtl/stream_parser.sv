@@ -19,7 +19,7 @@ module stream_parser (
   output logic [5:0]   pay_line_start,
   output logic [5:0]   pay_row_start,
   output logic [5:0]   pay_pic_start,
-  output logic         pay_drop,
+  output logic [5:0]   pay_drop,
 
   // active configuration
   output logic [4:0]   cfg_slices,
@@ -40,7 +40,6 @@ module stream_parser (
   logic [5:0]   frame_tag;
   logic [5:0]   frame_select;
   logic         frame_restart;
-  logic         overflow;
 
   logic [191:0] slot_data;
   logic [5:0]   slot_deliver;
@@ -57,11 +56,11 @@ module stream_parser (
   logic [11:0]  active_chunk;
   logic         picture_event;
   logic [2:0]   picture_errors;
-  logic         pps_reject;
-  logic         vendor_end;
-  logic         vendor_late;
-  logic         vendor_tag;
-  logic [47:0]  vendor_data;
+  logic [1:0]   pps_rejects;
+  logic [1:0]   vendor_end;
+  logic [1:0]   vendor_late;
+  logic [1:0]   vendor_tag;
+  logic [95:0]  vendor_data;
 
   parser_framing u_framing (
     .clk             (clk),
@@ -70,7 +69,6 @@ module stream_parser (
     .word_data       (word_data),
     .word_tag        (word_tag),
     .word_flush      (word_flush),
-    .overflow        (overflow),
     .frame_valid     (frame_valid),
     .frame_data      (frame_data),
     .frame_tag       (frame_tag),
@@ -87,7 +85,6 @@ module stream_parser (
     .frame_tag       (frame_tag),
     .frame_select    (frame_select),
     .frame_restart   (frame_restart),
-    .overflow        (overflow),
     .slot_data       (slot_data),
     .slot_deliver    (slot_deliver),
     .slot_first      (slot_first),
@@ -103,7 +100,7 @@ module stream_parser (
     .active_chunk    (active_chunk),
     .picture_event   (picture_event),
     .picture_errors  (picture_errors),
-    .pps_reject      (pps_reject),
+    .pps_rejects     (pps_rejects),
     .vendor_end      (vendor_end),
     .vendor_late     (vendor_late),
     .vendor_tag      (vendor_tag),
@@ -128,7 +125,7 @@ module stream_parser (
     .active_chunk    (active_chunk),
     .picture_event   (picture_event),
     .picture_errors  (picture_errors),
-    .pps_reject      (pps_reject),
+    .pps_rejects     (pps_rejects),
     .vendor_end      (vendor_end),
     .vendor_late     (vendor_late),
     .vendor_tag      (vendor_tag),
