@@ -643,10 +643,12 @@ resets are active high and synchronous inside the block.
      - slot stream: ``pay_count[2:0]`` (slots 0 to ``pay_count``-1 valid), ``pay_data[191:0]``,
        per slot ``pay_bytes`` (1 to 4), ``pay_first``, ``pay_last`` (first and last slot of a
        chunk), ``pay_slice[3:0]``, ``pay_mark``, ``pay_line_start``, ``pay_row_start``,
-       ``pay_pic_start``; ``pay_drop`` (discard lines in progress on both links until the next
-       slice row start); active configuration ``cfg_slices``, ``cfg_chunk``, ``cfg_vc_a``,
-       ``cfg_dt_a``, ``cfg_vc_b``, ``cfg_dt_b``, valid from the picture start slot on; status:
-       ``mtp_error_count``, ``cfg_error_count``, ``irq_enable[7:0]``
+       ``pay_pic_start``, ``pay_drop`` (discard lines in progress on both links until the next
+       slice row start, from this slot on); active configuration ``cfg_slices``, ``cfg_chunk``,
+       ``cfg_vc_a``, ``cfg_dt_a``, ``cfg_vc_b``, ``cfg_dt_b``, valid from the first slot of the
+       word that carries ``pay_pic_start`` or ``pay_drop``, while the slots ahead of it keep the
+       configuration of the word before; status: ``mtp_error_count``, ``cfg_error_count``,
+       ``irq_enable[7:0]``
    * - ``slice_steer``
      - ``packet_builder``
      - per link ``line_ready``, ``line_bytes[11:0]``, ``line_slices[3:0]``, ``line_chunk[11:0]``,
@@ -802,6 +804,28 @@ from slots 28 to 63 to slots 1 to 36 gives 72 stream slots with only the MTP hea
 them: 288 bytes, or 36 words of 64 bits, in about 12 clk_q cycles. Steering removes two words
 per clk_q cycle, 24 in that time, so the backlog reaches 12 words. With the parser and buffer
 pipeline, 16 words is the smallest depth with margin.
+
+Parser passes
+-------------
+
+Nothing ahead of the parser can stall, so it takes the six slots of every word in one pass per
+clk_q cycle and holds no word. A line takes at least four stream slots (two chunk headers with a
+payload slot each), a parameter set four and a vendor packet three. A word therefore holds at
+most two line starts, two parameter set ends and two vendor packet ends. A new configuration
+needs a configuration packet between two picture starts, at least seven slots, so the
+configuration changes at most once among the delivered slots of a word.
+
+The parser checks a parameter set in the pass where its last slot arrives. The check runs for
+each of the six slots as if a set ended there, on the two stream slots before it, which the slot
+selection finds in the word or among the last two stream slots of the words before. The pass
+takes the result of the slot where a set does end, so a picture start later in the same word, or
+in the next word, sees the new pending parameters. Vendor packets are captured twice per word
+and checked in the next stage, which also sees the picture starts of the word. A vendor packet
+that ends after the last picture start of its word waits for the next picture.
+
+Picture starts and discards are marked on their slots. Steering keeps the configuration of the
+word before for the slots ahead of the first such mark, and stores with each line the
+configuration of its last slot.
 
 Link FIFO
 ---------
