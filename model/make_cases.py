@@ -35,6 +35,11 @@ def inner_frame(tx, line, avoid=()):
         frame += 1
 
 
+def chunk_packet(tx, line, slice_index):
+    return next(p for p in tx.packets if p.kind == "chunk"
+                and p.info == {"picture": line.picture, "line": line.index, "slice": slice_index})
+
+
 def frame_with_slot(tx, index, forbidden):
     frame = tx.frame_of(index)
     first, last = tx.frame_stream_range(frame)
@@ -244,6 +249,9 @@ def case_errors():
     tx.stuffing_until_frame(LEAD_IN_FRAMES)
     lines = tx.picture(4, 768, 2, 16, vc_a=0, dt_a=0x0B, vc_b=0, dt_b=0x0B)
 
+    # inside line 0, the header of slice 2 reads slice 1
+    tx.slice_index_error(chunk_packet(tx, lines[0], 2), 1)
+
     tx.vendor(0, 0x0B, 0, 0x0B)
     tagged_region = region(tx, 3)
     tx.stuffing(60)
@@ -287,14 +295,16 @@ def case_errors():
     tx.line(4, 64, 7, 14)
 
     # Rows of four lines of two 4-byte chunks, whose third line is not sent. The first two lines
-    # and the fourth follow each other without a gap, and the fourth is discarded.
+    # and the fourth follow each other without a gap, and the fourth is discarded. The header of
+    # slice 1 of the second line carries another slice index.
     taken = set()
-    for row in range(6):
+    for row, wrong_slice in zip(range(6), (0, 2, 3, 5, 9, 15)):
         tx.pad_line(2, 4)
         # line 0 and the two parser words from the start of line 1 on lie in one MTP
         word_spread(tx, 4, taken, positions=range(5, 30))
         tx.line(2, 4, 4, 4 * row, pad=False)
-        tx.line(2, 4, 4, 4 * row + 1, pad=False)
+        second = tx.line(2, 4, 4, 4 * row + 1, pad=False)
+        tx.slice_index_error(chunk_packet(tx, second, 1), wrong_slice)
         tx.line(2, 4, 4, 4 * row + 3, pad=False)
     tx.line(2, 4, 4, 24)
 
@@ -328,8 +338,7 @@ def case_errors():
 
     # a chunk header inside a line that reads slice 7 and 3,000 bytes
     line = lines[12]
-    inner = next(p.first for p in tx.packets if p.kind == "chunk" and p.first > line.first
-                 and p.info == {"picture": line.picture, "line": line.index, "slice": 2})
+    inner = chunk_packet(tx, line, 2).first
     frame = frame_with_slot(tx, inner, starts)
     corrupt_bytes(tx, tx.schedule.global_slot(inner),
                   chunk_header(line.index, 2, 768), chunk_header(line.index, 7, 3000))

@@ -194,6 +194,24 @@ class LinkTest(unittest.TestCase):
         for packet, line in zip(result.packets[0::2], transmitter.lines):
             self.assertEqual(packet.payload, b"".join(line.chunks[:2]))
 
+    def test_wrong_slice_index(self):
+        # inside a line a chunk is taken as the expected one, and marked for the rest of its row
+        # if its header carries another slice index
+        transmitter = Transmitter(17, skews=(0, 50, 250, 500))
+        transmitter.stuffing_until_frame(7)
+        lines = transmitter.picture(4, 64, 2, 3)
+        chunk = next(p for p in transmitter.packets if p.kind == "chunk" and p.info["line"] == 0
+                     and p.info["slice"] == 2)
+        transmitter.slice_index_error(chunk, 1)
+        transmitter.finish(tail_frames=2)
+        result = receive(transmitter.lane_words())
+        self.assertEqual(len(result.packets), 6)
+        self.assertEqual([packet.marks for packet in result.packets],
+                         [[False, False], [True, False]] * 2 + [[False, False]] * 2)
+        for packet in result.packets:
+            line = lines[packet.line]
+            self.assertEqual(packet.payload, b"".join(line.chunks[2 * packet.link:2 * packet.link + 2]))
+
 
 class LaneFramingTest(unittest.TestCase):
     @staticmethod

@@ -328,6 +328,17 @@ class Transmitter:
         header[3] ^= 0xFF
         self.mtp_headers[mtp] = bytes(header)
 
+    def slice_index_error(self, packet, index):
+        # A transmitter fault with no symbol error: a chunk header inside a line carries another
+        # slice index, with its line number, length and check right.
+        if self.slots_global is not None:
+            raise RuntimeError("the stream is placed by finish")
+        if packet.kind != "chunk" or packet.info["slice"] in (0, index) or not 0 <= index < 16:
+            raise ValueError("the header must lie inside a line and carry another slice index")
+        start = 4 * packet.first
+        b0, b1, b2, b3 = self.stream[start:start + 4]
+        self.stream[start:start + 4] = packet_header(b0, (b1 & 0xF0) | index, b2 | (b3 & 0xF) << 8)
+
     def corrupt_header(self, frame, lane, block, header=0b0000):
         if header in (DATA_HEADER, CONTROL_HEADER):
             raise ValueError("a corrupted header must be invalid")
