@@ -58,8 +58,9 @@ the target symbol and two more, chosen at random until the decoder finds a false
 two-symbol solution whose corrections, like the two extra errors, fall on parity or idle slots.
 
 Faults of the transmitter itself go into the stream with no symbol error: an MTP header with a
-right sync and a wrong check, a line without its row start flag, a line that is never sent, and a
-stray chunk header between lines.
+right sync and a wrong check, a line without its row start flag, a line that is never sent, a
+stray chunk header between lines, and a chunk header inside a line that carries another slice
+index with its line number, length and check right.
 
 Every line must leave its link buffer in time while ``ready`` is high. The generator therefore
 adds stuffing before a line where needed, so that a line ends no sooner than the previous line's
@@ -190,7 +191,8 @@ layout and by the first synthesis.
      - Correctable codewords with one and two symbol errors, an uncorrectable codeword on each
        lane in turn, over an MTP header, over a chunk header inside a line and over a line start,
        a parameter set under uncorrectable codewords and one that is miscorrected, MTP headers
-       with a wrong check, and faults of the transmitter between lines (table below).
+       with a wrong check, chunk headers inside a line whose slice index alone is wrong, and
+       faults of the transmitter between lines (table below).
      - R3, R7 (marked and unmarked slices), R8, D1, D2 (marks over the rest of a slice row, lines
        lost at the parser)
    * - params
@@ -230,6 +232,9 @@ layout and by the first synthesis.
    * - Place
      - Injected
      - Expected
+   * - line 0
+     - the header of slice 2 reads slice 1, with line number, length and check right
+     - taken as slice 2, slice 2 marked in lines 0 and 1
    * - line 1
      - one symbol error in a codeword of lane 0, two in a codeword of lane 3
      - corrected, data unchanged
@@ -274,9 +279,18 @@ layout and by the first synthesis.
      - line 2 of each row not sent; lines 0, 1 and 3 back to back, with the start of line 1 at
        six places modulo six slots
      - line 3 of each row discarded and counted on both links
+   * - picture 6, line 1 of each of the six rows
+     - the header of slice 1 reads slice 0, 2, 3, 5, 9 and 15 in turn, with line number, length
+       and check right, at six places modulo six slots
+     - taken as slice 1, slice 1 marked on link B
 
 The errors case ends with 4 corrected and 12 uncorrectable codewords, 4 configuration errors,
 and eight lines discarded on each link.
+
+A chunk header with a wrong slice index alone must arrive untagged and in a slice that is not
+yet marked in its row. Changed by symbol errors, it would lie in an uncorrectable codeword, and
+the tag would mark the slice whatever the index. The transmitter therefore sends the wrong index
+itself, and in picture 0 only in row 0, the one row that no uncorrectable codeword reaches.
 
 The block parses six slots at a time, and which slot of the stream opens a parser word depends
 on the frame at which the lanes were aligned, which the model does not fix. A fault whose effect
@@ -487,8 +501,9 @@ second. ``make ci-model`` runs them and ``make_cases.py --check``, and ``make ci
      - period of 2^23-1 of the state sequence, and the lane keys
    * - Link
      - link words, ``keep``, ``last`` and ``mark`` of a short packet, a short stream from lanes
-       to link words, and MTP headers with a wrong check: one inside a line is ignored, and two
-       in a row lose MTP framing once
+       to link words, MTP headers with a wrong check: one inside a line is ignored, and two
+       in a row lose MTP framing once, and a chunk header inside a line with a wrong slice index
+       alone, whose slice is delivered and marked to the end of its slice row
    * - Lane framing
      - a data block where the control block is due is a framing error, and the next frame
        starts at the next control block; a control block in mid-frame is a framing error and
