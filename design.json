@@ -92,6 +92,7 @@
       "+test=config",
       "+test=alloc",
       "+test=burst",
+      "+test=passes",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]

@@ -495,6 +495,83 @@ def case_burst():
     return tx, {"resyncs": 6, "config_errors": 0, "lines": 42}
 
 
+def dropped_picture(tx, slices, chunk, lines):
+    # a picture after a rejected parameter set, whose chunks the parser passes over by their length
+    return [tx.line(slices, chunk, 1, index, pad=False) for index in range(lines)]
+
+
+def case_passes():
+    tx = Transmitter(10, skews=(350, 40, 540, 210))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    rejects = 0
+
+    # Pictures dropped for invalid parameters with chunks of 1 to 28 bytes, each chunk skipped by
+    # its own length of at most seven slots. The parameter sets fail on an odd slice count, a zero
+    # height and a wrong CRC in turn.
+    taken = set()
+    for chunk, reason in zip((1, 4, 5, 12, 28, 9), ("odd", "height", "crc") * 2):
+        word_spread(tx, 0, taken, positions=range(2, 30))
+        if reason == "odd":
+            tx.pps(192, 1, chunk, 3)
+            dropped_picture(tx, 3, chunk, 2)
+        else:
+            tx.pps(128, 0 if reason == "height" else 1, chunk, 2, corrupt_crc=reason == "crc")
+            dropped_picture(tx, 2, chunk, 2)
+        rejects += 2
+    tx.picture(2, 6, 1, 2, vc_a=1, dt_a=0x2B, vc_b=2, dt_b=0x3B)
+
+    # Two parameter sets in one word, either of them rejected or neither, and a picture start
+    # right behind them. The two sets differ in chunk size and slice count, so the line shows
+    # which one the picture took.
+    for first_ok, second_ok in ((True, True), (True, False), (False, True)):
+        taken = set()
+        for _ in range(6):
+            both_buffers_free(tx)
+            word_spread(tx, 0, taken, positions=range(2, 24))
+            tx.pps(192, 1, 3, 2, corrupt_crc=not first_ok)
+            tx.pps(256, 1, 2, 4, corrupt_crc=not second_ok)
+            rejects += int(not first_ok) + int(not second_ok)
+            if second_ok:
+                tx.line(4, 2, 1, 0, pad=False)
+            else:
+                dropped_picture(tx, 4, 2, 1)
+                rejects += 1
+
+    # Two vendor packets in one word, either of them rejected or neither, after a parameter set
+    # and right ahead of a picture start. Each group has its own virtual channels and data types,
+    # so the packets show which vendor packet the picture took.
+    group = 0
+    for first_ok, second_ok in ((True, True), (True, False), (False, True)):
+        taken = set()
+        for _ in range(6):
+            both_buffers_free(tx)
+            word_spread(tx, 4, taken, positions=range(6, 26))
+            tx.pps(128, 1, 2, 2)
+            tx.vendor(group % 4, 0x0B + group % 3 * 0x10, (group + 1) % 4, 0x2B, corrupt_crc=not first_ok)
+            tx.vendor((group + 2) % 4, 0x3B, (group + 3) % 4, 0x1B + group % 2 * 0x10,
+                      corrupt_crc=not second_ok)
+            rejects += int(not first_ok) + int(not second_ok)
+            tx.line(2, 2, 1, 0, pad=False)
+            group += 1
+
+    # A vendor packet between two dropped pictures, the first a single empty chunk and the second
+    # two chunks of 4 bytes, then an accepted parameter set whose picture takes the vendor values.
+    taken = set()
+    for place_modulo in range(6):
+        both_buffers_free(tx)
+        word_spread(tx, 4, taken, positions=range(6, 28))
+        tx.pps(128, 1, 4, 2, corrupt_crc=True)
+        dropped_picture(tx, 1, 0, 1)
+        tx.vendor(place_modulo % 4, 0x0B + 0x10 * (place_modulo % 3), (place_modulo + 1) % 4, 0x3B)
+        dropped_picture(tx, 2, 4, 1)
+        tx.pps(128, 1, 4, 2)
+        tx.line(2, 4, 1, 0, pad=False)
+        rejects += 3
+    tx.finish()
+    lines = sum(1 for line in tx.lines if line.valid)
+    return tx, {"resyncs": 0, "config_errors": rejects, "lines": lines}
+
+
 CASES = {
     "workload": case_workload,
     "ready": case_ready,
@@ -505,6 +582,7 @@ CASES = {
     "alloc": case_alloc,
     "resets": case_resets,
     "burst": case_burst,
+    "passes": case_passes,
 }
 
 
