@@ -5,9 +5,9 @@ from pathlib import Path
 
 import rs
 from codes import crc16
-from frame import CLK_LN_NS, DSI_WORD_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header, slots_for
+from frame import CLK_LN_NS, DSI_WORD_NS, FRAME_SLOTS, LANES, MTP_SLOTS, chunk_header, packet_header, slots_for
 from receive import receive
-from transmit import BUFFER_GAP_NS, Schedule, Transmitter
+from transmit import BUFFER_GAP_NS, TYPE_VENDOR, Schedule, Transmitter
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -496,8 +496,12 @@ def case_burst():
 
 
 def dropped_picture(tx, slices, chunk, lines):
-    # a picture after a rejected parameter set, whose chunks the parser passes over by their length
-    return [tx.line(slices, chunk, 1, index, pad=False) for index in range(lines)]
+    # A picture after a rejected parameter set, whose chunks the parser passes over by their
+    # length. Every whole slot of their payload reads as a clean vendor packet header, so that a
+    # chunk passed over by a wrong length starts a vendor packet and counts a configuration error.
+    decoy = packet_header(TYPE_VENDOR, 0, 6) * slots_for(chunk)
+    return [tx.line(slices, chunk, 1, index, chunks=[decoy[:chunk]] * slices, pad=False)
+            for index in range(lines)]
 
 
 def case_passes():
@@ -567,6 +571,13 @@ def case_passes():
         tx.pps(128, 1, 4, 2)
         tx.line(2, 4, 1, 0, pad=False)
         rejects += 3
+
+    # parameter sets of 10, 12 and 14 slices at their chunk size limit and one byte over it, which
+    # show in the count of configuration errors alone
+    for slices, limit in ((10, 409), (12, 341), (14, 292)):
+        tx.pps(64 * slices, 1, limit, slices)
+        tx.pps(64 * slices, 1, limit + 1, slices)
+        rejects += 1
     tx.finish()
     lines = sum(1 for line in tx.lines if line.valid)
     return tx, {"resyncs": 0, "config_errors": rejects, "lines": lines}
