@@ -217,7 +217,14 @@ layout and by the first synthesis.
        number and the next picture. Six more groups end a few slots before two MTP headers with
        a wrong check, and the first stream word after the new MTP lock carries a parameter set,
        a picture and three lost lines. Each group starts at its own place modulo six slots.
-     - parser word hold (below)
+     - parser passes (below)
+   * - passes
+     - Pictures dropped for invalid parameters with chunks of 1 to 28 bytes, two parameter sets
+       in one word with either or neither rejected, two vendor packets in one word likewise,
+       and a vendor packet between two dropped pictures. Each word pattern is repeated at all
+       six places modulo six slots, and a picture start follows right behind it. Parameter
+       sets of 10, 12 and 14 slices at the chunk size limit and one byte over it.
+     - R4 (chunk size limit), parser passes (below)
    * - resets, seeds 1 and 2
      - 26 pictures of two lines, each with its own parameter set, long enough for the bench's
        resets: each link reset alone in mid-packet, ``rst_n`` alone with the link FIFOs filled,
@@ -298,14 +305,28 @@ depends on its place in a parser word is therefore repeated at all six places. M
 64 slots apart, reach only every other place for one alignment, so the lock case realigns in
 frames of both parities and repeats its wrong checks after each realignment.
 
-The parser ends a pass early at a picture start or a discarding line start that follows
-delivered slots in the same word, and at a picture start right after a parameter set, which
-holds the word for a second cycle when the set ended in the pass before. The word is then parsed
-again in the next cycle, and the word behind it waits. The groups of the burst case bring three
-to five such ends within 24 stream slots, or one every four slots over 64 slots in the dense
-groups. The burst run fails on the RTL. The parser drops 46 words in 19 of the 24 groups, and
-counts each drop as an MTP framing loss. Five pictures are neither sent nor counted as lost on both
-links, and two more on link B.
+The parser takes all six slots of a word in one pass (design plan, Parser passes). The burst
+case brings picture starts, discards and line starts as densely as the stream allows, up to one
+line start every four slots over 64 slots, and its run passes with no word lost. The passes
+case reaches the other word patterns of that section. Two parameter sets whose ends share a word
+differ in chunk size and slice count, so the line behind them shows which set the picture took,
+and the two vendor packets of a word differ in virtual channel and data type. Each chunk of a
+picture dropped for invalid parameters is passed over by its own length, one to seven slots in
+this case, and every whole slot of its payload reads as a clean vendor packet header, so that a
+wrong length starts a vendor packet and counts a configuration error. The faults
+``pps_first_of_word``, ``vendor_first_of_word`` and ``short_chunk_skip`` of the sign-off
+configuration plant a parser that takes the first of two parameter sets or of two vendor
+packets in a word, or passes over a short chunk one slot early. Each fails the passes run, and
+no other run.
+
+A mutant that holds ``discard_d`` low where steering chooses ``fill_buf_d`` changes no output.
+It differs from the design only at a line start that the link discards, and no line is open on
+that link there, because a line start first cuts an open line. Every use of ``fill_buf_d`` (the
+buffer of a kept slot, the buffer freed at a cut or a discard, the buffer whose line description
+is stored) needs an open line, and a line opens only in the branch that sets ``fill_buf_d`` to
+the next buffer, which gives the same value in the design and the mutant. The burst case puts
+discards in the same word as line starts and just before them at all six places, and the
+mutant passes every run.
 
 Case files
 ==========
@@ -457,6 +478,14 @@ left both links before the lanes end.
      - 6
      - 108
      - 132 KiB
+   * - passes
+     - 11,485
+     - 38
+     - 58
+     - 37
+     - 0
+     - 0
+     - 149 KiB
    * - resets
      - 24,677
      - 52
@@ -466,7 +495,7 @@ left both links before the lanes end.
      - 0
      - 447 KiB
 
-The ten runs drive about 217,000 clk_ln cycles of lanes in all, the resets case twice.
+The eleven runs drive about 228,000 clk_ln cycles of lanes in all, the resets case twice.
 
 Regeneration
 ============

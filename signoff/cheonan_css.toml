@@ -130,3 +130,18 @@ needs = ["build/flow/results/asap7/cheonan_css/base/3_3_place_gp.odb"]
 name = "slice_index_ignored"
 patch = "tests/cases/fault_slice_index/parser_packets.patch"
 fails = "bench"
+
+[[fault]]
+name = "pps_first_of_word"
+patch = "tests/cases/fault_pps_order/parser_packets.patch"
+fails = "bench"
+
+[[fault]]
+name = "vendor_first_of_word"
+patch = "tests/cases/fault_vendor_order/parser_output.patch"
+fails = "bench"
+
+[[fault]]
+name = "short_chunk_skip"
+patch = "tests/cases/fault_short_skip/parser_packets.patch"
+fails = "bench"
