@@ -2,162 +2,289 @@
 cheonan-css integration notes
 =============================
 
-cheonan-css sits between the receive PHY of a four-lane DisplayPort link at UHBR13.5 and two DSI
-transmitters. It takes the PHY's deserialized lanes on its west edge, splits each picture line of
-the DSC stream into a left half for link A and a right half for link B, and offers each half as a
-DSI long packet on 64-bit words to the transmitter of that link on its east edge. A status
-controller reads its counters and interrupt on the north edge. The block is one flat hard macro
-in ASAP7 with 14 SRAM macros.
+``cheonan_css`` is a hard macro in ASAP7 that takes the four deserialized receive lanes of a
+DisplayPort 128b/132b link on its west edge and drives two DSI links on its east edge. Status
+counters leave on the north edge with their own forwarded clock, and the test ports are on the
+south edge. The block is flat, holds 14 SRAM macros, and runs at 1.125 GHz on ``clk_ln`` with
+two clocks divided from it inside.
 
-The ports, their reset behaviour and the outcome of concurrent events are specified in the
-interface description. The encodings and the internal clocking are in the design plan.
+The block is not signed off. Every figure below names the run that produced it, and run
+signoff4 is the latest complete build. The behaviour at the ports is specified in the interface
+description, and the clocking, resets and test modes in the design plan.
+
+Outline and layers
+==================
+
+The die is 178.548 x 143.638 um with the origin at its lower left corner, and the core runs from
+(2.052, 2.16) to (176.526, 141.48) um. Signals route on M1 to M7 inside the block. M8 and M9 carry
+only the power grid, packed with straps over the whole core, so chip signals cannot cross the
+block and must route around it.
+
+Pins
+====
+
+Every signal pin is a rectangle at the die edge on a track of its layer, 0.192 x 0.024 um on M4
+on the west and east edges and 0.024 x 0.192 um on M5 on the north and south edges. Positions are
+pin centres along the edge, in um from the origin, as laid out in run signoff4. The abstract LEF
+gives each pin exactly.
+
+.. list-table:: Signal pins by edge (run signoff4)
+   :header-rows: 1
+   :widths: 10 8 34 48
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position along the edge
+   * - west
+     - M4
+     - ``rx0_data[11:0]``
+     - y 133.644 (bit 0) down to 114.492 (bit 11)
+   * - west
+     - M4
+     - ``rx1_data[11:0]``
+     - y 98.796 (bit 0) down to 79.644 (bit 11)
+   * - west
+     - M4
+     - ``clk_ln``, ``rst_n``
+     - y 72.300 and 71.340
+   * - west
+     - M4
+     - ``rx2_data[11:0]``
+     - y 63.996 (bit 0) down to 44.844 (bit 11)
+   * - west
+     - M4
+     - ``rx3_data[11:0]``
+     - y 29.148 (bit 0) down to 9.996 (bit 11)
+   * - east
+     - M4
+     - ``dsa_data[63:0]``, ``dsa_keep[7:0]``, ``dsa_last``, ``dsa_mark``, ``dsa_valid``,
+       ``dsa_ready``
+     - y 79.164 (``dsa_data[0]``) up to 134.172 (``dsa_ready``) in that order, with ``clk_dsa``
+       at 106.284 and ``dsa_rst_n`` at 107.004 between ``dsa_data[37]`` and ``dsa_data[38]``
+   * - east
+     - M4
+     - ``dsb_data[63:0]``, ``dsb_keep[7:0]``, ``dsb_last``, ``dsb_mark``, ``dsb_valid``,
+       ``dsb_ready``
+     - y 9.468 (``dsb_data[0]``) up to 64.476 (``dsb_ready``) in that order, with ``clk_dsb``
+       at 36.636 and ``dsb_rst_n`` at 37.356 between ``dsb_data[37]`` and ``dsb_data[38]``
+   * - north
+     - M5
+     - ``st_clk``, ``st_irq``, ``st_lock[3:0]``, ``st_corr_count[15:0]``,
+       ``st_uncorr_count[15:0]``, ``st_lost_a_count[7:0]``, ``st_lost_b_count[7:0]``,
+       ``st_cfg_error_count[7:0]``, ``st_resync_count[7:0]``
+     - x 78.972 (``st_clk``) up to 97.884 (``st_resync_count[7]``) in that order, bit 0 of each
+       bus first
+   * - south
+     - M5
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 79.116 (``test_clk``) up to 97.740 (``scan_out[15]``) in that order, bit 0 of each bus
+       first
+
+The block has 311 signal pins, of which 50 are on the west edge, 156 on the east, 70 on the
+north and 35 on the south. The supply pins are described under `Power`_.
 
 Clocks
 ======
 
-.. list-table:: Clocks at the boundary
+.. list-table:: Clocks (insertion delay and skew from run signoff4, extracted parasitics)
    :header-rows: 1
-   :widths: 12 20 12 14 42
+   :widths: 11 25 9 13 18 14
 
    * - Clock
      - Source
-     - Frequency
-     - Setup uncertainty
-     - Notes
+     - Period
+     - Uncertainty, setup / hold
+     - Insertion delay, SS / FF
+     - Skew, SS / FF
    * - ``clk_ln``
-     - PHY word clock, one for all four lanes
-     - 1.125 GHz
-     - 27 ps
-     - Must run without a gap while the block is out of reset. The block divides it by 2
-       (clk_h, 53 ps) and by 4 (clk_q, 107 ps). Insertion delay from the pin is at most 350 ps
-       to the clk_ln registers and 420 ps to the divided clocks.
+     - port ``clk_ln``, from the PHY
+     - 0.889 ns
+     - 27 / 8 ps
+     - 331 / 181 ps
+     - 11 / 9 ps
+   * - clk_h
+     - ``clk_ln`` divided by 2 inside the block
+     - 1.778 ns
+     - 53 / 8 ps
+     - 381 / 231 ps
+     - 57 / 41 ps
+   * - clk_q
+     - ``clk_ln`` divided by 4 inside the block
+     - 3.556 ns
+     - 107 / 8 ps
+     - 377 / 227 ps
+     - 38 / 26 ps
+   * - ``st_clk``
+     - clk_q, forwarded on port ``st_clk``
+     - 3.556 ns
+     - 107 / 8 ps
+     - output
+     -
    * - ``clk_dsa``
-     - link A's DSI transmitter (byte clock)
-     - 250 MHz
-     - 120 ps
-     - Asynchronous to all other clocks.
+     - port ``clk_dsa``, link A's byte clock
+     - 4.0 ns
+     - 120 / 8 ps
+     - 114 / 69 ps
+     - 23 / 13 ps
    * - ``clk_dsb``
-     - link B's DSI transmitter (byte clock)
-     - 250 MHz
-     - 120 ps
-     - Asynchronous to all other clocks and to ``clk_dsa``.
+     - port ``clk_dsb``, link B's byte clock
+     - 4.0 ns
+     - 120 / 8 ps
+     - 106 / 62 ps
+     - 19 / 9 ps
    * - ``test_clk``
-     - tester
-     - 100 MHz
-     - 100 ps
-     - Scan shift only. May be held low in functional use.
-   * - ``st_clk`` (output)
-     - clk_q forwarded
-     - 281.25 MHz
-     - 107 ps
-     - Clock of the status outputs. Held low while ``rst_n`` is seen low.
+     - port ``test_clk``, shift mode only
+     - 10 ns
+     - 100 / 8 ps
+     - 429 / 253 ps
+     -
 
-Hold uncertainty is 8 ps on every clock. The chip's clock jitter and the skew between each clock
-source and the block's pin must fit within these uncertainties, since the block is constrained
-with them.
+Insertion delay is the mean clock arrival over a domain's registers, counted from the pin of its
+source clock (the ``clk_ln`` pin for clk_h and clk_q). Skew includes the SRAM clock pins. The
+figures come from the project's clock check in func mode, except ``test_clk``, whose mean arrival
+over all registers in shift mode is the sign-off command's. The specification's limits are 350 ps
+of insertion on clk_ln and 420 ps on clk_h and clk_q, and 80 ps of skew within a domain and between
+the clk_ln, clk_h and clk_q sinks of a crossing path.
+
+The block is constrained with these uncertainties, so the chip's jitter on each clock must fit
+within them. ``clk_ln`` must run without a gap while the block is out of reset, since the
+dividers follow its edges. ``clk_dsa`` and ``clk_dsb`` are asynchronous to every other clock and
+to each other. ``test_clk`` is not used in functional mode and may be held low there.
+
+Port timing
+===========
+
+Each input has a budget outside the block, from the launching edge to its arrival at the pin,
+and each output a budget from the pin to the capturing edge. A budget counts from the clock edge
+as it reaches the registers of its clock inside the block, at that clock's mean insertion delay,
+and not from the clock pin. The status outputs are the exception, and count from ``st_clk`` at
+its pin. Every minimum is 0, so inputs must not change before that edge and outputs never change
+before it. Chip timing must count from the same references, which the SDC of each mode
+states.
+
+.. list-table:: Functional mode budgets
+   :header-rows: 1
+   :widths: 44 12 20 24
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside the block, max
+   * - ``rx0_data`` to ``rx3_data``
+     - in
+     - ``clk_ln``
+     - 320 ps
+   * - ``dsa_ready``
+     - in
+     - ``clk_dsa``
+     - 1.8 ns
+   * - ``dsa_data``, ``dsa_keep``, ``dsa_last``, ``dsa_mark``, ``dsa_valid``
+     - out
+     - ``clk_dsa``
+     - 1.6 ns
+   * - ``dsb_ready``
+     - in
+     - ``clk_dsb``
+     - 1.8 ns
+   * - ``dsb_data``, ``dsb_keep``, ``dsb_last``, ``dsb_mark``, ``dsb_valid``
+     - out
+     - ``clk_dsb``
+     - 1.6 ns
+   * - ``st_irq``, ``st_lock``, ``st_*_count``
+     - out
+     - ``st_clk`` at the pin
+     - 1.9 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - in, out
+     - ``clk_ln``
+     - 355.6 ps
+   * - ``scan_in[10:1]``, ``scan_out[10:1]``
+     - in, out
+     - clk_h
+     - 711.2 ps
+   * - ``scan_in[13:11]``, ``scan_out[13:11]``
+     - in, out
+     - clk_q
+     - 1,422.4 ps
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - in, out
+     - ``clk_dsa``
+     - 1.6 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``clk_dsb``
+     - 1.6 ns
+
+The budgets are the specification's. The scan ports carry nothing in functional mode, and each
+keeps 40% of the period of its chain's clock, against which it is timed. ``rst_n``,
+``dsa_rst_n`` and ``dsb_rst_n`` are asynchronous and need no budget. Inside the block each
+reaches the first stage of its synchronizer within one clk_ln period (889 ps). ``test_mode`` and
+``scan_en`` are held at 0.
+
+In shift mode every data input and output, ``st_clk`` included, has 4 ns outside the block against
+``test_clk`` (40% of its period), with ``test_mode`` and ``scan_en`` held at 1.
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R, so the chip's driver must be at least as
+strong. Every output is timed with a 4 fF load, and the ``st_`` outputs, ``st_clk`` included,
+with 10 fF for a distant status controller.
+
+Status outputs and st_clk
+-------------------------
+
+``st_clk`` is clk_q forwarded to a port, and the status outputs are launched by clk_q registers
+and timed against ``st_clk`` at its pin. They change after each rising edge of ``st_clk`` at the
+pin and settle in time for the 1.9 ns budget to the next rising edge, so the controller captures
+them with ``st_clk`` itself. In run signoff4 the worst status output had +1,386.4 ps of setup
+slack at SS (a path of 200 ps) and +16.7 ps of hold slack at FF. ``st_clk`` stops low while
+``rst_n`` is seen low.
 
 Resets
 ======
 
 .. list-table:: Resets
    :header-rows: 1
-   :widths: 14 28 18 40
+   :widths: 14 40 16 30
 
    * - Reset
-     - Domains
+     - Resets
+     - Synchronized on
      - Minimum length
-     - Notes
    * - ``rst_n``
-     - clk_ln, clk_h and clk_q, configuration, counters, both link FIFOs
-     - 3 clk_ln cycles (3.4 ns)
-     - Synchronized on clk_ln. The clk_h and clk_q resets are stretched inside the block by
-       12 clk_ln cycles after the release.
+     - the clk_ln, clk_h and clk_q domains, configuration, counters and both link FIFOs
+     - ``clk_ln``
+     - 3 clk_ln cycles (2.67 ns)
    * - ``dsa_rst_n``
-     - link A from its FIFO to its outputs
+     - link A from its FIFO to its outputs, and link A's lines in steering
+     - ``clk_dsa``
      - 3 clk_dsa cycles (12 ns)
-     - Synchronized on ``clk_dsa``.
    * - ``dsb_rst_n``
      - link B likewise
+     - ``clk_dsb``
      - 3 clk_dsb cycles (12 ns)
-     - Synchronized on ``clk_dsb``.
 
-The resets are active low and may be asserted asynchronously, since each is sampled by a
-synchronizer without clear in the domain that it resets. They act only on clock edges, so the
-clocks of a domain must run while its reset is low. The minimum lengths assume running clocks.
+The resets are active low and can be asserted at any time. Each is sampled by a two-stage
+synchronizer without clear in the domain that it resets, so it acts only on clock edges and the
+clocks of its domain must run while it is low. The minimum lengths assume running clocks.
 
-At power-up:
+Power-up sequence:
 
 1. Start ``clk_ln``, ``clk_dsa`` and ``clk_dsb``.
 2. Hold ``rst_n``, ``dsa_rst_n`` and ``dsb_rst_n`` low for at least their minimum lengths.
 3. Release them in any order.
 
-The block's state, including ``st_clk`` and the status outputs, is defined only after the first
-``rst_n``. The lanes find block lock within 1.7 us of valid data, and the parser then finds the
-MTP framing. The configuration starts at its reset values, so the first picture that is sent is
-the first one preceded by an accepted picture parameter set.
+The block's state, ``st_clk`` included, is defined only after the first ``rst_n``. ``rst_n`` is
+seen at the second ``clk_ln`` edge after it changes. After its release the clk_h and clk_q resets
+stay asserted for 12 more clk_ln cycles and release on the ``clk_ln`` edge at which clk_h and
+clk_q rise together. The link FIFOs see ``rst_n`` through that stretched clk_h reset, so a short
+``rst_n`` still reaches the byte-clock side of each FIFO. Each side of a link FIFO starts only
+after it has seen the other side's release, so a link whose byte clock is stopped stays in reset
+until its clock runs. A link reset should be asserted whenever that link's transmitter is reset
+and around any stop or change of its byte clock, and held for at least 3 cycles after the clock
+runs again.
 
-A link reset should be asserted whenever that link's transmitter is reset, and around any stop or
-change of its byte clock, held for at least 3 cycles after the clock runs again. A link whose
-byte clock stops without its reset keeps its place in the packet and resumes with the clock,
-while the lines that arrive meanwhile are discarded and counted. A reset of one link leaves the
-other link and the lanes running.
-
-The PHY
-=======
-
-The block expects the following of the PHY.
-
-- Four lanes of 12 bits per ``clk_ln`` cycle on ``rx0_data`` to ``rx3_data``, bit 0 being the
-  earliest bit on the line, and lane N carrying DisplayPort lane N.
-- Every received bit delivered once and in order, with no valid signal and no gaps. A slipped or
-  repeated bit costs block lock and a resynchronization of all four lanes.
-- At most 40 ns of skew between lanes.
-- Data launched on the rising edge of ``clk_ln`` that arrives at the block's pins within 320 ps
-  of that edge at the ``clk_ln`` pin and changes no earlier than that edge. This assumes the PHY
-  is placed against the west edge.
-- A drive at least as strong as BUFx4_ASAP7_75t_R, the driver that the block is timed with on
-  every input.
-
-The DSI transmitters
-====================
-
-Each transmitter takes link words on valid and ready in its byte-clock domain. The block expects
-the following of it.
-
-- It captures the link outputs on the rising edge of its byte clock. They settle within 2.4 ns
-  of the edge at the pin (the 4.0 ns period less a 1.6 ns output budget) and are timed with a
-  4 fF load.
-- It drives ``dsa_ready`` or ``dsb_ready`` so that it arrives within 1.8 ns of the edge at the
-  pin. Ready may be low at any time.
-- It sends each packet as it comes, since the words already carry the DSI long packet header
-  with its ECC and the payload's CRC-16, and adds only the physical-layer framing.
-- It discards the packet in progress on an abort word (``keep`` zero, ``last`` and ``mark``
-  high) and does not join it to the next packet. A transmitter that has already started the
-  packet on its lanes ends it there, so that the display's receiver rejects it by its length or
-  CRC.
-- It carries on average 14.4 Gbit/s of the 16 Gbit/s that a link word per cycle provides.
-  Holding ready low for longer than the interface description allows (section Line buffers and
-  ready) loses lines, which the block counts.
-
-Within a packet ``valid`` stays high from the first word to the last, apart from a reset, so a
-transmitter can start a high-speed burst on the first word. ``mark`` flags words that carry data
-of a slice that came from an uncorrectable codeword. It has no field in the DSI packet, so the
-transmitter may pass it to an error report or ignore it. After a lost line or a resynchronization
-a link sends nothing more until the next slice row start, so the display side must accept a
-picture with missing lines.
-
-The status controller
-=====================
-
-The controller captures ``st_lock``, ``st_irq`` and the counters on the rising edge of ``st_clk``
-that follows each change. They settle within 1.656 ns of the ``st_clk`` edge at the pin, leaving
-1.9 ns for the wiring to a distant controller and its setup, and are timed with a 10 fF load.
-``st_clk`` stops low during ``rst_n``. The counters wrap and are cleared only by ``rst_n``, so the
-controller reads differences. ``st_irq`` is high for one ``st_clk`` cycle in each cycle in which
-an enabled event is counted, and the interrupt enables arrive in the stream's vendor data packet.
-
-Modes and scan
-==============
+Modes
+=====
 
 .. list-table:: Modes
    :header-rows: 1
@@ -174,106 +301,362 @@ Modes and scan
    * - shift
      - 1
      - 1
-     - ``test_clk`` on every register, dividers and reset synchronizers bypassed
+     - ``test_clk`` on every register through the clock muxes, dividers and reset synchronizers
+       bypassed
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each chain lies
-within one clock domain, with lengths balanced within a domain. The divider and the
-synchronizers are not on a chain. The shift-mode constraints give the budgets of the scan ports.
+``scan_en`` must be 0 whenever ``test_mode`` is 0. The clock muxes are built from logic cells,
+since the kit has no clock mux, and do not suppress glitches. ``test_mode`` may therefore change
+only while ``rst_n``, ``test_clk`` and ``clk_ln`` are low. The design plan (section Modes and
+test) gives the procedure.
 
-``scan_en`` must be 0 whenever ``test_mode`` is 0. ``test_mode`` should change only while
-``rst_n``, ``test_clk`` and ``clk_ln`` are low, because the clock muxes are built from logic cells
-and do not suppress glitches. Before ``test_mode`` falls, ``rst_n`` must be low on at least two
-rising edges of ``test_clk``: they load the divider with its reset state and fill the reset
-synchronizer with the asserted reset, which otherwise still holds the released reset of the
-shift and lets the divider pass a short pulse on clk_h and clk_q after the switch. After the
-return to functional mode, ``rst_n`` stays low for at least its minimum length. In shift mode ``st_clk`` follows ``test_clk`` and the link and status
-outputs carry scan state, so the transmitters and the status controller must ignore them.
+Entry into shift mode:
 
-Floorplan
-=========
+1. Hold ``rst_n`` low and stop ``clk_ln`` and ``test_clk`` low.
+2. Raise ``test_mode``, then ``scan_en``.
+3. Shift with ``test_clk``. The reset ports now reach the registers directly.
 
-The outline is near-square at 1.25:1, wider than tall, sized for 56% starting utilization of
-cells and macros. The plan's estimate is about 168 by 134 um, and the LEF gives the final size.
-Data flows from west to east, with lanes 0 and 1 and link A in the north half and lanes 2 and 3
-and link B in the south half.
+Return to functional mode:
 
-.. list-table:: Pins by edge
+1. With ``rst_n`` low, give at least two rising edges of ``test_clk``. They load the divider with
+   its reset state and fill the reset synchronizer with the asserted reset. Without them the
+   synchronizer still holds the released reset of the shift, and clk_h and clk_q leave the
+   switch with a pulse shorter than a clk_ln period.
+2. Stop ``test_clk`` low, with ``clk_ln`` low. Lower ``scan_en``, then ``test_mode``.
+3. Start ``clk_ln`` and hold ``rst_n`` low for at least its minimum length. The reset sequence
+   above follows its release.
+
+In shift mode ``st_clk`` follows ``test_clk``, and the link and status outputs carry scan state,
+so the transmitters and the status controller must ignore them. No capture mode is constrained,
+since the specification has only these two modes.
+
+Scan chains
+===========
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Scan flops replace plain flops after
+the floorplan, and the chains are stitched by location after global placement, each within one
+clock domain and balanced in length within it. The divider and the synchronizers are on no
+chain. Every hop joins one flop's QN to the next flop's SI, so a chain of odd length returns its
+pattern inverted. The lengths were read from the final netlist of run signoff4 by the project's
+scan shift simulation, which passed on all 16 chains.
+
+.. list-table:: Scan chains (run signoff4)
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 16 16 16 52
 
-   * - Interface
-     - Edge
-     - Pins
-   * - lanes
-     - west
-     - ``rx0_data`` and ``rx1_data`` in the north half, ``rx2_data`` and ``rx3_data`` in the
-       south half
-   * - lane clock and core reset
-     - west, mid-height
-     - ``clk_ln``, ``rst_n``
-   * - link A
-     - east, north half
-     - ``dsa_data``, ``dsa_keep``, ``dsa_last``, ``dsa_mark``, ``dsa_valid``, ``dsa_ready``,
-       ``clk_dsa``, ``dsa_rst_n``
-   * - link B
-     - east, south half
-     - the ``dsb_`` pins likewise, ``clk_dsb``, ``dsb_rst_n``
-   * - status
-     - north
-     - ``st_clk``, ``st_irq``, ``st_lock``, the ``st_`` counters
-   * - test
-     - south
-     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - clk_ln
+     - 465
+     - inverted
+   * - 1
+     - clk_h
+     - 624
+     - as shifted in
+   * - 2 to 10
+     - clk_h
+     - 625 each
+     - inverted
+   * - 11, 12
+     - clk_q
+     - 636 each
+     - as shifted in
+   * - 13
+     - clk_q
+     - 637
+     - inverted
+   * - 14
+     - clk_dsa
+     - 98
+     - as shifted in
+   * - 15
+     - clk_dsb
+     - 98
+     - as shifted in
 
-Signals inside the block route on M2 to M7. The power grid uses M1 and M2 followpins, straps on
-M5 and M6, and straps on M7, M8 and M9, with M8 and M9 carrying power alone (2 um straps, one of
-each rail every 6 um, whose M9 straps are the block's supply pins). Every metal layer
-of the kit is taken by the block's signals or grid, so chip signals go around the block. The
-static IR drop of at most 3% per rail is analysed with each rail fed at assumed bump sites on M9
-on a 50 um staggered pitch. The chip must feed the block's M9 straps at least that densely, and
-the drop of the chip's grid to those straps adds to the block's.
+The chains hold 8,819 flops. Shift runs at the 10 ns ``test_clk`` period.
+
+``scan_en`` drives the SE pins of every scan flop and of the 36 clock gates through a balanced
+buffer tree that the flow builds after stitching. Every level splits its loads three times by
+location (fanout 8), so every SE pin lies at depth 4 and a leaf buffer drives at most 36 loads, and
+the buffers are kept out of timing repair. In run scan_en_tree the tree had 293 buffers over 8,743
+scan flops, 76 fewer than run signoff4 after the later change to synthesis. After the clock tree,
+with placement parasitics at SS in shift mode and ``scan_en`` driven at most 4 ns after
+``test_clk``, the SE pins saw a worst transition of 111.3 ps, arrivals within 64.2 ps of each
+other, +5,294 ps of setup slack and +180.4 ps of hold slack. The layout of run signoff4 predates
+the tree. ``test_mode`` reaches its 26 logic pins through 3 buffers.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V at FF), with
+no power domains. Both pins are M9 straps 2 um wide over the full core height (y 2.151 to 141.489
+um), 29 of each, with one strap of each rail every 6 um and 1 um between them. In run signoff4 the
+``VDD`` straps are centred at x = 7.052 + 6k um and the ``VSS`` straps at x = 4.052 + 6k um, for k
+from 0 to 28.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 14 16 28 42
+
+   * - Layer
+     - Width (um)
+     - Pitch of each rail (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - followpins on the cell rows
+   * - M5
+     - 0.12
+     - 5.4, and 1.08 over each macro
+     - joins the rails and the macros' M4 rails
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.544
+     - 5.4
+     - shared with signals
+   * - M8
+     - 2.0
+     - 6.0
+     - power alone
+   * - M9
+     - 2.0
+     - 6.0
+     - power alone, the supply pins
+
+Static IR drop is analysed with each rail fed at assumed bump sites on a 50 um staggered pitch,
+each at the nearest point of one of its rail's M9 straps, as ideal supplies. The sites lie on
+rows at y = 25, 75 and 125 um. A single point per site reads the drop higher than a bump that
+covers several straps.
+
+.. list-table:: Assumed bump sites (x in um)
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Rail
+     - y = 25 um
+     - y = 75 um
+     - y = 125 um
+   * - ``VDD``
+     - 13.052, 61.052, 115.052, 163.052
+     - 37.052, 85.052, 139.052
+     - 13.052, 61.052, 115.052, 163.052
+   * - ``VSS``
+     - 40.052, 88.052, 136.052
+     - 64.052, 112.052, 160.052
+     - 40.052, 88.052, 136.052
+
+In run signoff4 the block drew 70.9 mW in the bench's workload (52.3 mW of it in the macros), and
+the worst static drop was 1.49% (10.4 mV) on ``VDD`` and 2.16% (15.1 mV) on ``VSS``, both at the
+deskew buffer of lane 3 in the south-west, against the specification's 3% per rail. The chip
+must feed the M9 straps at least as densely as these sites, and the drop of the chip's grid up to
+the straps adds to the block's, so the chip's share of the supply budget must allow for it.
+
+Macros
+======
+
+.. list-table:: SRAM macros (placement of run signoff4)
+   :header-rows: 1
+   :widths: 40 18 12 18 12
+
+   * - Instance
+     - Type
+     - Size (um)
+     - Origin (um)
+     - Orientation
+   * - ``u_deskew/gen_lane[0].u_buffer/u_regfile``
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 34.059, 124.656
+     - R0
+   * - ``u_deskew/gen_lane[1].u_buffer/u_regfile``
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 34.059, 80.832
+     - R0
+   * - ``u_deskew/gen_lane[2].u_buffer/u_regfile``
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 34.059, 45.984
+     - R0
+   * - ``u_deskew/gen_lane[3].u_buffer/u_regfile``
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 34.059, 2.160
+     - R0
+   * - ``u_decoder0/u_buffer/u_regfile``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 56.139, 107.856
+     - R0
+   * - ``u_decoder1/u_buffer/u_regfile``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 64.499, 107.856
+     - MY
+   * - ``u_decoder2/u_buffer/u_regfile``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 56.139, 2.160
+     - R0
+   * - ``u_decoder3/u_buffer/u_regfile``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 64.499, 2.160
+     - MY
+   * - ``u_steer/gen_mem_link[0].gen_mem_buf[0].u_mem/u_ram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 102.726, 99.456
+     - R0
+   * - ``u_steer/gen_mem_link[0].gen_mem_buf[1].u_mem/u_ram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 119.446, 99.456
+     - MY
+   * - ``u_steer/gen_mem_link[1].gen_mem_buf[0].u_mem/u_ram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 102.726, 2.160
+     - R0
+   * - ``u_steer/gen_mem_link[1].gen_mem_buf[1].u_mem/u_ram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 119.446, 2.160
+     - MY
+   * - ``u_fifo_a/u_mem/u_regfile``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 152.166, 81.792
+     - R0
+   * - ``u_fifo_b/u_mem/u_regfile``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 152.166, 33.792
+     - R0
+
+The deskew buffers (one per lane), codeword buffers (one per decoder), chunk buffers (two per
+link, link A on the north edge and link B on the south) and link FIFOs are the ASAP7
+platform's placeholder memories. Each is placed with a 2 um halo, and its M4 pins face its logic.
+
+The memories are modelled, not designed. Their LEF is an abstract, and the GDS holds no layout
+for them, so their cells in the block's GDS are empty and must be replaced by the chip's own
+memories of the same footprint and pins. DRC and LVS do not look inside them. Their Liberty
+models exist at the typical corner only (TT, 0.7 V, 25 C), and the block's timing at SS and FF
+uses them with a 10% derate in place of the 5% applied to everything else. The simulation models
+are the project's own behavioural Verilog. Static IR adds 1.5 mW for each 256x64 and 128x64
+macro and 0.6 mW for each 32x46 and 64x64 macro to their Liberty power. Every figure that
+involves a macro access, a macro's setup or hold, a macro clock pin or macro power is therefore
+an estimate.
+
+Known limits
+============
+
+These stand at run signoff4 unless stated otherwise.
+
+- The sign-off run ended open with 26 checks passed. Its ``rtl`` check found 465 differences in
+  its random runs, which came with 76 registers that synthesis had merged into memory read
+  ports. Synthesis has since kept them as named registers, and the random runs on a placed
+  database of that synthesis found none, but no complete build has run on it. The ``sdc`` check
+  was open on the scan ports in functional mode and on every port in shift mode, which the
+  limits of that run did not budget. The limits now give them the 40% budgets above.
+- The parser in the RTL of run signoff4 can drop a parser word when several picture starts or
+  discards come within a few words of each other at full rate. The drop is counted as an MTP
+  framing loss. The present RTL parses every word in one pass (design plan, Parser passes), and
+  no complete build has run on it.
+- The clk_q-launched enables of the 36 clk_h clock gates in steering reach their gates 81 to
+  109 ps early at SS and 50 to 69 ps early at FF in run signoff4 (2,180 launch and capture
+  pairs), beyond the 80 ps crossing limit at SS. A gate's clock pin sits a level above the registers that it gates, so it is early by
+  design. ``flow/clock_report.tcl`` reports this skew as a figure and does not judge it, since a
+  gate is not a sink of the tree, and the gating checks time the enables. The worst setup slack
+  of the block, +34.2 ps at SS, is such a check, from ``u_clock_gen/h_phase`` to a gate of
+  steering bank 0. Between registers the crossing skew stays within -35 to +66 ps at SS and -23
+  to +62 ps at FF.
+- ``scan_en`` is not timed by sign-off, because the shift constraints hold it at 1. Its tree has
+  been measured with placement parasitics only, up to the clock tree (run scan_en_tree).
+- Four surviving mutants of the sign-off run are judged equivalent, since no input sequence
+  shows them. They are an inverted bit of the decoder's beat counter, a redundant term in link
+  B's FIFO reset handshake, and two gearbox resets that reach only a tag bit that the deskew
+  never reads.
+
+Hold repair inserted 6,346 buffers in run signoff4, about 8% of the placed cells. Each buffer is
+counted once, at the endpoint of least hold slack in its fanout.
+
+.. list-table:: Hold buffers by endpoint class
+   :header-rows: 1
+   :widths: 16 20 12 52
+
+   * - Class
+     - Endpoint
+     - Run signoff4
+     - Cause
+   * - scan hop
+     - a scan input (SI) or ``scan_out``
+     - 2,045
+     - The chain order joins flops on different leaves of one tree, and a hop has no logic.
+   * - link output
+     - a ``dsa_`` or ``dsb_`` port
+     - 1,460
+     - In shift mode the byte-clock registers sat well ahead of the mean ``test_clk`` arrival
+       that the outputs are timed against.
+   * - crossing
+     - a clk_h or clk_q register on a path from clk_ln
+     - 1,282
+     - clk_ln stops at its 350 ps insertion limit, below the divided clocks.
+   * - macro input
+     - an SRAM input pin
+     - 1,215
+     - The macro models' 50 ps hold time.
+   * - other
+     - any other endpoint
+     - 344
+     - Mostly the clk_h to clk_q crossing and clk_ln register pairs.
+
+Of these, 1,545 were inserted in shift mode, 1,460 of them on link outputs. The flow now delays
+the byte clocks' test leg in shift mode to the mean ``test_clk`` arrival. In run hold_buffers,
+taken through global route, the link output class fell to 0 and the total to 4,518. That change
+has not been through a complete build.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database.
+``make handoff`` writes the views of the final layout into ``build/handoff``. The LEF, Liberty
+models, netlists and SDC are also committed under ``handoff/`` from a named run. The README
+states whether that run is signed off.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 16 54 30
 
    * - View
      - Content
      - Corners or modes
-   * - GDS
-     - Layout of the block. The SRAM macros are abstract models without layout, so
-       their cells are empty and must be replaced by the chip's memories.
-     -
    * - LEF
-     - Abstract with the outline, pins and their layers, obstructions and power pins
+     - Abstract with the outline, signal pins and their layers, supply pins on M9, and
+       obstructions over the layers that the block uses
      -
    * - Liberty
-     - Timing model of the block at its ports, one file per corner
-     - slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+     - Timing model of the block at its ports
+     - SS, TT and FF in func mode, SS in shift mode
    * - netlist
-     - Verilog of the routed design with scan, kit cells and macros
+     - Verilog of the final layout with scan, kit cells and macros, one with supply pins and one
+       without
      -
-   * - SPEF
-     - Parasitics extracted from the routed layout
-     - slow and fast
    * - SDC
-     - Constraints of the block, clocks and port budgets
+     - The block's constraints, clocks and port budgets
      - func and shift
-
-The README states whether the views come from a signed-off run.
-
-Estimates
-=========
-
-The SRAM macros (fakeregfile_32x46, fakeregfile_128x64, fakeram_256x64 and fakeregfile_64x64)
-have timing views at the typical corner only (TT, 0.7 V, 25 C). The block's timing at SS and FF
-uses them with a 10% derate, so each figure that involves an SRAM access (218 ps), an SRAM setup
-or hold, or an SRAM clock pin is an estimate. The macros have abstracts and no layout, so DRC and
-LVS do not look inside them, and their power in the IR analysis is assumed at 1.5 mW for each
-256x64 and 128x64 macro and 0.6 mW for each smaller one. The size of about 50,000 placed
-instances and the outline above are the plan's estimates until the routed design replaces them.
+   * - SPEF
+     - Parasitics extracted from the final layout
+     - SS, TT and FF
+   * - DEF
+     - Final layout, placement and routing
+     -
+   * - GDS
+     - Layout of the block, with empty cells for the SRAM macros
+     -
