@@ -570,14 +570,14 @@ These stand at run signoff4 unless stated otherwise.
   discards come within a few words of each other at full rate. The drop is counted as an MTP
   framing loss. The present RTL parses every word in one pass (design plan, Parser passes), and
   no complete build has run on it.
-- The clk_q-launched enables of the 36 clk_h clock gates in steering reach their gates 81 to
-  109 ps early at SS and 50 to 69 ps early at FF in run signoff4 (2,180 launch and capture
-  pairs), beyond the 80 ps crossing limit at SS. A gate's clock pin sits a level above the registers that it gates, so it is early by
-  design. ``flow/clock_report.tcl`` reports this skew as a figure and does not judge it, since a
-  gate is not a sink of the tree, and the gating checks time the enables. The worst setup slack
-  of the block, +34.2 ps at SS, is such a check, from ``u_clock_gen/h_phase`` to a gate of
-  steering bank 0. Between registers the crossing skew stays within -35 to +66 ps at SS and -23
-  to +62 ps at FF.
+- The clk_q-launched enables of the 36 clk_h clock gates in steering reach their gates 81 to 109 ps
+  early at SS and 50 to 69 ps early at FF in run signoff4 (2,180 launch and capture pairs), beyond
+  the 80 ps crossing limit at SS. A gate's clock pin sits a level above the registers that it
+  gates, so it is early by design. ``flow/clock_report.tcl`` reports this skew as a figure and does
+  not judge it, since a gate is not a sink of the tree, and the gating checks time the enables. The
+  worst setup slack of the block, +34.2 ps at SS, is such a check, from ``u_clock_gen/h_phase`` to
+  a gate of steering bank 0. Between registers the crossing skew stays within -35 to +66 ps at SS
+  and -23 to +62 ps at FF.
 - ``scan_en`` is not timed by sign-off, because the shift constraints hold it at 1. Its tree has
   been measured with placement parasitics only, up to the clock tree (run scan_en_tree).
 - Four surviving mutants of the sign-off run are judged equivalent, since no input sequence
