@@ -40,7 +40,7 @@ Clocks and resets
      - asynchronous, synchronized on clk_ln
      -
      - Core reset of the clk_ln, clk_h and clk_q domains, of the configuration and counters, and
-       of both link FIFOs. At least 3 clk_ln cycles (3.4 ns) long.
+       of both link FIFOs. At least 3 clk_ln cycles (2.67 ns) long.
    * - ``clk_dsa``
      - in
      - 1

@@ -447,7 +447,7 @@ synchronous reset and datapath registers have none.
 While ``rst_n`` is low, ``st_clk`` is held low and the status outputs keep their values. They
 are cleared in the clk_q cycles of step 3.
 
-The minimum length of ``rst_n`` is 3 clk_ln cycles (3.4 ns), enough to be sampled by the
+The minimum length of ``rst_n`` is 3 clk_ln cycles (2.67 ns), enough to be sampled by the
 synchronizer. The link FIFOs see ``rst_n`` through the stretched clk_h reset, which lasts at
 least 12 clk_ln cycles after release, so a short ``rst_n`` still reaches the byte-clock sides.
 The minimum length of ``dsa_rst_n`` and ``dsb_rst_n`` is 3 cycles of their own byte clock
