@@ -152,7 +152,7 @@ endef
 
 # the own checks share built models, so they run one after another, beside the sign-off
 .PHONY: signoff own-all own-checks own-checks-bad signoff-run
-signoff: final
+signoff: final handoff
 	$(call run_side_by_side,own-all signoff-run,signoff)
 
 own-all:

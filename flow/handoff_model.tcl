@@ -14,15 +14,16 @@ set design [[ord::get_db_block] getName]
 
 # The generated clocks' masters are noted while the SDC is read, since OpenSTA does not give
 # them back.
-set masters {}
 set master_clocks {}
 rename create_generated_clock handoff_create_generated_clock
 proc create_generated_clock {args} {
-  global masters master_clocks
+  global master_clocks
   set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
-  set source [lindex $args [expr {[lsearch -exact $args -source] + 1}]]
-  dict set masters $name [get_full_name [lindex $source 0]]
-  dict set master_clocks $name [lindex $args [expr {[lsearch -exact $args -master_clock] + 1}]]
+  set master [lsearch -exact $args -master_clock]
+  if {$master < 0} {
+    error "timing model: generated clock $name names no master clock"
+  }
+  dict set master_clocks $name [lindex $args $master+1]
   handoff_create_generated_clock {*}$args
 }
 
@@ -66,22 +67,8 @@ foreach clock [all_clocks] {
   }
 }
 proc master_pin {name} {
-  global masters clock_pin
-  set master [dict get $masters $name]
-  if {[dict exists $clock_pin $master]} {
-    return [dict get $clock_pin $master]
-  }
-  set clock [get_clocks -quiet $master]
-  if {$clock eq ""} {
-    foreach {clock_name pin} $clock_pin {
-      set sources [get_full_name [[sta::find_clock $clock_name] sources]]
-      if {$master in $sources} {
-        return $pin
-      }
-    }
-    error "timing model: no model pin for the master of $name ($master)"
-  }
-  return [dict get $clock_pin [get_name $clock]]
+  global master_clocks clock_pin
+  return [dict get $clock_pin [dict get $master_clocks $name]]
 }
 
 # arcs: {pin {key {rise value fall value}}}, key = related pin, timing type, table
@@ -102,7 +89,7 @@ set skipped {}
 # clock's late latency plus hold time less the data's early delay, both from the input pin
 # after its driver, whose delay the integration times again. Where the budget's reference
 # register shares the capture clock's path, the pessimism removed for that common path is
-# counted into the constraint, as it is for the outputs below.
+# counted into the constraint, as it is below for data that a forwarded clock captures.
 proc launch_clock {path} {
   if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} {
     error "timing model: no clock in '[$path tag]'"
@@ -128,16 +115,33 @@ proc pin_arrival {pin rf side clock} {
   }
   return $found
 }
-# Every figure counts from the model's clock pin, so the delay of the SDC's driver into the
-# block's clock port, which the integration times again, is taken off: early where the clock
-# captures for setup or launches for hold, late otherwise.
+# The SDC's driver delay lies on the arc from a port to its loads, so a port's figures are
+# taken at those loads: the integration times its own driver into the model's pin again.
+proc load_arrival {port rf side clock} {
+  set found ""
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set time [pin_arrival $pin $rf $side $clock]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
+    }
+  }
+  if {$found eq ""} {
+    error "timing model: [get_full_name $port] drives no pin"
+  }
+  return $found
+}
+
+# Every figure counts from the model's clock pin, so the delay into the block from its root
+# clock port is taken off: early where the clock captures for setup or launches for hold,
+# late otherwise.
 proc clock_port_delay {clock side} {
   global master_clocks
   while {[dict exists $master_clocks $clock]} {
     set clock [dict get $master_clocks $clock]
   }
-  set source [lindex [[sta::find_clock $clock] sources] 0]
-  return [expr {[pin_arrival $source rise $side $clock] - [[sta::find_clock $clock] time rise]}]
+  set port [get_ports [get_full_name [lindex [[sta::find_clock $clock] sources] 0]]]
+  return [expr {[load_arrival $port rise $side $clock] - [[sta::find_clock $clock] time rise]}]
 }
 proc crpr {option port side} {
   utl::redirectStringBegin
@@ -172,7 +176,7 @@ foreach port $input_ports {
         set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
         set clock [get_name [$path_end target_clk]]
         set launch [lindex [launch_clock [[$path_end path] start_path]] 0]
-        set data [expr {[$path_end data_arrival_time] - [pin_arrival $pin $rf $side $launch]}]
+        set data [expr {[$path_end data_arrival_time] - [load_arrival $port $rf $side $launch]}]
         set capture [expr {[$path_end target_clk_delay] - [clock_port_delay $clock [dict get {max min min max} $side]]}]
         if {$side eq "max"} {
           set value [expr {$data + [$path_end margin] - $capture - $credit}]
