@@ -21,16 +21,21 @@ handoff-abstract:
 
 # ASAP7 has one set of extraction rules, so the final SPEF serves every corner. Each view is
 # written in a session with its corner and mode alone: with more corners loaded, the fast
-# view would get the slow corner's delays.
+# view would get the slow corner's delays. The four sessions run side by side.
 handoff-models:
 	@test -f $(RESULTS)/$(HANDOFF_STAGE).spef || { echo "handoff: no $(RESULTS)/$(HANDOFF_STAGE).spef"; false; }
 	@mkdir -p $(HANDOFF_LOGS)
-	@failed=0; \
-	for view in $(HANDOFF_VIEWS); do \
+	@for view in $(HANDOFF_VIEWS); do \
 	  echo "handoff: timing model $$view"; \
-	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$view \
+	  ( $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$view \
 	    HANDOFF_MODE=$${view%_*} CORNERS=$${view#*_} HANDOFF_SPEF=$(RESULTS)/$(HANDOFF_STAGE).spef \
-	    > $(HANDOFF_LOGS)/$$view.log 2>&1 || { failed=$$((failed + 1)); tail -20 $(HANDOFF_LOGS)/$$view.log; }; \
+	    > $(HANDOFF_LOGS)/$$view.log 2>&1; echo $$? > $(HANDOFF_LOGS)/$$view.status ) & \
+	done; wait; \
+	failed=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ "$$(cat $(HANDOFF_LOGS)/$$view.status)" != 0 ]; then \
+	    failed=$$((failed + 1)); tail -20 $(HANDOFF_LOGS)/$$view.log; \
+	  fi; \
 	done; \
 	test $$failed -eq 0
 
