@@ -55,13 +55,14 @@ bumps: floorplan
 	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_OUT=$(WORK_HOME)/bumps.toml openroad -no_splash -exit flow/bumps.tcl
 	cat $(WORK_HOME)/bumps.toml
 
-# The tree is built and balanced with the slow corner alone, and the byte clocks' test leg
-# gets its shift-mode delay. Setup is then repaired at the
-# slow corner, hold at the fast corner, shift-mode hold at the slow and the fast corner, and
-# setup again at the slow corner, each in a session with that corner and mode alone.
+# The tree is built and balanced with the slow corner alone. A shift-mode session with both
+# corners then delays the byte clocks' test leg and st_clk, which has no generated clock to
+# mix the corners. Setup is then repaired at the slow corner, hold at the fast corner,
+# shift-mode hold at the slow and the fast corner, and setup again at the slow corner, each in
+# a session with that corner and mode alone.
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
 TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && \
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
 REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_shift REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \

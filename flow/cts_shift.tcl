@@ -104,6 +104,46 @@ foreach {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
   puts [format "%s: %d delay stages, %.0f ps short of the mean" $clock $stage $gap]
 }
 
+# st_clk in shift mode
+# The tester strobes st_clk with the other outputs at the registers' mean arrival of test_clk,
+# with no hold time of its own. The functional balancing in the tree step puts the port buffer
+# 10 ps past the divided clocks' means, which left st_clk 7 ps short of hold at the fast corner
+# in run signoff5's tree repair, the derates counted, and repair cannot buffer a clock. Delay
+# stages go ahead of the port buffer until its hold slack is 10 ps at both corners, the margin
+# of the repair sessions. Functional hold repair then keeps the status outputs behind the
+# later st_clk.
+proc st_clk_hold {corner} {
+  set paths [find_timing_paths -to [get_ports st_clk] -path_delay min -corner $corner]
+  if {[llength $paths] == 0} {
+    error "no hold path to st_clk at the $corner corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set port_net [[$block findBTerm st_clk] getNet]
+set port_driver [[$port_net getFirstOutput] getInst]
+set port_input [$port_driver findITerm A]
+for {set stage 0} {$stage < 10} {incr stage} {
+  set slack [expr {min([st_clk_hold slow], [st_clk_hold fast])}]
+  puts [format "st_clk: hold slack %.1f ps at SS, %.1f ps at FF with %d delay stages" \
+    [st_clk_hold slow] [st_clk_hold fast] $stage]
+  if {$slack >= 10.0} {
+    break
+  }
+  set name shiftdelay_st_clk_$stage
+  set delay [odb::dbInst_create $block [$db findMaster $stage_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [$port_input getNet]
+  $port_input disconnect
+  $port_input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$port_driver getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -112,5 +152,7 @@ dict for {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
   set mean [listed_mean [registers_below [$block findInst u_clock_gen/$bypass/u_and_or]]]
   puts [format "after legalization: %s %.0f ps, all registers %.0f ps" $clock $mean $goal]
 }
+puts [format "after legalization: st_clk hold slack %.1f ps at SS, %.1f ps at FF" \
+  [st_clk_hold slow] [st_clk_hold fast]]
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_shift.odb
