@@ -64,28 +64,31 @@ padded or cut.
 
 ## Open items
 
-- The sign-off `rtl` check of run signoff4 failed on its random runs (465 differences from cycle
-  0) and is on that run's pending list. The differences came with 76 registers that Yosys's
-  memory pass had merged into small arrays' and tables' read ports, leaving them without an RTL
-  name: on the placed database of a synthesis without them (40187c0), the random runs found none
-  and every rtl item passed, the stale pending row aside. The row has left `signoff/pending`; a
-  whole run on the new synthesis has not been made. The check's 10 undecided points (the
-  gearboxes' `fill[0]` and `fill[1]`, two parser registers) still rest on the random runs.
-- The sign-off `sdc` check is open where the locked limits give the scan ports, and every port
-  in shift mode, no budget. The specification gives them 40% of their clock's period, and
-  `signoff/pending` lists the items.
-- Shift-mode hold repair added 1,545 hold buffers in run signoff4, most of them on the link
-  outputs, whose byte-clock trees are shorter than the clk_h tree in shift mode.
-- `scan_en` is built as a balanced tree of depth 4 (run scan_en_tree), but the shift
-  constraints hold it at 1, so sign-off does not time it. `make check-scan-en` times it against
-  the tester's 4 ns and has read it only with placement parasitics, up to the clock tree.
-- The parser can drop a parser word when several picture starts or discards fall within a few
-  words of each other at full rate. The drop is counted as an MTP framing loss and the parser
-  restarts as after a resynchronization. No bench case reaches it.
-- Four surviving mutants are judged equivalent (no input sequence shows them): the decoder's
+- The clk_h clock gates of the steering unit capture their enables from clk_q 81 to 109 ps
+  early at SS (run signoff4, `check-clock`), since a gate's clock pin sits a level above the
+  registers that it gates. The report gives these pairs as figures and judges only the tree's
+  sinks against the 80 ps limit; the gating checks time the enables, and the worst functional
+  setup path is one of them.
+- Hold buffers: 6,346 in run signoff4 (runs/hold_buffers.rst). The byte clocks' test leg is now
+  delayed in shift mode, which took the link-output class from 1,460 to none on the present
+  synthesis through global route. The scan-hop class (chain order across the tree's leaves), the
+  clk_ln to divided-clock crossings (the 350 ps insertion limit) and the SRAM inputs (their
+  50 ps hold) remain.
+- `scan_en` is built as a balanced tree of depth 4 (runs/scan_en_tree.rst). The shift
+  constraints hold it at 1, so sign-off does not time it; `make check-scan-en` times it against
+  the tester's 4 ns.
+- Five surviving mutants are judged equivalent (no input sequence shows them): the decoder's
   beat counter with one bit inverted, which reaches 124 and 0 on the same steps; a redundant
-  term in link B's FIFO reset handshake; and two gearbox resets that reach only a block-error
-  tag bit that the deskew stores and never reads.
+  term in link B's FIFO reset handshake; two gearbox resets that reach only a block-error tag
+  bit that the deskew stores and never reads; and the steering unit's discard term in the
+  choice of the next line buffer, which changes it only while no line is open (the verification
+  plan gives the argument).
+- Three branches are not covered and no legal stream reaches them: two line ends after a row
+  start in one parser word (they need seven slots), and a line start in steering while a line
+  is open on that link.
+- The hand-off views (`make handoff`) are built and checked, but none is committed yet, so
+  the sign-off's rebuilt check has nothing to compare. Netlists, DEF, SPEF and GDS stay build
+  files.
 
 ## Repository
 
@@ -121,7 +124,10 @@ damaged database that it must reject.
 | `make route` | global route, the same repair sessions at global-route parasitics, detailed route |
 | `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
-| `make signoff` | `make final`, the project's own checks, their failing cases and the whole sign-off, recorded in `runs/signoff.csv` |
+| `make signoff` | `make final`, the hand-off views, the project's own checks, their failing cases and the whole sign-off, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file) |
+| `make handoff` | abstract LEF, Liberty models (func SS, TT, FF and shift SS, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
+| `make pictures`, `worst-paths` | pictures of the final layout (macros, cell density) and the worst setup and hold path of each clock |
+| `make hold-buffers` | hold buffers of each repair session by endpoint class |
 | `make own-checks`, `own-checks-bad` | the own checks alone, on the final layout |
 | `make timing` | worst setup slack per clock of the placed design, into `runs/` |
 | `make bumps` | the bump sites of the sign-off configuration's `[power]` sources |
@@ -133,10 +139,13 @@ has changed (`flow/stage.py` keeps a digest of each in `build/flow/stamps`).
 
 | own check | what it measures | limit |
 |---|---|---|
-| `check-clock` | insertion delay, skew within each domain and at every crossing among clk_ln, clk_h and clk_q, SS and FF, func and shift; writes the inter-domain skew report | 350 / 420 / 420 ps, 80 ps |
+| `check-clock` | insertion delay, skew within each domain and at every crossing among clk_ln, clk_h and clk_q, SS and FF, func and shift, clock gates' enables reported apart; writes the inter-domain skew report | 350 / 420 / 420 ps, 80 ps |
 | `check-scan` | shifts a pattern through each of the 16 chains of the final netlist | every chain returns it |
 | `check-util` | SLVT share and utilization of the final database, die outline | SLVT at most 25% |
 | `check-fourstate` | no control output unknown after reset (Icarus, RTL) | none unknown |
 | `check-divider` | clk_h and clk_q rise with clk_ln after reset and after return from shift | every case |
+| `check-divider-netlist` | the same on the final netlist, with a trace excerpt and a waveform picture | every case |
+| `check-scan-en` | depth, transition, arrival spread and slack of the `scan_en` tree at SS in shift mode | equal depth, half the slew limit |
+| `check-handoff` | the LEF's outline and pins against the final database, and each Liberty model in a wrapper against the flat layout's port slack | 10 ps |
 
 Each has a `-bad` twin that passes only when the check fails on a damaged input.
