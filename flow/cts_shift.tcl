@@ -2,9 +2,7 @@
 # alone, on trees much shorter than the clk_h tree below the root mux, and the link outputs,
 # timed at the mean arrival of test_clk, took 1,460 hold buffers in run signoff4. Delay stages
 # go between the test_clk net and each byte clock mux's test input until its registers reach
-# that mean at the slow and the fast corner, since a chain of small buffers and the tree scale
-# apart (balanced at SS alone, link outputs took 282 hold buffers at FF in run signoff5).
-# Functional mode selects the other mux input.
+# that mean at the slow corner. Functional mode selects the other mux input.
 source $::env(SCRIPTS_DIR)/load.tcl
 close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
 load_design 4_1_cts.odb no_constraints.sdc
@@ -44,19 +42,19 @@ proc registers_below {mux} {
   return $found
 }
 
-# mean arrival of all registers at a corner, in ps
-proc overall_mean {corner} {
+# mean arrival of all registers at the slow corner, in ps
+proc overall_mean {} {
   set times {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
-      lappend times [expr {[dict get $corners $corner] * 1e12}]
+      lappend times [expr {[dict get $corners slow] * 1e12}]
     }
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# mean arrival of the listed registers' clock pins at a corner
-proc listed_mean {registers corner} {
+# mean arrival of the listed registers' clock pins
+proc listed_mean {registers} {
   sta::worst_slack_cmd max
   set times {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -65,7 +63,7 @@ proc listed_mean {registers corner} {
     }
     set vertex [lindex [$pin vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
-    lappend times [expr {[dict get [lindex [dict values $arrivals] 0] $corner] * 1e12}]
+    lappend times [expr {[dict get [lindex [dict values $arrivals] 0] slow] * 1e12}]
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -75,27 +73,21 @@ foreach {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
   set mux [$block findInst u_clock_gen/$bypass/u_and_or]
   set registers [registers_below $mux]
   set input [$mux findITerm B1]
-  set step [dict create slow 15.0 fast 8.0]
-  set goal [dict create slow [overall_mean slow] fast [overall_mean fast]]
+  set step 15.0
+  set goal [overall_mean]
   for {set stage 0} {$stage < 16} {incr stage} {
-    set short 0
-    foreach corner {slow fast} {
-      set mean [listed_mean $registers $corner]
-      set gap($corner) [expr {[dict get $goal $corner] - $mean}]
-      if {$stage == 0} {
-        puts [format "%s: %d registers at %.0f ps in shift mode at the %s corner, all registers at %.0f ps" \
-          $clock [dict size $registers] $mean $corner [dict get $goal $corner]]
-      } else {
-        dict set step $corner [expr {max($last_gap($corner) - $gap($corner), 1.0)}]
-      }
-      if {$gap($corner) >= [dict get $step $corner] / 2} {
-        set short 1
-      }
-      set last_gap($corner) $gap($corner)
+    set mean [listed_mean $registers]
+    set gap [expr {$goal - $mean}]
+    if {$stage == 0} {
+      puts [format "%s: %d registers at %.0f ps in shift mode, all registers at %.0f ps" \
+        $clock [dict size $registers] $mean $goal]
+    } else {
+      set step [expr {max($last_gap - $gap, 1.0)}]
     }
-    if {!$short} {
+    if {$gap < $step / 2} {
       break
     }
+    set last_gap $gap
     set name shiftdelay_${clock}_$stage
     set delay [odb::dbInst_create $block [$db findMaster $stage_cell] $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -109,10 +101,7 @@ foreach {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
     $delay setPlacementStatus PLACED
     estimate_parasitics -placement
   }
-  puts [format "%s: %d delay stages, %.0f ps short of the mean at SS, %.0f ps at FF" \
-    $clock $stage $gap(slow) $gap(fast)]
-  array unset gap
-  array unset last_gap
+  puts [format "%s: %d delay stages, %.0f ps short of the mean" $clock $stage $gap]
 }
 
 # st_clk in shift mode
@@ -158,13 +147,10 @@ for {set stage 0} {$stage < 10} {incr stage} {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set goal [overall_mean $corner]
-  dict for {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
-    set mean [listed_mean [registers_below [$block findInst u_clock_gen/$bypass/u_and_or]] $corner]
-    puts [format "after legalization at the %s corner: %s %.0f ps, all registers %.0f ps" \
-      $corner $clock $mean $goal]
-  }
+set goal [overall_mean]
+dict for {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
+  set mean [listed_mean [registers_below [$block findInst u_clock_gen/$bypass/u_and_or]]]
+  puts [format "after legalization: %s %.0f ps, all registers %.0f ps" $clock $mean $goal]
 }
 puts [format "after legalization: st_clk hold slack %.1f ps at SS, %.1f ps at FF" \
   [st_clk_hold slow] [st_clk_hold fast]]
