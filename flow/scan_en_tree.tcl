@@ -120,7 +120,8 @@ proc build {members level input} {
   $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] \
     [expr {$y - [$buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # a net named as its driver stops Yosys and the SPEF reader on the final netlist
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   lset levels $level [concat [lindex $levels $level] [list $buffer]]
