@@ -21,11 +21,15 @@ proc check {condition message} {
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SCAN_EN_SPEF)] && $::env(SCAN_EN_SPEF) ne ""} {
+  # a SPEF that misses pins of the database leaves those nets ideal, which hides the tree
+  utl::teeStringBegin
   read_spef $::env(SCAN_EN_SPEF)
+  set spef_warnings [regexp -all -line {^\[WARNING STA-} [utl::teeStringEnd]]
   set parasitics "parasitics from [file tail $::env(SCAN_EN_SPEF)]"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics"
+  set spef_warnings 0
 }
 if {[info exists ::env(SCAN_EN_PROPAGATED)] && $::env(SCAN_EN_PROPAGATED)} {
   set ::clock_tree_built 1
@@ -38,6 +42,7 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival test_clk] -max 4000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports scan_en]
 puts "scan_en on [file tail $::env(SCAN_EN_ODB)]: slow corner, shift mode, $parasitics, $clocks"
+check {$spef_warnings == 0} "$spef_warnings warnings of unknown nets or pins in the parasitics"
 
 # the tree of a port: every load that it reaches, directly or through buffers, at its depth,
 # with the buffers and nets on its way
