@@ -16,3 +16,5 @@ signoff4,2026-12-25,same checkout,sign-off (extracted SS),0.034,0.0,0.001,0,0,10
 synth_named,2026-12-25,e556150 with the synthesis hook of 40187c0 (scratch checkout),global route,0.002,0.0,0.002,0,,
 hold_buffers,2026-12-25,839b30e on the placement of synth_named,global route,0.002,0.0,0.002,0,,
 scan_en_tree,2026-12-25,4ab1eff on the results of synth_named,clock tree and repair,0.008,0.0,0.009,,,10363
+signoff5,2026-12-25,clean checkout of 57cec00 (uninterrupted make signoff),global route,0.001,0.0,0.028,0,,
+signoff5,2026-12-25,same checkout,sign-off (extracted SS),0.043,0.0,-0.033,0,0,10341

@@ -8,55 +8,59 @@ right slices on link B, each line as one compressed-pixel long packet with a new
 CRC-16. It is one flat block, `cheonan_css`, implemented in ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/signoff3.png" width="360" alt="routed design, runs signoff3 and signoff4, M4 to M7">
+<img src="runs/signoff5_macros.png" width="360" alt="routed design of run signoff5, macros outlined over M4 to M7">
 
-The picture is the routed design of runs signoff3 and signoff4 on M4 to M7 with the M5 to M7
-straps (`flow/layout_picture.py` wrote the same file from both runs' GDS): the codeword buffers
-sit on the north and south edges west of centre, the deskew buffers in a column beside the
-lanes on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with
-the link pins beside them.
+The picture is the routed design of run signoff5 (`make pictures`), the 14 SRAM macros outlined
+and numbered over the M4 to M7 signal routing, without the supply straps: the codeword buffers
+sit on the north and south edges west of centre, the deskew buffers in a column beside the lanes
+on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with the link
+pins beside them. `runs/signoff5_density.png` shows the cell density of the same layout.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was frozen at a3f884d, and the lane merge changed after
-it at 2f6922e for a reason from the rtl check (runs/rtl_freeze.rst). Run signoff4
-(runs/signoff4.rst) built it with `make signoff NUM_CORES=12` from a clean checkout of 7b7c201,
-uninterrupted, in 3 h 19 min, and the whole `signoff run` in func and shift mode ended **SIGNOFF
-OPEN** with 26 checks passed: rtl is open on its random runs and sdc on the port budgets that
-the locked limits lack (both below, and in `signoff/pending`). Run signoff4 repeats run signoff3
-exactly: the same global-route database, final DEF and netlist. Every figure below is from run
-signoff4.
+The design is **not signed off**. The RTL was frozen at a3f884d; the lane merge changed after it
+at 2f6922e, and the parser and steering at c321fca so that the parser takes every word in one
+pass (runs/rtl_freeze.rst). Run signoff5 (runs/signoff5.rst) built 57cec00 with `make signoff
+NUM_CORES=12` from a clean checkout, uninterrupted, and ended **SIGNOFF FAIL**: the scan_en tree
+named its nets like its buffers, which stopped the checks that read the final netlist or its
+parasitics (rtl, structure, crossings, equiv, gatesim, power, ir, parasitics, four faults and
+three own checks), and shift-mode hold missed by 33 ps at SS on `scan_in[14]` into a link A
+register. The naming is fixed since (51ab911), and on a copy of that layout with the nets
+renamed, structure, equiv, crossings, gatesim, parasitics, power and ir passed. The input-hold
+miss has no fix yet. Figures below are from run signoff5 where it measured them, and from run
+signoff4 (7b7c201, the earlier synthesis and parser) where signoff5 could not.
 
-Since 7b7c201, synthesis maps small register arrays and constant tables to registers and logic
-before Yosys's synth script (40187c0), so that no register is left without an RTL name. That
-change answers the rtl check's random-run failure (below), and has been taken through global
-route, not yet through a whole `make signoff` (runs/signoff4.rst). Other later commits change
-the reference model, its tests, `make ci` and documents, not the RTL or the constraints.
+Later commits than 57cec00 change the scan_en tree's net names, the st_clk shift-mode delay of
+the tree step, the scan_en report, a failing case, the hand-off views and documents; none has
+been through a whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff4, bench |
-| bench runs (9 top level, 4 decoder unit) | all pass | all pass; gatesim 18 of 18 on the final netlist | signoff4 |
+| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff5, bench |
+| bench runs (11 top level, 4 decoder unit) | all pass | all pass | signoff5 |
+| bench on the final netlist (gatesim) | all pass | 22 of 22 on a copy with the tree nets renamed; the run itself stopped | signoff5 |
 | decoder latency (requirement 10) | at most 9 clk_h cycles | 8 | decoder unit bench assertion |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 93.3% / 90.0% | signoff4, mutants |
-| line and branch coverage | 90% | 99.4% lines, 97.5% branches | signoff4, coverage |
-| setup slack, func, SS / TT / FF (extracted) | no violation | +34 / +256 / +310 ps | signoff4 |
-| hold slack, func, SS / TT / FF | no violation | +4.9 / +12 / +6.5 ps | signoff4 |
-| setup and hold slack, shift, SS / TT / FF | no violation | setup +778 / +829 / +858 ps, hold +1.4 / +6 / +7 ps | signoff4 |
-| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 331 / 381 / 377 ps | signoff4, check-clock |
+| mutants, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 (90.0% / 90.0%) | signoff5, mutants |
+| line and branch coverage | 90% | 99.6% lines, 97.9% branches | signoff5, coverage |
+| setup slack, func, SS / TT / FF (extracted) | no violation | +43 / +251 / +306 ps | signoff5 |
+| hold slack, func, SS / TT / FF | no violation | +22.4 / +12.4 / +3.0 ps | signoff5 |
+| setup slack, shift, SS / TT / FF | no violation | +793 / +840 / +865 ps | signoff5 |
+| hold slack, shift, SS / TT / FF | no violation | **-32.7 / -3.3** / +3.0 ps (`scan_in[14]` into a link A register) | signoff5 |
+| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 340 / 395 / 401 ps (sign-off's mean arrivals; check-clock stopped) | signoff5 |
 | skew within each domain, SS | 80 ps | 11 / 57 / 38 ps (macro clock pins included) | signoff4, check-clock |
 | skew at the crossings among clk_ln, clk_h, clk_q | 80 ps | -35 to 66 ps at SS, -23 to 62 ps at FF (func) | signoff4, runs/clock_skew_signoff4.txt |
-| clock-pin slew at typical | 60 ps | met (clocks 22 of 22) | signoff4 |
-| slew, every corner and mode | 320 ps | 271 ps at SS, 261 ps at FF | signoff4 |
+| clock-pin slew at typical | 60 ps | 55.1 ps | signoff5 |
+| slew, every corner and mode | 320 ps | 285 ps at SS, 248 ps at FF (the tree's nets read without parasitics) | signoff5 |
 | scan chains | 16, each returns a shifted pattern | 16 of 16 | signoff4, check-scan |
-| detailed route | no violation | 0, 390,494 um, 783,441 vias | signoff4 |
-| DRC, LVS, grid, routing | clean | clean (DRC on the deck's 54 windows) | signoff4 |
+| detailed route | no violation | 0, 398,887 um, 795,376 vias | signoff5 |
+| DRC, LVS, grid, routing | clean | clean | signoff5 |
 | static IR drop | 3% per rail | 1.49% VDD, 2.16% VSS | signoff4 |
 | power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff4 |
-| die outline at 56% starting utilization | near-square, 1.25:1 | 178.548 x 143.638 um, 25,646 um2 (fixed since baf0861) | signoff4 |
-| utilization (cells over core less macros) | | 53.6% | signoff4, check-util |
-| SLVT share | at most 25% of cells | 3.1% | signoff4, check-util |
-| synthesized cells / placed cells | 100,000 (locked) | 70,483 / 77,220 | signoff4 |
+| die outline at 56% starting utilization | at most 25,650 um2 (goal) | 178.548 x 143.638 um, 25,646 um2 (fixed since baf0861) | signoff5, goals |
+| utilization (cells over core less macros) | | 53.7% | signoff5, check-util |
+| SLVT share | at most 25% of cells | 1.9% | signoff5, check-util |
+| synthesized cells / placed cells | 100,000 (locked) | 72,123 / 77,593 | signoff5 |
+| hold buffers, all repair sessions | | 4,913 (6,346 in signoff4) | signoff5, `make hold-buffers` |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
 synthesis (runs/synth_count.rst): `RS_PAR` stays at 3, the lowest setting, and nothing is
@@ -64,16 +68,26 @@ padded or cut.
 
 ## Open items
 
+- Shift-mode input hold at the byte-clock registers: the tree step delays the byte clocks' test
+  leg with a cell chain to the mean test_clk arrival at SS with placement parasitics, and after
+  routing the faster, wire-bound clk_h tree left the clk_dsa registers about 77 ps past the
+  reference register, so `scan_in[14]` missed hold by 33 ps at SS and 3 ps at TT (run
+  signoff5). A target short of the mean or a hold repair on the routed database is next; neither
+  has run.
+- No whole run has been made since the fixes that run signoff5 called for (the tree's net names,
+  the st_clk shift-mode delay, the scan_en report and the SLVT swap case), and no run has given
+  a record for `runs/signoff.csv` since signoff4.
 - The clk_h clock gates of the steering unit capture their enables from clk_q 81 to 109 ps
-  early at SS (run signoff4, `check-clock`), since a gate's clock pin sits a level above the
+  early at SS (run signoff4, `check-clock`; -120 to -92 ps in run signoff5's report before it
+  stopped), since a gate's clock pin sits a level above the
   registers that it gates. The report gives these pairs as figures and judges only the tree's
   sinks against the 80 ps limit; the gating checks time the enables, and the worst functional
   setup path is one of them.
-- Hold buffers: 6,346 in run signoff4 (runs/hold_buffers.rst). The byte clocks' test leg is now
-  delayed in shift mode, which took the link-output class from 1,460 to none on the present
-  synthesis through global route. The scan-hop class (chain order across the tree's leaves), the
-  clk_ln to divided-clock crossings (the 350 ps insertion limit) and the SRAM inputs (their
-  50 ps hold) remain.
+- Hold buffers: 6,346 in run signoff4 and 4,913 in run signoff5 (runs/hold_buffers.rst,
+  runs/signoff5.rst). The byte clocks' shift-mode delay took the link-output class from 1,460
+  to 282, all at FF, where the cell chain is faster against the tree than at SS. The scan-hop
+  class (1,944: chain order across the tree's leaves), the clk_ln to divided-clock crossings
+  (1,387: the 350 ps insertion limit) and the SRAM inputs (1,013: their 50 ps hold) remain.
 - `scan_en` is built as a balanced tree of depth 4 (runs/scan_en_tree.rst). The shift
   constraints hold it at 1, so sign-off does not time it; `make check-scan-en` times it against
   the tester's 4 ns.
