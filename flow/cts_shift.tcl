@@ -10,6 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source [file join [file dirname $::env(PROJECT_SDC_FILE)] shift.sdc]
 set_propagated_clock [all_clocks]
+
+# The tree's wires run on M5 and above. With the platform's clock wire estimate the mean came
+# out at 545 ps at SS in run signoff5, against 450 ps after routing, and the delay stages, whose
+# delay is mostly in the cells, left the byte-clock registers 77 ps past the mean.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
