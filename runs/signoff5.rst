@@ -105,9 +105,13 @@ Fixes after the run
        (07306c8)
      - this run's tree: two stages, +17.0 ps at FF, +10.0 ps after repair
 
-Open: the byte-clock input-hold miss has no fix yet. A target short of the mean at SS, or a
-hold repair on the routed database with extracted parasitics as a scripted stage, would answer
-it; neither has run.
+The byte-clock input-hold miss is narrowed, not closed. The shift-mode session of the tree step
+read the tree's wires with the platform's clock estimate, and the tree build with M5's. With
+M5's (abf1aa4) the mean reads 502 ps at SS on this run's tree instead of 545 ps, against 450 ps
+after routing, the byte clocks take 7 and 8 stages instead of 8 and 9, and the shift-mode hold
+sessions after the tree take 0 and 206 buffers instead of 4 and 310. The registers may still
+stand about 45 ps past the routed mean. A hold repair on the routed database with extracted
+parasitics, as a scripted stage, would close it; it has not been written.
 
 Stages
 ------

@@ -72,8 +72,11 @@ padded or cut.
   leg with a cell chain to the mean test_clk arrival at SS with placement parasitics, and after
   routing the faster, wire-bound clk_h tree left the clk_dsa registers about 77 ps past the
   reference register, so `scan_in[14]` missed hold by 33 ps at SS and 3 ps at TT (run
-  signoff5). A target short of the mean or a hold repair on the routed database is next; neither
-  has run.
+  signoff5, listed in `signoff/pending`). The session now estimates clock wires on M5 as the
+  tree build does, which reads the mean at 502 ps instead of 545 ps on that tree (450 ps after
+  routing), so the miss is smaller but may not be gone; a hold repair on the routed database
+  with extracted parasitics, as a scripted stage, is the next step. Neither has been through a
+  routed run.
 - No whole run has been made since the fixes that run signoff5 called for (the tree's net names,
   the st_clk shift-mode delay, the scan_en report and the SLVT swap case), and no run has given
   a record for `runs/signoff.csv` since signoff4.
