@@ -73,6 +73,21 @@ proc listed_mean {registers} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# a delay stage ahead of an input pin, at its instance
+proc insert_delay {block master input name} {
+  set delay [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$delay findITerm Y] connect $net
+  lassign [[$input getInst] getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
 set stage_cell BUFx2_ASAP7_75t_R
 foreach {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
   set mux [$block findInst u_clock_gen/$bypass/u_and_or]
@@ -94,17 +109,7 @@ foreach {clock bypass} {clk_dsa u_dsa_mux clk_dsb u_dsb_mux} {
     }
     set last_gap $gap
     set name shiftdelay_${clock}_$stage
-    set delay [odb::dbInst_create $block [$db findMaster $stage_cell] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$delay findITerm Y] connect $net
-    lassign [$mux getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    estimate_parasitics -placement
+    insert_delay $block [$db findMaster $stage_cell] $input $name
   }
   puts [format "%s: %d delay stages, %.0f ps short of the mean" $clock $stage $gap]
 }
@@ -136,17 +141,7 @@ for {set stage 0} {$stage < 10} {incr stage} {
     break
   }
   set name shiftdelay_st_clk_$stage
-  set delay [odb::dbInst_create $block [$db findMaster $stage_cell] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$delay findITerm A] connect [$port_input getNet]
-  $port_input disconnect
-  $port_input connect $net
-  [$delay findITerm Y] connect $net
-  lassign [$port_driver getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  estimate_parasitics -placement
+  insert_delay $block [$db findMaster $stage_cell] $port_input $name
 }
 
 detailed_placement
