@@ -66,8 +66,10 @@ Checks on the same layout with the nets renamed
 To learn what the naming hid, a scratch copy of the final database had the 293 tree nets
 renamed (``_net`` appended, nothing else changed) and ``signoff run --only rtl, structure,
 crossings, equiv, power, ir, gatesim, parasitics, slack, clocks`` ran on it with the run's
-netlist and GDS. Structure, equiv, crossings, gatesim (22 of 22, the final netlist included),
-parasitics, power and ir passed there; slack failed as above. This is no sign-off of the run;
+netlist and GDS. Rtl (7 of 7), structure, equiv, crossings, gatesim (22 of 22, the final
+netlist included), parasitics, power, ir and clocks passed there; slack failed as above. The rtl
+check left 520 of 27,330 compare points to its 20,000 random cycles (the link A builder's CRC
+register among them), against 10 in the earlier synthesis. This is no sign-off of the run;
 it shows that nothing else stood behind the errors.
 
 Other findings

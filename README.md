@@ -26,7 +26,8 @@ named its nets like its buffers, which stopped the checks that read the final ne
 parasitics (rtl, structure, crossings, equiv, gatesim, power, ir, parasitics, four faults and
 three own checks), and shift-mode hold missed by 33 ps at SS on `scan_in[14]` into a link A
 register. The naming is fixed since (51ab911), and on a copy of that layout with the nets
-renamed, structure, equiv, crossings, gatesim, parasitics, power and ir passed. The input-hold
+renamed, rtl, structure, equiv, crossings, gatesim, parasitics, power, ir and clocks passed (rtl
+with 520 of 27,330 points resting on its random cycles). The input-hold
 miss has no fix yet. Figures below are from run signoff5 where it measured them, and from run
 signoff4 (7b7c201, the earlier synthesis and parser) where signoff5 could not.
 
