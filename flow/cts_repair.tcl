@@ -19,6 +19,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # port budgets from the built tree
 set ::clock_tree_built 1
 source $repair_sdc
+# Shift-mode sessions repair the tester inputs' hold against an earliest arrival 60 ps before
+# the signed-off minimum of 0. In run signoff5 the byte-clock registers moved 43 ps later
+# against the reference register between global routing and the extracted layout, and an input
+# left at +10.5 ps missed by 33. This tightens the repair only; the signed-off SDC is unchanged.
+if {$repair_mode eq "shift"} {
+  set_input_delay {*}[at_mean_arrival test_clk] -min -60 $tester_inputs
+}
 puts "repair $::env(REPAIR_CHECK) in $repair_mode mode"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
