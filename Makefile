@@ -57,16 +57,23 @@ bumps: floorplan
 
 # The tree is built and balanced with the slow corner alone. A shift-mode session with both
 # corners then delays the byte clocks' test leg and st_clk, which has no generated clock to
-# mix the corners. Setup is then repaired at the slow corner, hold at the fast corner,
-# shift-mode hold at the slow and the fast corner, and setup again at the slow corner, each in
-# a session with that corner and mode alone.
+# mix the corners. Setup is then repaired at the slow corner, hold at the fast, the slow and
+# the typical corner, shift-mode hold at the slow and the fast corner, and setup again at the
+# slow corner, each in a session with that corner and mode alone. Functional hold is repaired
+# at every corner that sign-off times: in run signoff6 the st_clk delay stages left twelve
+# status outputs up to 6.9 ps short of hold at the slow corner after global routing, which the
+# fast-corner session alone does not see.
+# the platform names no typical corner for a run, so its files are given here
+TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
 TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
 REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_shift REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
-	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_shift_slow RUN_LOG_NAME_STEM=4_3_cts_shift_slow && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_hold_slow RUN_LOG_NAME_STEM=4_3_cts_hold_slow && \
+	$(REPAIR) $(TYPICAL) CORNERS=typical REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold_slow REPAIR_TO=4_3_cts_hold_typical RUN_LOG_NAME_STEM=4_3_cts_hold_typical && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_hold_typical REPAIR_TO=4_3_cts_shift_slow RUN_LOG_NAME_STEM=4_3_cts_shift_slow && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=4_3_cts_shift_slow REPAIR_TO=4_3_cts_shift_fast RUN_LOG_NAME_STEM=4_3_cts_shift_fast && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_3_cts_shift_fast REPAIR_TO=4_cts RUN_LOG_NAME_STEM=4_4_cts_setup && \
 	test -f $(RESULTS)/4_cts.odb
@@ -82,7 +89,9 @@ GRT_REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/
 ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
 	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt REPAIR_TO=5_1_grt_setup RUN_LOG_NAME_STEM=5_1_grt_setup && \
 	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_setup REPAIR_TO=5_1_grt_hold RUN_LOG_NAME_STEM=5_1_grt_hold && \
-	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_hold REPAIR_TO=5_1_grt_shift_slow RUN_LOG_NAME_STEM=5_1_grt_shift_slow && \
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_hold REPAIR_TO=5_1_grt_hold_slow RUN_LOG_NAME_STEM=5_1_grt_hold_slow && \
+	$(GRT_REPAIR) $(TYPICAL) CORNERS=typical REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_hold_slow REPAIR_TO=5_1_grt_hold_typical RUN_LOG_NAME_STEM=5_1_grt_hold_typical && \
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_hold_typical REPAIR_TO=5_1_grt_shift_slow RUN_LOG_NAME_STEM=5_1_grt_shift_slow && \
 	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_shift_slow REPAIR_TO=5_1_grt_shift_fast RUN_LOG_NAME_STEM=5_1_grt_shift_fast && \
 	rm -f $(RESULTS)/5_1_grt.odb && \
 	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt_shift_fast REPAIR_TO=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_setup2 && \
@@ -104,15 +113,17 @@ final: eco
 include flow/final_reports.mk
 
 # hold buffers of each repair session by endpoint class (session, its input, corner, mode)
-HOLD_SESSIONS = 4_3_cts_hold:4_2_cts_setup:fast:func 4_3_cts_shift_slow:4_3_cts_hold:slow:shift \
+HOLD_SESSIONS = 4_3_cts_hold:4_2_cts_setup:fast:func 4_3_cts_hold_slow:4_3_cts_hold:slow:func \
+	4_3_cts_hold_typical:4_3_cts_hold_slow:typical:func 4_3_cts_shift_slow:4_3_cts_hold_typical:slow:shift \
 	4_3_cts_shift_fast:4_3_cts_shift_slow:fast:shift 5_1_grt_hold:5_1_grt_setup:fast:func \
-	5_1_grt_shift_slow:5_1_grt_hold:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift
+	5_1_grt_hold_slow:5_1_grt_hold:slow:func 5_1_grt_hold_typical:5_1_grt_hold_slow:typical:func \
+	5_1_grt_shift_slow:5_1_grt_hold_typical:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift
 hold-buffers:
 	@printf 'session\tmode\tcorner\tbuffers\tmacro_input\tcrossing\tlink_output\tscan_hop\tother\n' > $(WORK_HOME)/hold_buffers.tsv
 	@for entry in $(HOLD_SESSIONS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
 	  test -f $(RESULTS)/$$1.odb || continue; \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$3 REPAIR_MODE=$$4 HOLD_SESSION=$$1 HOLD_BEFORE=$$2 \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TYPICAL) CORNERS=$$3 REPAIR_MODE=$$4 HOLD_SESSION=$$1 HOLD_BEFORE=$$2 \
 	    HOLD_TABLE=$(WORK_HOME)/hold_buffers.tsv RUN_LOG_NAME_STEM=hold_$$1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl > /dev/null || exit 1; \
 	done
