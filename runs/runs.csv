@@ -18,3 +18,4 @@ hold_buffers,2026-12-25,839b30e on the placement of synth_named,global route,0.0
 scan_en_tree,2026-12-25,4ab1eff on the results of synth_named,clock tree and repair,0.008,0.0,0.009,,,10363
 signoff5,2026-12-25,clean checkout of 57cec00 (uninterrupted make signoff),global route,0.001,0.0,0.028,0,,
 signoff5,2026-12-25,same checkout,sign-off (extracted SS),0.043,0.0,-0.033,0,0,10341
+signoff6,2026-12-25,clean checkout of a4a4a71 (make signoff; stopped by hand in detailed route),global route,0.002,0.0,-0.0069,0,,
