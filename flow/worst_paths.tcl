@@ -183,9 +183,9 @@ foreach clock $clocks {
 
   puts $report [format "%s %s: slack %+.1f, %s (%s)" $clock $check $slack $type [dict get $worst path_group]]
   puts $report [format "  from %s, %s, clock %s" [dict get [lindex $points 0] pin] \
-    [dict get $worst source_clock] $launch_arrival]
+    [value $worst source_clock "no clock"] $launch_arrival]
   puts $report [format "  to   %s, %s, clock %s" [dict get [lindex $points end] pin] \
-    [dict get $worst target_clock] $capture_arrival]
+    [value $worst target_clock "no clock"] $capture_arrival]
   set line [format "  data %.1f through %d %s, arrival %.1f, required %.1f, edges %.0f and %s, uncertainty %.1f, crpr %.1f, margin %.1f" \
     [ps [expr {[dict get [lindex $points end] arrival] - $launch_time}]] $cells [expr {$cells == 1 ? "cell" : "cells"}] \
     [ps [dict get $worst data_arrival_time]] [ps [dict get $worst required_time]] $launch_edge $capture_edge $uncertainty \

@@ -388,3 +388,31 @@ The other classes remain, 4,518 buffers in all:
 
 Not checked: detailed routing, the final database, ``check-clock`` and the sign-off run, on which the shift-mode
 hold figures of the sign-off timing must be confirmed.
+
+Run signoff7
+------------
+
+Run signoff7 (runs/signoff7.rst) repairs functional hold at SS and TT as well as FF, and the
+shift-mode sessions repair the tester inputs against an earliest arrival 60 ps before the
+signed-off 0 (runs/signoff6.rst). ``make hold-buffers`` on its session databases, after the
+run's global route:
+
+.. code-block:: text
+
+   session               mode   corner   buffers  macro_input  crossing  link_output  scan_hop  other
+   4_3_cts_hold          func   fast     4509     986          1387      0            1862      274
+   4_3_cts_hold_slow     func   slow     46       0            0         0            0         46
+   4_3_cts_hold_typical  func   typical  0        0            0         0            0         0
+   4_3_cts_shift_slow    shift  slow     66       0            0         0            16        50
+   4_3_cts_shift_fast    shift  fast     500      1            0         0            151       348
+   5_1_grt_hold          func   fast     96       23           0         0            71        2
+   5_1_grt_hold_slow     func   slow     0        0            0         0            0         0
+   5_1_grt_hold_typical  func   typical  0        0            0         0            0         0
+   5_1_grt_shift_slow    shift  slow     0        0            0         0            0         0
+   5_1_grt_shift_fast    shift  fast     1        0            0         0            1         0
+
+Of the 5,218 buffers, 4,651 were inserted in functional mode and 567 in shift mode, none on a
+link output. The 46 functional buffers at SS are the status outputs behind the delayed
+``st_clk`` and the paths near them; most of the 398 in the other class of the shift sessions
+lie on tester inputs, whose repair target has the 60 ps margin. The scan-hop (2,101),
+crossing (1,387) and macro-input (1,010) classes remain as described above.
