@@ -11,8 +11,8 @@ for the specification as it stood before its fix.
 
 The bench runs are those of the top-level testbench (``+test=`` workload, ready, lock, errors,
 params, config, alloc, and resets with two seeds) and of the decoder's unit bench. Rows R9, R11
-and R12 are covered by reports on the routed design, so they are covered after routing and not
-yet. Row R10 is covered by the cell count of the first synthesis, by unit, in the run records.
+and R12 are covered by reports on the routed design of run signoff7, the closing run
+(runs/signoff7.rst), whose sign-off ended SIGNOFF PASS. Row R10 is covered by the cell count of the first synthesis, by unit, in the run records.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -118,7 +118,10 @@ yet. Row R10 is covered by the cell count of the first synthesis, by unit, in th
        does not balance, and the balancing delay goes on the clk_ln register branch alone, to a
        window of about 265 to 350 ps.
      - crossing skew report at every crossing flop pair and insertion delay report, at SS and FF,
-       after clock tree synthesis and on the routed design (after routing, not yet)
+       after clock tree synthesis and on the routed design: ``make check-clock`` on run
+       signoff7's final database (``handoff/clock_skew.txt``), insertion 341 / 395 / 401 ps on
+       clk_ln / clk_h / clk_q at SS, register crossings from clk_ln into clk_h and clk_q 50 to
+       69 ps at SS
    * - R10
      - The planned split leaves out deskew, descramblers, lane merge, FIFO pointers, outputs and
        status (about 5,500 instances) and the hold buffers at SRAM inputs, so the first
@@ -136,8 +139,10 @@ yet. Row R10 is covered by the cell count of the first synthesis, by unit, in th
      - medium
      - clk_q is forwarded on ``st_clk``, a generated clock on that port, and the status outputs
        are timed against it at the pin.
-     - sign-off timing of the status outputs against ``st_clk`` at SS and FF (after routing,
-       not yet)
+     - sign-off timing of the status outputs against ``st_clk`` at SS, TT and FF in run
+       signoff7 (slack check passed); ``make worst-paths`` on its final database gives the worst
+       status output +1,348.3 ps of setup at SS and +16.1 ps of hold at FF
+       (``runs/worst_paths_signoff7.txt``)
    * - R12
      - A 25 fF macro clock pin hung on a leaf balanced for 11.5 fF slows that leaf by 45 to
        60 ps after balancing, which takes most of the 80 ps skew budget and worsens the SRAM's
@@ -145,8 +150,10 @@ yet. Row R10 is covered by the cell count of the first synthesis, by unit, in th
      - low
      - The SRAM clock pins join the register tree as sinks with their real capacitance, each on
        a leaf buffer sized for it, and the tree is balanced with them in place.
-     - skew report including the macro clock pins, hold at the SRAM inputs at FF (after
-       routing, not yet)
+     - skew report including the macro clock pins (``make check-clock``, run signoff7: clk_h
+       54 ps at SS with its 22 macro clock pins, 47 ps without; clk_dsa and clk_dsb 22 and
+       23 ps with their FIFO's read clock), and hold at the SRAM inputs at every corner in
+       sign-off timing of run signoff7 (slack check passed)
    * - D1
      - A chunk header inside an uncorrectable codeword reads slice index 7 where 1 was due, and
        a length of 3,000 bytes where 600 were due. The parser took both from the header, so

@@ -19,3 +19,5 @@ scan_en_tree,2026-12-25,4ab1eff on the results of synth_named,clock tree and rep
 signoff5,2026-12-25,clean checkout of 57cec00 (uninterrupted make signoff),global route,0.001,0.0,0.028,0,,
 signoff5,2026-12-25,same checkout,sign-off (extracted SS),0.043,0.0,-0.033,0,0,10341
 signoff6,2026-12-25,clean checkout of a4a4a71 (make signoff; stopped by hand in detailed route),global route,0.002,0.0,-0.0069,0,,
+signoff7,2026-12-25,clean checkout of d30ac5d (uninterrupted make signoff),global route,0.002,0.0,0.010,0,,
+signoff7,2026-12-25,same checkout,sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10363

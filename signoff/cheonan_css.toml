@@ -145,3 +145,13 @@ fails = "bench"
 name = "short_chunk_skip"
 patch = "tests/cases/fault_short_skip/parser_packets.patch"
 fails = "bench"
+
+# Hand-off views committed from run signoff7 (handoff/README.md), compared with those that
+# make handoff has just built
+[[rebuilt]]
+committed = "handoff/cheonan_css.lef"
+built = "build/handoff/cheonan_css.lef"
+
+[[rebuilt]]
+committed = "handoff/cheonan_css_*.lib"
+built = "build/handoff/cheonan_css_*.lib"
