@@ -8,8 +8,8 @@ counters leave on the north edge with their own forwarded clock, and the test po
 south edge. The block is flat, holds 14 SRAM macros, and runs at 1.125 GHz on ``clk_ln`` with
 two clocks divided from it inside.
 
-The block is not signed off. Every figure below names the run that produced it, and run
-signoff4 is the latest complete build. The behaviour at the ports is specified in the interface
+Run signoff7 (commit d30ac5d, a clean-checkout build) is signed off: the sign-off command
+ended SIGNOFF PASS on it. Every figure below names the run that produced it. The behaviour at the ports is specified in the interface
 description, and the clocking, resets and test modes in the design plan.
 
 Outline and layers
@@ -25,10 +25,10 @@ Pins
 
 Every signal pin is a rectangle at the die edge on a track of its layer, 0.192 x 0.024 um on M4
 on the west and east edges and 0.024 x 0.192 um on M5 on the north and south edges. Positions are
-pin centres along the edge, in um from the origin, as laid out in run signoff4. The abstract LEF
+pin centres along the edge, in um from the origin, as laid out in run signoff7. The abstract LEF
 gives each pin exactly.
 
-.. list-table:: Signal pins by edge (run signoff4)
+.. list-table:: Signal pins by edge (run signoff7)
    :header-rows: 1
    :widths: 10 8 34 48
 
@@ -87,7 +87,7 @@ north and 35 on the south. The supply pins are described under `Power`_.
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay and skew from run signoff4, extracted parasitics)
+.. list-table:: Clocks (insertion delay and skew from run signoff7, extracted parasitics)
    :header-rows: 1
    :widths: 11 25 9 13 18 14
 
@@ -101,20 +101,20 @@ Clocks
      - port ``clk_ln``, from the PHY
      - 0.889 ns
      - 27 / 8 ps
-     - 331 / 181 ps
-     - 11 / 9 ps
+     - 341 / 185 ps
+     - 8 / 7 ps
    * - clk_h
      - ``clk_ln`` divided by 2 inside the block
      - 1.778 ns
      - 53 / 8 ps
-     - 381 / 231 ps
-     - 57 / 41 ps
+     - 395 / 240 ps
+     - 54 / 38 ps
    * - clk_q
      - ``clk_ln`` divided by 4 inside the block
      - 3.556 ns
      - 107 / 8 ps
-     - 377 / 227 ps
-     - 38 / 26 ps
+     - 401 / 239 ps
+     - 19 / 13 ps
    * - ``st_clk``
      - clk_q, forwarded on port ``st_clk``
      - 3.556 ns
@@ -126,18 +126,18 @@ Clocks
      - 4.0 ns
      - 120 / 8 ps
      - 114 / 69 ps
-     - 23 / 13 ps
+     - 22 / 11 ps
    * - ``clk_dsb``
      - port ``clk_dsb``, link B's byte clock
      - 4.0 ns
      - 120 / 8 ps
-     - 106 / 62 ps
-     - 19 / 9 ps
+     - 105 / 64 ps
+     - 23 / 12 ps
    * - ``test_clk``
      - port ``test_clk``, shift mode only
      - 10 ns
      - 100 / 8 ps
-     - 429 / 253 ps
+     - 448 / 263 ps
      -
 
 Insertion delay is the mean clock arrival over a domain's registers, counted from the pin of its
@@ -235,8 +235,9 @@ Status outputs and st_clk
 ``st_clk`` is clk_q forwarded to a port, and the status outputs are launched by clk_q registers
 and timed against ``st_clk`` at its pin. They change after each rising edge of ``st_clk`` at the
 pin and settle in time for the 1.9 ns budget to the next rising edge, so the controller captures
-them with ``st_clk`` itself. In run signoff4 the worst status output had +1,386.4 ps of setup
-slack at SS (a path of 200 ps) and +16.7 ps of hold slack at FF. ``st_clk`` stops low while
+them with ``st_clk`` itself. In run signoff7 the worst status output had +1,348.3 ps of setup
+slack at SS and +16.1 ps of hold slack at FF (``make worst-paths``), and sign-off's worst
+functional hold slack at SS, +5.3 ps, is a status output (``st_lost_b_count[1]``). ``st_clk`` stops low while
 ``rst_n`` is seen low.
 
 Resets
@@ -336,10 +337,10 @@ The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Scan flops replace pla
 the floorplan, and the chains are stitched by location after global placement, each within one
 clock domain and balanced in length within it. The divider and the synchronizers are on no
 chain. Every hop joins one flop's QN to the next flop's SI, so a chain of odd length returns its
-pattern inverted. The lengths were read from the final netlist of run signoff4 by the project's
+pattern inverted. The lengths were read from the final netlist of run signoff7 by the project's
 scan shift simulation, which passed on all 16 chains.
 
-.. list-table:: Scan chains (run signoff4)
+.. list-table:: Scan chains (run signoff7)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -351,22 +352,18 @@ scan shift simulation, which passed on all 16 chains.
      - clk_ln
      - 465
      - inverted
-   * - 1
+   * - 1, 3, 6, 8
      - clk_h
-     - 624
+     - 620 each
      - as shifted in
-   * - 2 to 10
+   * - 2, 4, 5, 7, 9, 10
      - clk_h
-     - 625 each
+     - 621 each
      - inverted
-   * - 11, 12
+   * - 11 to 13
      - clk_q
-     - 636 each
+     - 512 each
      - as shifted in
-   * - 13
-     - clk_q
-     - 637
-     - inverted
    * - 14
      - clk_dsa
      - 98
@@ -376,24 +373,23 @@ scan shift simulation, which passed on all 16 chains.
      - 98
      - as shifted in
 
-The chains hold 8,819 flops. Shift runs at the 10 ns ``test_clk`` period.
+The chains hold 8,403 flops. Shift runs at the 10 ns ``test_clk`` period.
 
 ``scan_en`` drives the SE pins of every scan flop and of the 36 clock gates through a balanced
 buffer tree that the flow builds after stitching. Every level splits its loads three times by
 location (fanout 8), so every SE pin lies at depth 4 and a leaf buffer drives at most 36 loads, and
-the buffers are kept out of timing repair. In run scan_en_tree the tree had 293 buffers over 8,743
-scan flops, 76 fewer than run signoff4 after the later change to synthesis. After the clock tree,
-with placement parasitics at SS in shift mode and ``scan_en`` driven at most 4 ns after
-``test_clk``, the SE pins saw a worst transition of 111.3 ps, arrivals within 64.2 ps of each
-other, +5,294 ps of setup slack and +180.4 ps of hold slack. The layout of run signoff4 predates
-the tree. ``test_mode`` reaches its 26 logic pins through 3 buffers.
+the buffers are kept out of timing repair. In run signoff7 the tree had 293 buffers over 8,403
+scan flops. On its final layout, with extracted parasitics at SS in shift mode and ``scan_en``
+driven at most 4 ns after ``test_clk`` (``make check-scan-en``), the SE pins saw a worst
+transition of 112.6 ps, late arrivals within 61.1 ps of each other, +5,390.4 ps of setup slack
+and +166.1 ps of hold slack. ``test_mode`` reaches its 26 logic pins through 3 buffers.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS and 0.77 V at FF), with
 no power domains. Both pins are M9 straps 2 um wide over the full core height (y 2.151 to 141.489
-um), 29 of each, with one strap of each rail every 6 um and 1 um between them. In run signoff4 the
+um), 29 of each, with one strap of each rail every 6 um and 1 um between them. In run signoff7 the
 ``VDD`` straps are centred at x = 7.052 + 6k um and the ``VSS`` straps at x = 4.052 + 6k um, for k
 from 0 to 28.
 
@@ -452,16 +448,15 @@ covers several straps.
      - 64.052, 112.052, 160.052
      - 40.052, 88.052, 136.052
 
-In run signoff4 the block drew 70.9 mW in the bench's workload (52.3 mW of it in the macros), and
-the worst static drop was 1.49% (10.4 mV) on ``VDD`` and 2.16% (15.1 mV) on ``VSS``, both at the
-deskew buffer of lane 3 in the south-west, against the specification's 3% per rail. The chip
+In run signoff7 the block drew 70.9 mW in the bench's workload (52.3 mW of it in the macros), and
+the worst static drop was 1.49% (10.5 mV) on ``VDD`` and 2.17% (15.2 mV) on ``VSS``, against the specification's 3% per rail. The chip
 must feed the M9 straps at least as densely as these sites, and the drop of the chip's grid up to
 the straps adds to the block's, so the chip's share of the supply budget must allow for it.
 
 Macros
 ======
 
-.. list-table:: SRAM macros (placement of run signoff4)
+.. list-table:: SRAM macros (placement of run signoff7)
    :header-rows: 1
    :widths: 40 18 12 18 12
 
@@ -558,77 +553,73 @@ an estimate.
 Known limits
 ============
 
-These stand at run signoff4 unless stated otherwise.
+These stand at run signoff7, which the sign-off command passed.
 
-- The sign-off run ended open with 26 checks passed. Its ``rtl`` check found 465 differences in
-  its random runs, which came with 76 registers that synthesis had merged into memory read
-  ports. Synthesis has since kept them as named registers, and the random runs on a placed
-  database of that synthesis found none, but no complete build has run on it. The ``sdc`` check
-  was open on the scan ports in functional mode and on every port in shift mode, which the
-  limits of that run did not budget. The limits now give them the 40% budgets above.
-- The parser in the RTL of run signoff4 can drop a parser word when several picture starts or
-  discards come within a few words of each other at full rate. The drop is counted as an MTP
-  framing loss. The present RTL parses every word in one pass (design plan, Parser passes), and
-  no complete build has run on it.
-- The clk_q-launched enables of the 36 clk_h clock gates in steering reach their gates 81 to 109 ps
-  early at SS and 50 to 69 ps early at FF in run signoff4 (2,180 launch and capture pairs), beyond
-  the 80 ps crossing limit at SS. A gate's clock pin sits a level above the registers that it
-  gates, so it is early by design. ``flow/clock_report.tcl`` reports this skew as a figure and does
-  not judge it, since a gate is not a sink of the tree, and the gating checks time the enables. The
-  worst setup slack of the block, +34.2 ps at SS, is such a check, from ``u_clock_gen/h_phase`` to
-  a gate of steering bank 0. Between registers the crossing skew stays within -35 to +66 ps at SS
-  and -23 to +62 ps at FF.
-- ``scan_en`` is not timed by sign-off, because the shift constraints hold it at 1. Its tree has
-  been measured with placement parasitics only, up to the clock tree (run scan_en_tree).
-- Four surviving mutants of the sign-off run are judged equivalent, since no input sequence
-  shows them. They are an inverted bit of the decoder's beat counter, a redundant term in link
-  B's FIFO reset handshake, and two gearbox resets that reach only a tag bit that the deskew
-  never reads.
+- Hold margins are thin at the corners' extremes: +2.9 ps at FF in both modes (an SRAM write
+  address of decoder 3 against the macro model's 50 ps hold) and +5.3 ps at SS on a status
+  output behind ``st_clk``. A chip whose clock uncertainty or on-chip variation exceeds the
+  block's constraints must allow for them.
+- The clk_q-launched enables of the 36 clk_h clock gates in steering reach their gates 91 to
+  120 ps early at SS and 52 to 73 ps early at FF (2,360 launch and capture pairs), beyond the
+  80 ps crossing limit at SS. A gate's clock pin sits a level above the registers that it gates,
+  so it is early by design. ``flow/clock_report.tcl`` reports this skew as a figure and does not
+  judge it, since a gate is not a sink of the tree, and the gating checks time the enables. The
+  worst setup slack of the block, +43.0 ps at SS, is such a check, from
+  ``u_parser/u_output/pay_drop[1]`` to a gate of steering bank 3. Between registers the crossing
+  skew stays within -44 to +69 ps at SS and -27 to +66 ps at FF in func mode
+  (``handoff/clock_skew.txt``).
+- ``scan_en`` is not timed by sign-off, because the shift constraints hold it at 1. The
+  project's own report times its tree on the final layout (above).
+- Five surviving mutants of the sign-off run are judged equivalent, since no input sequence
+  shows them: an inverted bit of the decoder's beat counter, a redundant term in link B's FIFO
+  reset handshake, two gearbox resets that reach only a tag bit that the deskew never reads,
+  and the steering unit's discard term in the choice of the next line buffer. Three branches are
+  not covered, and no legal stream reaches them.
+- The SRAM macros are placeholders with typical-corner models only (see `Macros`_).
 
-Hold repair inserted 6,346 buffers in run signoff4, about 8% of the placed cells. Each buffer is
-counted once, at the endpoint of least hold slack in its fanout.
+Hold repair inserted 5,218 buffers in run signoff7, about 7% of the placed cells. Each buffer is
+counted once, at the endpoint of least hold slack in its fanout (``make hold-buffers``).
 
-.. list-table:: Hold buffers by endpoint class
+.. list-table:: Hold buffers by endpoint class (run signoff7)
    :header-rows: 1
    :widths: 16 20 12 52
 
    * - Class
      - Endpoint
-     - Run signoff4
+     - Buffers
      - Cause
    * - scan hop
      - a scan input (SI) or ``scan_out``
-     - 2,045
+     - 2,101
      - The chain order joins flops on different leaves of one tree, and a hop has no logic.
-   * - link output
-     - a ``dsa_`` or ``dsb_`` port
-     - 1,460
-     - In shift mode the byte-clock registers sat well ahead of the mean ``test_clk`` arrival
-       that the outputs are timed against.
    * - crossing
      - a clk_h or clk_q register on a path from clk_ln
-     - 1,282
+     - 1,387
      - clk_ln stops at its 350 ps insertion limit, below the divided clocks.
    * - macro input
      - an SRAM input pin
-     - 1,215
+     - 1,010
      - The macro models' 50 ps hold time.
+   * - link output
+     - a ``dsa_`` or ``dsb_`` port
+     - 0
+     - The byte clocks' test leg is delayed to the mean ``test_clk`` arrival in shift mode.
    * - other
      - any other endpoint
-     - 344
-     - Mostly the clk_h to clk_q crossing and clk_ln register pairs.
-
-Of these, 1,545 were inserted in shift mode, 1,460 of them on link outputs. The flow now delays
-the byte clocks' test leg in shift mode to the mean ``test_clk`` arrival. In run hold_buffers,
-taken through global route, the link output class fell to 0 and the total to 4,518. That change
-has not been through a complete build.
+     - 720
+     - The clk_h to clk_q crossing and clk_ln register pairs; in shift mode the tester inputs,
+       which the flow repairs with 60 ps of margin; at SS the status outputs behind ``st_clk``.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final layout into ``build/handoff``. The LEF, Liberty
-models, netlists and SDC are also committed under ``handoff/`` from a named run. The README
-states whether that run is signed off.
+``make handoff`` writes the views of the final layout into ``build/handoff``. The LEF and the
+Liberty models of run signoff7 are also committed under ``handoff/``, with the inter-domain skew
+report; the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
+netlists, SPEF, DEF and GDS are built files only, since the project commits no netlist or
+layout data. ``make check-handoff`` passed on run signoff7: the LEF's outline and pins equal the
+final database's, and each Liberty model in a wrapper gives every port's worst slack within
+10 ps of the flat layout's.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -1,9 +1,9 @@
-=================================================
+==================================================
 signoff7: make signoff on d30ac5d, the closing run
-=================================================
+==================================================
 
 ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit d30ac5d
-(/work/run8, build folder a link to an empty folder) from 15:16:40 UTC on 2026-12-25,
+(a fresh clone, its build folder a link to an empty folder) from 15:16:40 UTC on 2026-12-25,
 uninterrupted, and ended at 19:02 UTC with exit status 0. Over run signoff5 the checkout
 carries the scan_en tree's renamed nets (51ab911), the st_clk shift-mode delay and the M5 clock
 wire estimate of the tree step, the shift-mode repair sessions' 60 ps input-hold margin
