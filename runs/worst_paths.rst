@@ -175,3 +175,80 @@ counted, and a bin with rows on less than a quarter of its area is left blank.
 The densest bins lie along the east edge beside the link FIFOs and the link pins, in the
 north-west and south-west corners by the lanes, and in a band around link FIFO A. The centre,
 is mostly between 40% and 70%.
+
+Run signoff7
+------------
+
+``make worst-paths FINAL_RESULTS=<results folder of signoff7> RUN_NAME=signoff7`` wrote
+``runs/worst_paths_signoff7.txt`` from the final database of the closing run. Its first attempt
+stopped in the func SS session: the worst clk_dsa and clk_dsb setup paths start at
+``dsa_rst_n`` and ``dsb_rst_n``, which the constraints bound by a maximum delay without a
+launching clock, and the report read the launching clock's name unconditionally. It now prints
+"no clock" there (3d3429b). The slacks equal sign-off's where both report them: +43.0 ps setup at
+SS, +2.9 ps hold at FF in func and in shift mode.
+
+.. list-table:: Worst paths of run signoff7, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Check
+     - Slack
+     - Path
+     - What limits it
+     - What would be tried next
+   * - clk_h
+     - setup SS
+     - +43.0
+     - ``u_parser/u_output/pay_drop[1]`` (clk_q) to the enable of the clock gate of steering
+       bank 3, row 5
+     - A clock gating check from clk_q: the gate is clocked 170 ps before the launching
+       register and needs 83 ps of setup, and the enable cone has 23 cells (1,436 ps) with no
+       stage above 97 ps.
+     - As in run signoff4: a copy of the launching state beside each bank's gates, or a later
+       clock arrival at the gates.
+   * - clk_q
+     - setup SS
+     - +106.7
+     - ``u_clock_gen/rst_h`` (clk_ln) to ``u_status/st_irq``
+     - The clk_h reset into a clk_q register; the launch counts from an earlier clk_ln edge of
+       the multicycle reset path.
+     - Nothing needed; a local reset copy for the status unit would shorten it.
+   * - clk_ln
+     - setup SS
+     - +117.6
+     - ``scan_in[0]`` to ``u_gearbox3/first_word[0]`` SI
+     - The scan input's 40% functional budget of the clk_ln period.
+     - Nothing needed.
+   * - clk_h, test_clk
+     - hold FF
+     - +2.9
+     - ``u_decoder3/write_pair[1]`` to decoder 3's codeword buffer ``waddr_in[2]``
+     - The macro model's 50 ps hold time, with the macro clock pin 37 to 40 ps after the
+       launching register; two hold buffers stand on the path.
+     - A macro clock buffer sized for an earlier arrival, or a repair margin of 15 ps on macro
+       inputs alone.
+   * - clk_q
+     - hold FF
+     - +8.5
+     - ``u_parser/u_framing/frame_data[76]`` to ``frame_data[156]`` SI
+     - A scan hop across two leaves (32 ps of skew), repaired to the 10 ps margin on
+       global-route parasitics.
+     - Chain order by leaf buffer.
+   * - clk_ln, clk_dsa, clk_dsb
+     - hold FF
+     - +10.2, +10.3, +11.2
+     - scan hops in the lane lock and the link output registers
+     - The same, at the repair margin.
+     - The same.
+   * - st_clk
+     - setup SS, hold FF
+     - +1,348.3, +16.1
+     - status registers to the ``st_`` outputs
+     - The 1.9 ns output budget; at FF the two st_clk delay stages of the shift-mode balancing.
+     - Nothing needed.
+   * - test_clk
+     - setup SS
+     - +739.6
+     - ``st_clk`` as an output strobed against ``test_clk``
+     - The tester's 4 ns budget and the st_clk insertion.
+     - Nothing needed.

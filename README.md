@@ -25,9 +25,9 @@ ended **SIGNOFF PASS**. The RTL was frozen at a3f884d; the lane merge changed af
 (runs/rtl_freeze.rst). The figures below are those of run signoff7 unless a row says otherwise,
 and `runs/signoff.csv` holds its recorded figures. Release 1.0 has not been made.
 
-Commits after d30ac5d change only records, documents, the committed hand-off views and the
-worst-path report's handling of a path without a launching clock; none changes the design or
-the flow's results.
+Commits after d30ac5d change only records, documents, the committed hand-off views with their
+`[[rebuilt]]` entries in the sign-off configuration, and the worst-path report's handling of a
+path without a launching clock; none changes the design or the flow's results.
 
 | target | limit | measured | run |
 |---|---|---|---|
