@@ -210,8 +210,11 @@ SS, +2.9 ps hold at FF in func and in shift mode.
      - setup SS
      - +106.7
      - ``u_clock_gen/rst_h`` (clk_ln) to ``u_status/st_irq``
-     - The clk_h reset into a clk_q register; the launch counts from an earlier clk_ln edge of
-       the multicycle reset path.
+     - A clk_ln-launched reset into a clk_q register has one clk_ln period (edges 2,667 and
+       3,556 ps) for 663 ps of path, 107 ps of uncertainty and the capture's setup. The excerpt
+       prints the launching register's clock arrival as -2,299.7 ps: the report subtracts the
+       launch edge from an arrival that does not include it when the edge is not 0. This is a
+       fault of the report, not yet fixed; the slack is sign-off's.
      - Nothing needed; a local reset copy for the status unit would shorten it.
    * - clk_ln
      - setup SS
