@@ -100,6 +100,8 @@ same run; see `handoff/README.md`.
 - Three branches are not covered and no legal stream reaches them: two line ends after a row
   start in one parser word (they need seven slots), and a line start in steering while a line
   is open on that link.
+- `make worst-paths` prints a wrong launching-clock arrival (-2,299.7 ps in run signoff7) for
+  a path launched on a clock edge other than 0; its slacks are right (runs/worst_paths.rst).
 - Gate netlists, DEF, SPEF and GDS are not committed: the project commits no netlist, routed
   database, GDS, SPEF or log. `make handoff` builds them in `build/handoff`.
 
