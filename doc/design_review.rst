@@ -12,7 +12,8 @@ for the specification as it stood before its fix.
 The bench runs are those of the top-level testbench (``+test=`` workload, ready, lock, errors,
 params, config, alloc, and resets with two seeds) and of the decoder's unit bench. Rows R9, R11
 and R12 are covered by reports on the routed design of run signoff7, the closing run
-(runs/signoff7.rst), whose sign-off ended SIGNOFF PASS. Row R10 is covered by the cell count of the first synthesis, by unit, in the run records.
+(runs/signoff7.rst), whose sign-off ended SIGNOFF PASS; the release run release-1.0
+(runs/release-1.0.rst) built the same layout and gave the same figures. Row R10 is covered by the cell count of the first synthesis, by unit, in the run records.
 
 .. list-table:: Findings
    :header-rows: 1

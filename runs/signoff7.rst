@@ -164,4 +164,6 @@ Records of this run
 
 ``runs/signoff.csv`` (written by ``--record``), ``handoff/`` (views and the inter-domain skew
 report), ``runs/signoff7_macros.png`` and ``runs/signoff7_density.png``,
-``runs/divider_phase_signoff7.txt`` and ``.png``, ``runs/worst_paths_signoff7.txt``.
+``runs/worst_paths_signoff7.txt``. The divider-phase trace and waveform of this run were
+replaced by those of run release-1.0 (``runs/divider_phase_release-1.0.txt`` and ``.png``),
+which equal them but for the run's name in the title.

@@ -10,52 +10,63 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 <img src="runs/signoff7_macros.png" width="360" alt="routed design of run signoff7, macros outlined over M4 to M7">
 
-The picture is the routed design of run signoff7 (`make pictures`), the 14 SRAM macros outlined
+The picture is the routed design of run signoff7 (`make pictures`), the same layout as release 1.0, the 14 SRAM macros outlined
 and numbered over the M4 to M7 signal routing, without the supply straps: the codeword buffers
 sit on the north and south edges west of centre, the deskew buffers in a column beside the lanes
 on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with the link
 pins beside them. `runs/signoff7_density.png` shows the cell density of the same layout.
 
+## Release 1.0
+
+Release 1.0 is commit 07a5aa1, tagged `v1.0`. Run release-1.0 (runs/release-1.0.rst) built it
+from a clean checkout with an empty build folder on 12 threads, `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release`, which builds the layout and the hand-off views and then runs `signoff
+run signoff/cheonan_css.toml --release` beside the project's own checks. The sign-off ended
+**SIGNOFF PASS** with the release bars: the record check compared the run with
+`runs/signoff.csv`, the rebuilt check compared the committed views under `handoff/` with the
+ones just built, and the goals and faults checks passed. The run's databases equal those of run
+signoff7 (commit d30ac5d, runs/signoff7.rst), the closing run that wrote `runs/signoff.csv`:
+`6_final.odb`, its DEF and netlist are the same files, the SPEF differs only in its date line,
+and the GDS in its time stamps (KLayout's layout comparison finds the two equal). The figures
+below are those of run release-1.0; each is also the figure of run signoff7.
+
+The RTL was frozen at a3f884d; the lane merge changed after it at 2f6922e, and the parser and
+steering at c321fca so that the parser takes every word in one pass (runs/rtl_freeze.rst).
+
+To rebuild the release: clone the repository, check out `v1.0`, make `build` an empty folder
+(or a link to one), and run `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` with the tools
+below; it took 3 h 19 min on this machine. The flow repeats exactly at a fixed thread
+count, and the committed views and recorded figures were made at 12.
+
 ## Targets and results
-
-Run signoff7 (runs/signoff7.rst) built commit d30ac5d from a clean checkout with an empty build
-folder, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, uninterrupted, and its sign-off
-ended **SIGNOFF PASS**. The RTL was frozen at a3f884d; the lane merge changed after it at
-2f6922e, and the parser and steering at c321fca so that the parser takes every word in one pass
-(runs/rtl_freeze.rst). The figures below are those of run signoff7 unless a row says otherwise,
-and `runs/signoff.csv` holds its recorded figures. Release 1.0 has not been made.
-
-Commits after d30ac5d change only records, documents, the committed hand-off views with their
-`[[rebuilt]]` entries in the sign-off configuration, and the worst-path report's handling of a
-path without a launching clock; none changes the design or the flow's results.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | signoff7, bench |
-| bench runs (11 top level, 4 decoder unit) | all pass | all pass | signoff7 |
-| bench on the final netlist (gatesim) | all pass | 22 of 22 | signoff7 |
+| compressed payload delivered, both links | at least 27.5 Gbit/s | 28.27 Gbit/s | release-1.0, bench |
+| bench runs (11 top level, 4 decoder unit) | all pass | all pass | release-1.0 |
+| bench on the final netlist (gatesim) | all pass | 22 of 22 | release-1.0 |
 | decoder latency (requirement 10) | at most 9 clk_h cycles | 8 | decoder unit bench assertion |
-| mutants, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 (90.0% / 90.0%) | signoff7, mutants |
-| line and branch coverage | 90% | 99.6% lines, 97.9% branches | signoff7, coverage |
-| setup slack, func, SS / TT / FF (extracted) | no violation | +43.0 / +250.3 / +306.8 ps | signoff7 |
-| hold slack, func, SS / TT / FF | no violation | +5.3 / +12.5 / +2.9 ps | signoff7 |
-| setup slack, shift, SS / TT / FF | no violation | +735.4 / +802.5 / +838.9 ps | signoff7 |
-| hold slack, shift, SS / TT / FF | no violation | +19.5 / +15.0 / +2.9 ps | signoff7 |
-| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 341 / 395 / 401 ps | signoff7, check-clock |
-| skew within each domain, SS | 80 ps | 8 / 54 / 19 ps (macro clock pins included) | signoff7, check-clock |
-| skew at the register crossings among clk_ln, clk_h, clk_q | 80 ps | -44 to +69 ps at SS, -27 to +66 ps at FF (func); -50 to +18 ps at SS, -30 to +26 ps at FF (shift) | signoff7, `handoff/clock_skew.txt` |
-| clock-pin slew at typical | 60 ps | 56.6 ps | signoff7 |
-| scan chains | 16, each returns a shifted pattern | 16 of 16, 8,403 flops | signoff7, check-scan |
-| detailed route | no violation | 0, 399,655 um, 797,173 vias | signoff7 |
-| DRC, LVS, grid, routing | clean | clean | signoff7 |
-| static IR drop | 3% per rail | 1.49% VDD, 2.17% VSS | signoff7 |
-| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | signoff7 |
-| die outline at 56% starting utilization | at most 25,650 um2 (goal) | 178.548 x 143.638 um, 25,646 um2 | signoff7, goals |
-| utilization (cells over core less macros) | | 53.8% | signoff7, check-util |
-| SLVT share | at most 25% of cells | 1.9% | signoff7, check-util |
-| synthesized cells / placed cells | 100,000 (locked) | 72,123 / 77,898 | signoff7 |
-| hold buffers, all repair sessions | | 5,218 (4,913 in signoff5, 6,346 in signoff4) | signoff7, `make hold-buffers` |
-| divider phase, RTL and final netlist | clk_h and clk_q rise with clk_ln after reset and after shift | every case | signoff7, check-divider, check-divider-netlist |
+| mutants, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 (90.0% / 90.0%) | release-1.0, mutants |
+| line and branch coverage | 90% | 99.6% lines, 97.9% branches | release-1.0, coverage |
+| setup slack, func, SS / TT / FF (extracted) | no violation | +43.0 / +250.3 / +306.8 ps | release-1.0 |
+| hold slack, func, SS / TT / FF | no violation | +5.3 / +12.5 / +2.9 ps | release-1.0 |
+| setup slack, shift, SS / TT / FF | no violation | +735.4 / +802.5 / +838.9 ps | release-1.0 |
+| hold slack, shift, SS / TT / FF | no violation | +19.5 / +15.0 / +2.9 ps | release-1.0 |
+| insertion delay, SS, clk_ln / clk_h / clk_q | 350 / 420 / 420 ps | 341 / 395 / 401 ps | release-1.0, check-clock |
+| skew within each domain, SS | 80 ps | 8 / 54 / 19 ps (macro clock pins included) | release-1.0, check-clock |
+| skew at the register crossings among clk_ln, clk_h, clk_q | 80 ps | -44 to +69 ps at SS, -27 to +66 ps at FF (func); -50 to +18 ps at SS, -30 to +26 ps at FF (shift) | release-1.0, `handoff/clock_skew.txt` |
+| clock-pin slew at typical | 60 ps | 56.6 ps | release-1.0 |
+| scan chains | 16, each returns a shifted pattern | 16 of 16, 8,403 flops | release-1.0, check-scan |
+| detailed route | no violation | 0, 399,655 um, 797,173 vias | release-1.0 |
+| DRC, LVS, grid, routing | clean | clean | release-1.0 |
+| static IR drop | 3% per rail | 1.49% VDD, 2.17% VSS | release-1.0 |
+| power (workload) | | 70.9 mW, 52.3 mW of it in the macros | release-1.0 |
+| die outline at 56% starting utilization | at most 25,650 um2 (goal) | 178.548 x 143.638 um, 25,646 um2 | release-1.0, goals |
+| utilization (cells over core less macros) | | 53.8% | release-1.0, check-util |
+| SLVT share | at most 25% of cells | 1.9% | release-1.0, check-util |
+| synthesized cells / placed cells | 100,000 (locked) | 72,123 / 77,898 | release-1.0 |
+| hold buffers, all repair sessions | | 5,218 (4,913 in signoff5, 6,346 in signoff4) | signoff7, `make hold-buffers` (release-1.0 repair sessions' databases are the same files) |
+| divider phase, RTL and final netlist | clk_h and clk_q rise with clk_ln after reset and after shift | every case | release-1.0, check-divider, check-divider-netlist |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
 synthesis (runs/synth_count.rst): `RS_PAR` stays at 3, the lowest setting, and nothing is
@@ -63,34 +74,41 @@ padded or cut.
 
 The mission's deliverables beside the layout: the inter-domain skew report at every crossing
 flop pair among clk_ln, clk_h and clk_q, in func and shift at SS and FF, is
-`handoff/clock_skew.txt` (run signoff7); the divider-phase simulation of the final netlist is
-`runs/divider_phase_signoff7.txt` (trace excerpt) and `runs/divider_phase_signoff7.png`
+`handoff/clock_skew.txt` (run release-1.0, equal to run signoff7's); the divider-phase
+simulation of the final netlist is `runs/divider_phase_release-1.0.txt` (trace excerpt) and
+`runs/divider_phase_release-1.0.png`
 (waveform), both written by `tests/divider/phase_trace.py` from the simulation's output. The
-hand-off views (abstract LEF and the Liberty models) are committed under `handoff/` from the
-same run; see `handoff/README.md`.
+hand-off views (abstract LEF and the Liberty models) are committed under `handoff/`; the
+release run built them again and the sign-off's rebuilt check found them equal (9 of 9). See
+`handoff/README.md`; runs/release-1.0.rst gives the sizes and SHA-256 sums of every built
+hand-off file.
 
-## Open items
+## Closed and open
 
-- Release 1.0 (a clean-checkout `make signoff` followed by the sign-off with `--release`, which
-  compares the run with `runs/signoff.csv` and the committed views) has not been run. The
-  record check stood N/A in run signoff7, which wrote the file, and the rebuilt check has
-  compared the committed views only with the build they came from
-  (`signoff run --only rebuilt`, 9 of 9).
-- Thin hold margins at signoff7: +2.9 ps at FF (an SRAM write address of decoder 3, func and
-  shift), +5.3 ps at SS on a status output behind `st_clk`. Both pass; the flow repairs hold
-  with a 10 ps margin on global-route parasitics.
+Closed at release 1.0: every target of the table above, with the sign-off's SIGNOFF PASS under
+the release bars (31 checks passed; frozen, antenna and levels stood N/A: the configuration
+freezes nothing, the kit has no antenna rules, and no macro is a hardened block with a GDS and
+no netlist). The pending list of the sign-off configuration is empty, and the project's own
+checks passed 8 of 8, with each of their 9 damaged-input cases failing as it should.
+
+Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's):
+
+- Thin hold margins: +2.9 ps at FF (an SRAM write address of decoder 3, func and shift), +5.3
+  ps at SS on a status output behind `st_clk`. Both pass; the flow repairs hold with a 10 ps
+  margin on global-route parasitics, and the extracted layout keeps less. A chip whose flat
+  timing or on-chip variation reads a few ps worse than the block alone would miss them.
 - The clk_h clock gates of the steering unit capture their enables from clk_q 91 to 120 ps
-  early at SS (run signoff7, `check-clock`), since a gate's clock pin sits a level above the
+  early at SS (`check-clock`), since a gate's clock pin sits a level above the
   registers that it gates. The report gives these pairs as figures and judges only the tree's
   sinks against the 80 ps limit; the gating checks time the enables, and the worst functional
   setup path (+43.0 ps at SS) is one of them.
-- Hold buffers: 5,218 in run signoff7 (runs/hold_buffers.rst). The scan-hop class (2,101: chain
+- Hold buffers: 5,218 (run signoff7, runs/hold_buffers.rst). The scan-hop class (2,101: chain
   order across the tree's leaves), the clk_ln to divided-clock crossings (1,387: the 350 ps
   insertion limit) and the SRAM inputs (1,010: their 50 ps hold) remain; the shift-mode
   sessions add 398 on tester inputs, whose repair target keeps 60 ps of margin.
 - `scan_en` is built as a balanced tree of depth 4 (runs/scan_en_tree.rst). The shift
   constraints hold it at 1, so sign-off does not time it; `make check-scan-en` times it against
-  the tester's 4 ns (signoff7: setup +5,390.4 ps, hold +166.1 ps at the SE pins).
+  the tester's 4 ns (release-1.0: setup +5,390.4 ps, hold +166.1 ps at the SE pins).
 - Five surviving mutants are judged equivalent (no input sequence shows them): the decoder's
   beat counter with one bit inverted, which reaches 124 and 0 on the same steps; a redundant
   term in link B's FIFO reset handshake; two gearbox resets that reach only a block-error tag
@@ -103,7 +121,8 @@ same run; see `handoff/README.md`.
 - `make worst-paths` prints a wrong launching-clock arrival (-2,299.7 ps in run signoff7) for
   a path launched on a clock edge other than 0; its slacks are right (runs/worst_paths.rst).
 - Gate netlists, DEF, SPEF and GDS are not committed: the project commits no netlist, routed
-  database, GDS, SPEF or log. `make handoff` builds them in `build/handoff`.
+  database, GDS, SPEF or log. `make handoff` builds them in `build/handoff`, with a copy of
+  each mode's SDC; the SDC as signed off is `constraints/func.sdc` and `constraints/shift.sdc`.
 
 ## Repository
 
@@ -118,7 +137,7 @@ same run; see `handoff/README.md`.
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan, reports |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | runs table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and run records |
-| `handoff/` | hand-off views of run signoff7 (abstract LEF, Liberty models) and its inter-domain skew report, generated |
+| `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated |
 
 ## Tools and commands
 
