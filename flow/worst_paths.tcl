@@ -70,8 +70,9 @@ proc pin_or_port {name} {
 }
 
 # The JSON report leaves out the clock edges and the uncertainty, so they are read from a
-# text report of the same path. The launch arrival in JSON includes the launch edge, and the
-# capture arrival leaves its edge out.
+# text report of the same path. The JSON arrivals along the launching clock and the data path
+# count from the launch edge, which only the path's data arrival time includes; the capture
+# clock's arrival leaves its edge out.
 proc clock_terms {min_max start end} {
   sta::redirect_string_begin
   report_checks -path_delay $min_max -through [pin_or_port $start] -to [pin_or_port $end] \
@@ -137,8 +138,10 @@ foreach clock $clocks {
     set launch_time [dict get [lindex $points 0] arrival]
     set launch_arrival "-"
   } else {
+    # the launch edge as the JSON arrivals hold it: 0, or the edge where they include it
+    set offset [expr {[dict get $worst data_arrival_time] - [dict get [lindex $points end] arrival]}]
     set launch_time [dict get $launch_clock arrival]
-    set launch_latency [expr {[ps $launch_time] - $launch_edge}]
+    set launch_latency [expr {[ps [expr {$launch_time + $offset}]] - $launch_edge}]
     set launch_arrival [format %.1f $launch_latency]
   }
   set capture_arrival "-"

@@ -211,10 +211,10 @@ SS, +2.9 ps hold at FF in func and in shift mode.
      - +106.7
      - ``u_clock_gen/rst_h`` (clk_ln) to ``u_status/st_irq``
      - A clk_ln-launched reset into a clk_q register has one clk_ln period (edges 2,667 and
-       3,556 ps) for 663 ps of path, 107 ps of uncertainty and the capture's setup. The excerpt
-       prints the launching register's clock arrival as -2,299.7 ps: the report subtracts the
-       launch edge from an arrival that does not include it when the edge is not 0. This is a
-       fault of the report, not yet fixed; the slack is sign-off's.
+       3,556 ps) for 663 ps of path, 107 ps of uncertainty and the capture's setup. The
+       signoff7 excerpt printed the launching register's clock arrival as -2,299.7 ps: the
+       report subtracted the launch edge from an arrival that did not include it. Fixed after
+       release 1.0 (see below); the slack is sign-off's.
      - Nothing needed; a local reset copy for the status unit would shorten it.
    * - clk_ln
      - setup SS
@@ -255,3 +255,14 @@ SS, +2.9 ps hold at FF in func and in shift mode.
      - ``st_clk`` as an output strobed against ``test_clk``
      - The tester's 4 ns budget and the st_clk insertion.
      - Nothing needed.
+
+Release 1.0
+-----------
+
+After release 1.0 the report takes the launch edge out of the launching clock's arrival only
+where the JSON arrivals hold it: their offset from the path's data arrival time gives the edge
+that they include. ``make worst-paths FINAL_RESULTS=<results folder of release-1.0>
+RUN_NAME=release-1.0`` wrote ``runs/worst_paths_release-1.0.txt`` from the release's final
+database, which equals run signoff7's. It differs from ``runs/worst_paths_signoff7.txt`` only in
+its first line and in the clk_q setup path's launch clock arrival, now 367.3 ps (skew -0.2 ps
+to the capturing register); every slack is unchanged.

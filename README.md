@@ -28,7 +28,9 @@ ones just built, and the goals and faults checks passed. The run's databases equ
 signoff7 (commit d30ac5d, runs/signoff7.rst), the closing run that wrote `runs/signoff.csv`:
 `6_final.odb`, its DEF and netlist are the same files, the SPEF differs only in its date line,
 and the GDS in its time stamps (KLayout's layout comparison finds the two equal). The figures
-below are those of run release-1.0; each is also the figure of run signoff7.
+below are those of run release-1.0; each is also the figure of run signoff7. Commits after
+`v1.0` change only records, documents and the worst-path report script, which `make signoff`
+does not call.
 
 The RTL was frozen at a3f884d; the lane merge changed after it at 2f6922e, and the parser and
 steering at c321fca so that the parser takes every word in one pass (runs/rtl_freeze.rst).
@@ -118,8 +120,10 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
 - Three branches are not covered and no legal stream reaches them: two line ends after a row
   start in one parser word (they need seven slots), and a line start in steering while a line
   is open on that link.
-- `make worst-paths` prints a wrong launching-clock arrival (-2,299.7 ps in run signoff7) for
-  a path launched on a clock edge other than 0; its slacks are right (runs/worst_paths.rst).
+- `make worst-paths` printed a wrong launching-clock arrival (-2,299.7 ps in run signoff7, and
+  in release 1.0's script) for a path launched on a clock edge other than 0. The script is fixed
+  after the release; `runs/worst_paths_release-1.0.txt` was written with the fix from the
+  release's final database (runs/worst_paths.rst).
 - Gate netlists, DEF, SPEF and GDS are not committed: the project commits no netlist, routed
   database, GDS, SPEF or log. `make handoff` builds them in `build/handoff`, with a copy of
   each mode's SDC; the SDC as signed off is `constraints/func.sdc` and `constraints/shift.sdc`.
