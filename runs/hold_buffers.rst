@@ -416,3 +416,9 @@ link output. The 46 functional buffers at SS are the status outputs behind the d
 ``st_clk`` and the paths near them; most of the 398 in the other class of the shift sessions
 lie on tester inputs, whose repair target has the 60 ps margin. The scan-hop (2,101),
 crossing (1,387) and macro-input (1,010) classes remain as described above.
+
+Run release-1.0
+---------------
+
+``make hold-buffers`` on the build of run release-1.0 gave the table of run signoff7 above, row
+for row: 5,218 buffers. The two runs' databases are the same files.

@@ -168,8 +168,8 @@ Targets and figures
 
 Every figure of the sign-off report equals run signoff7's but the RTL simulation's run time,
 and the own checks' reports equal run signoff7's but for the build paths that they print.
-Hold buffers were not counted again (``make hold-buffers`` was not run on this build); every
-database of the run, the repair sessions' included, equals run signoff7's, whose count was 5,218
+``make hold-buffers``, run on this build after the sign-off (23:49 to 00:04), counted 5,218 hold
+buffers in the ten repair sessions, each session's count and class equal to run signoff7's
 (runs/hold_buffers.rst).
 
 Stages

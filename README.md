@@ -67,7 +67,7 @@ count, and the committed views and recorded figures were made at 12.
 | utilization (cells over core less macros) | | 53.8% | release-1.0, check-util |
 | SLVT share | at most 25% of cells | 1.9% | release-1.0, check-util |
 | synthesized cells / placed cells | 100,000 (locked) | 72,123 / 77,898 | release-1.0 |
-| hold buffers, all repair sessions | | 5,218 (4,913 in signoff5, 6,346 in signoff4) | signoff7, `make hold-buffers` (release-1.0 repair sessions' databases are the same files) |
+| hold buffers, all repair sessions | | 5,218 (4,913 in signoff5, 6,346 in signoff4) | release-1.0, `make hold-buffers` |
 | divider phase, RTL and final netlist | clk_h and clk_q rise with clk_ln after reset and after shift | every case | release-1.0, check-divider, check-divider-netlist |
 
 The planned size of about 50,000 instances is corrected to about 80,000 after the first
@@ -104,7 +104,7 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
   registers that it gates. The report gives these pairs as figures and judges only the tree's
   sinks against the 80 ps limit; the gating checks time the enables, and the worst functional
   setup path (+43.0 ps at SS) is one of them.
-- Hold buffers: 5,218 (run signoff7, runs/hold_buffers.rst). The scan-hop class (2,101: chain
+- Hold buffers: 5,218 (runs/hold_buffers.rst). The scan-hop class (2,101: chain
   order across the tree's leaves), the clk_ln to divided-clock crossings (1,387: the 350 ps
   insertion limit) and the SRAM inputs (1,010: their 50 ps hold) remain; the shift-mode
   sessions add 398 on tester inputs, whose repair target keeps 60 ps of margin.
