@@ -247,7 +247,7 @@ After
 
 ``make cts NUM_CORES=4`` reran the tree stage and the five repair sessions on the placement of
 run synth_named, and ``make route NUM_CORES=4`` the global route and its five sessions;
-detailed routing was stopped as it began. Build and logs: ``/var/cache/cheonan-css/h_hold``.
+detailed routing was stopped as it began. The build and its logs are not kept in the repository.
 
 .. list-table:: Hold buffers by session and class, this run (synth_named in parentheses)
    :header-rows: 1
