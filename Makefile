@@ -130,6 +130,7 @@ hold-buffers:
 	@column -t $(WORK_HOME)/hold_buffers.tsv
 
 include flow/handoff.mk
+include eco/eco.mk
 
 # the project's own checks; each tests/*.mk adds its targets to OWN_CHECKS and the
 # demonstrations that they fail on a damaged input to OWN_CHECKS_BAD
