@@ -8,7 +8,7 @@ counters leave on the north edge with their own forwarded clock, and the test po
 south edge. The block is flat, holds 14 SRAM macros, and runs at 1.125 GHz on ``clk_ln`` with
 two clocks divided from it inside.
 
-Release 1.0 (commit 07a5aa1, tag ``v1.0``) is signed off: run release-1.0, a clean-checkout
+Release 1.0 (commit 07a5aa1) is signed off: run release-1.0, a clean-checkout
 build, ended SIGNOFF PASS under the release bars. Its layout and its figures equal those of run
 signoff7 (commit d30ac5d, a clean-checkout build that also ended SIGNOFF PASS), so the figures
 named below from run signoff7 are also the release's. Every figure below names the run that

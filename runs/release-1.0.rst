@@ -8,7 +8,7 @@ uninterrupted, and ended at 23:30:30 UTC with exit status 0. The target builds t
 and the hand-off views, then runs ``signoff run signoff/cheonan_css.toml --release`` side by side
 with the project's own checks and their damaged-input cases. Beside it ran only short
 comparisons of its result files with run signoff7's (checksums, a KLayout layout comparison, the
-divider-phase trace script). The commit is tagged ``v1.0``.
+divider-phase trace script). The release is named by its commit, 07a5aa1.
 
 Commit 07a5aa1 differs from d30ac5d, the commit of the closing run signoff7, only in records,
 documents, the committed hand-off views with their ``[[rebuilt]]`` entries, and the worst-path

@@ -21,5 +21,5 @@ signoff5,2026-12-25,same checkout,sign-off (extracted SS),0.043,0.0,-0.033,0,0,1
 signoff6,2026-12-25,clean checkout of a4a4a71 (make signoff; stopped by hand in detailed route),global route,0.002,0.0,-0.0069,0,,
 signoff7,2026-12-25,clean checkout of d30ac5d (uninterrupted make signoff),global route,0.002,0.0,0.010,0,,
 signoff7,2026-12-25,same checkout,sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10363
-release-1.0,2026-12-25,clean checkout of 07a5aa1 (make signoff --release; tag v1.0),global route,0.002,0.0,0.010,0,,
+release-1.0,2026-12-25,clean checkout of 07a5aa1 (make signoff --release),global route,0.002,0.0,0.010,0,,
 release-1.0,2026-12-25,same checkout,sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10363

@@ -18,7 +18,7 @@ pins beside them. `runs/signoff7_density.png` shows the cell density of the same
 
 ## Release 1.0
 
-Release 1.0 is commit 07a5aa1, tagged `v1.0`. Run release-1.0 (runs/release-1.0.rst) built it
+Release 1.0 is commit 07a5aa1. Run release-1.0 (runs/release-1.0.rst) built it
 from a clean checkout with an empty build folder on 12 threads, `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--release`, which builds the layout and the hand-off views and then runs `signoff
 run signoff/cheonan_css.toml --release` beside the project's own checks. The sign-off ended
@@ -29,15 +29,15 @@ signoff7 (commit d30ac5d, runs/signoff7.rst), the closing run that wrote `runs/s
 `6_final.odb`, its DEF and netlist are the same files, the SPEF differs only in its date line,
 and the GDS in its time stamps (KLayout's layout comparison finds the two equal). The figures
 below are those of run release-1.0; each is also the figure of run signoff7. Commits after
-`v1.0` change only records, documents and the worst-path report script, which `make signoff`
+07a5aa1 change only records, documents and the worst-path report script, which `make signoff`
 does not call.
 
 The RTL was frozen at a3f884d; the lane merge changed after it at 2f6922e, and the parser and
 steering at c321fca so that the parser takes every word in one pass (runs/rtl_freeze.rst).
 
-To rebuild the release: clone the repository, check out `v1.0`, make `build` an empty folder
+To rebuild the release: clone the repository, check out commit 07a5aa1 (`git checkout 07a5aa1`), make `build` an empty folder
 (or a link to one), and run `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` with the tools
-below; it took 3 h 19 min on this machine. The flow repeats exactly at a fixed thread
+below; it took 3 h 19 min on this machine, and the time depends on the machine. The flow repeats exactly at a fixed thread
 count, and the committed views and recorded figures were made at 12.
 
 ## Targets and results

@@ -2,8 +2,7 @@
 
 Generated files: do not edit. `make handoff` writes them into `build/handoff` from the final
 database (`6_final.odb` and its SPEF), and they are copied here from run signoff7
-(runs/signoff7.rst, commit d30ac5d). Run release-1.0 (runs/release-1.0.rst, commit 07a5aa1,
-tag `v1.0`) built them again from a clean checkout, and its sign-off's rebuilt check found each
+(runs/signoff7.rst, commit d30ac5d). Run release-1.0 (runs/release-1.0.rst, commit 07a5aa1) built them again from a clean checkout, and its sign-off's rebuilt check found each
 equal to the one committed here (9 of 9); `clock_skew.txt` also equals that run's. The sign-off's rebuilt check compares each with the one
 that a run has just built (`[[rebuilt]]` in signoff/cheonan_css.toml).
 
