@@ -35,3 +35,64 @@ eco1-synth: eco1-src
 	  $(ECO1_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_DESIGN_FILES))" \
 	    do-yosys-canonicalize do-yosys do-1_synth && \
 	  $(STAGE) done $(ECO1_STAMPS) synth src eco/design.json flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc; fi
+
+# the ECO list: new registers and gates of the patched synthesis, against the release's netlist
+ECO1_LIST = $(ECO1_DIR)/list/eco1.list
+ECO1_STAGE = $(ECO1_ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_LIST=$(ECO1_LIST) run
+.PHONY: eco1-list eco1-netlist eco1-hold eco1-route eco1-final eco1
+
+eco1-list: eco1-synth final
+	@mkdir -p $(ECO1_DIR)/list
+	@if $(STAGE) fresh $(ECO1_STAMPS) list synth eco/eco1_list.py eco/netlist.py $(RESULTS)/6_final.v; \
+	then echo "eco1-list: inputs unchanged"; \
+	else rm -f $(ECO1_STAMPS)/list && \
+	  echo 'read_db $(ECO1_RESULTS)/1_synth.odb' > $(ECO1_DIR)/list/flat.tcl && \
+	  echo 'write_verilog $(ECO1_DIR)/list/synth_flat.v' >> $(ECO1_DIR)/list/flat.tcl && \
+	  openroad -no_splash -exit $(ECO1_DIR)/list/flat.tcl > $(ECO1_DIR)/list/flat.log 2>&1 && \
+	  $${PYTHON_EXE:-python3} eco/eco1_list.py $(ECO1_DIR)/list/synth_flat.v $(RESULTS)/6_final.v $(ECO1_LIST) && \
+	  diff -u eco/eco1.list $(ECO1_LIST) && \
+	  $(STAGE) done $(ECO1_STAMPS) list synth eco/eco1_list.py eco/netlist.py $(RESULTS)/6_final.v; fi
+
+# the cells and connections on a copy of the release's final database
+eco1-netlist: eco1-list
+	@if $(STAGE) fresh $(ECO1_STAMPS) netlist list eco/eco1_netlist.tcl $(RESULTS)/6_final.odb; \
+	then echo "eco1-netlist: inputs unchanged"; \
+	else rm -f $(ECO1_STAMPS)/netlist && \
+	  cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_0_release.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_0_release.sdc && \
+	  $(ECO1_STAGE) ECO_FROM=eco1_0_release ECO_TO=eco1_1_netlist RUN_LOG_NAME_STEM=eco1_1_netlist \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_netlist.tcl && \
+	  $(STAGE) done $(ECO1_STAMPS) netlist list eco/eco1_netlist.tcl $(RESULTS)/6_final.odb; fi
+
+# hold on the new paths, in the release's order of corners and modes
+ECO1_HOLD = $(ECO1_STAGE) $(TYPICAL) RUN_SCRIPT=$(CURDIR)/eco/eco1_repair.tcl
+ECO1_HOLD_STEPS = \
+	$(ECO1_HOLD) CORNERS=fast ECO_FROM=eco1_1_netlist ECO_TO=eco1_2_hold_fast RUN_LOG_NAME_STEM=eco1_2_hold_fast && \
+	$(ECO1_HOLD) CORNERS=slow ECO_FROM=eco1_2_hold_fast ECO_TO=eco1_2_hold_slow RUN_LOG_NAME_STEM=eco1_2_hold_slow && \
+	$(ECO1_HOLD) CORNERS=typical ECO_FROM=eco1_2_hold_slow ECO_TO=eco1_2_hold_typical RUN_LOG_NAME_STEM=eco1_2_hold_typical && \
+	$(ECO1_HOLD) CORNERS=slow REPAIR_MODE=shift ECO_FROM=eco1_2_hold_typical ECO_TO=eco1_2_shift_slow RUN_LOG_NAME_STEM=eco1_2_shift_slow && \
+	$(ECO1_HOLD) CORNERS=fast REPAIR_MODE=shift ECO_FROM=eco1_2_shift_slow ECO_TO=eco1_2_shift_fast RUN_LOG_NAME_STEM=eco1_2_shift_fast
+eco1-hold: eco1-netlist
+	@if $(STAGE) fresh $(ECO1_STAMPS) hold netlist eco/eco1_repair.tcl constraints/func.sdc constraints/shift.sdc; \
+	then echo "eco1-hold: inputs unchanged"; \
+	else rm -f $(ECO1_STAMPS)/hold && $(ECO1_HOLD_STEPS) && \
+	  $(STAGE) done $(ECO1_STAMPS) hold netlist eco/eco1_repair.tcl constraints/func.sdc constraints/shift.sdc; fi
+
+# detailed routing and fill, then the release's final steps: extraction, reports and GDS
+eco1-route: eco1-hold
+	@if $(STAGE) fresh $(ECO1_STAMPS) route hold eco/eco1_route.tcl; \
+	then echo "eco1-route: inputs unchanged"; \
+	else rm -f $(ECO1_STAMPS)/route && \
+	  $(ECO1_STAGE) ECO_FROM=eco1_2_shift_fast ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_3_route \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl && \
+	  cp $(ECO1_RESULTS)/eco1_0_release.sdc $(ECO1_RESULTS)/5_route.sdc && \
+	  $(STAGE) done $(ECO1_STAMPS) route hold eco/eco1_route.tcl; fi
+
+eco1-final: eco1-route
+	@if $(STAGE) fresh $(ECO1_STAMPS) final route $(FINAL_INPUTS); \
+	then echo "eco1-final: inputs unchanged"; \
+	else rm -f $(ECO1_STAMPS)/final $(ECO1_RESULTS)/6_*.odb && \
+	  $(ECO1_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  $(STAGE) done $(ECO1_STAMPS) final route $(FINAL_INPUTS); fi
+
+eco1: eco1-final
