@@ -361,7 +361,7 @@ Status
      - 1
      - ``st_clk``
      - holds while ``rst_n`` is low, then 0
-     - high for one cycle in each cycle in which an enabled event is counted
+     - high for one cycle after each cycle with an enabled event (`Interrupt`_)
    * - ``st_lock``
      - out
      - 4
@@ -440,6 +440,13 @@ its width.
        framing loss (two misses in a row) counts once, and the hunt that follows is not counted
        again.
 
+Interrupt
+---------
+
+``st_irq`` is high for one st_clk cycle after each cycle that holds at least one enabled event.
+Several events in one cycle, of one kind or of several, give one pulse. A counted event raises
+``st_irq`` in the cycle in which its counter advances.
+
 .. list-table:: Interrupt enables (vendor data byte 2)
    :header-rows: 1
    :widths: 12 88
@@ -456,11 +463,25 @@ its width.
      - resynchronization or MTP framing loss
    * - 4
      - corrected codeword
-   * - 7:5
+   * - 5
+     - lane lock loss (from release 1.1)
+   * - 7:6
      - reserved, ignored
 
-Every interrupt is disabled after ``rst_n``. The enables come in a vendor data packet and, like
-all configuration, become active at the next picture start.
+Every interrupt is disabled after ``rst_n`` until the next picture start. The enables come in a
+vendor data packet, which loads them as pending, and, like all configuration, they become active
+at the next picture start. Bit 5 is staged in the same way as bits 0 to 4.
+
+A lane lock loss is a clk_q cycle in which a bit of ``st_lock`` is 0 and was 1 in the cycle
+before. The status unit keeps the previous value of ``st_lock`` in four registers for this
+comparison. With bit 5 active, ``st_irq`` is high in the st_clk cycle that follows the first
+cycle in which ``st_lock`` shows the fall, so the controller reads the new lock state when it
+takes the interrupt. Lanes that fall in one cycle give one pulse, and lanes that fall in
+consecutive cycles give a pulse in each. A lock loss also starts a resynchronization, which is
+an event of bit 3 in the cycle in which ``st_resync_count`` advances. The previous-lock
+registers have no reset. A value left from before ``rst_n`` cannot raise ``st_irq``, because bit
+5 is 0 until the next picture start, and by then the registers hold the previous ``st_lock``.
+The clearing of ``st_lock`` by ``rst_n`` therefore gives no pulse.
 
 Test
 ====
