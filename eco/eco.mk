@@ -16,7 +16,7 @@ ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_
        NUM_CORES=$(NUM_CORES)
 ECO1_DESIGN_FILES := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-model
 
 # the patched copy: the frozen RTL, bench, model and cases with every patch of eco/ applied
 eco1-src:
@@ -26,6 +26,11 @@ eco1-src:
 	  rm -rf $(ECO1_SRC)/model/__pycache__ && \
 	  for p in $(ECO1_PATCHES); do echo "eco1-src: $$p"; patch -s -p1 -d $(ECO1_SRC) < $$p || exit 1; done && \
 	  $(STAGE) done $(ECO1_STAMPS) src - $(ECO1_COPIED) $(ECO1_PATCHES); fi
+
+# the patched model's unit tests, and every case of the copy against what that model writes
+eco1-model: eco1-src
+	cd $(ECO1_SRC)/model && $${PYTHON_EXE:-python3} -m unittest -q test_model
+	$${PYTHON_EXE:-python3} $(ECO1_SRC)/model/make_cases.py --check > /dev/null
 
 # the release's synthesis script on the patched copy
 eco1-synth: eco1-src
