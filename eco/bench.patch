@@ -220,7 +220,17 @@
      if (test_name == "resets") begin
        if (!irq_seen)
          fail("st_irq never rises although the resets case enables every interrupt");
-@@ -914,6 +1057,10 @@
+@@ -846,7 +989,8 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($urandom(seed));
+-    case_dir = {"tests/cases/", test_name};
++    // the cases of the patched copy, which the model of release 1.1 writes
++    case_dir = {"build/eco1/src/tests/cases/", test_name};
+ 
+     for (int link = 0; link < 2; link++) begin
+       next_packet[link] = 0;
+@@ -914,6 +1058,10 @@
        fork
          ready_schedule();
        join_none

@@ -97,3 +97,29 @@ scheme = "qualified"
 from = ["u_fifo_a.side_mark", "u_fifo_a.side_last", "u_fifo_a.side_size", "u_fifo_b.side_mark", "u_fifo_b.side_last", "u_fifo_b.side_size"]
 to = ["u_fifo_a.rd_mark", "u_fifo_a.rd_last", "u_fifo_a.head_size", "u_fifo_b.rd_mark", "u_fifo_b.rd_last", "u_fifo_b.head_size"]
 reason = "sideband of a FIFO entry, written on clk_h and loaded on the byte clock only once the synchronized write pointer shows the entry"
+
+# Faults of the lock-loss interrupt, each planted in the patched copy of the status unit
+[[fault]]
+name = "eco1_lock_rising"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/cases/fault_eco1_rising/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_lock_ungated"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/cases/fault_eco1_ungated/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_lock_bit4"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/cases/fault_eco1_bit4/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_lock_late"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/cases/fault_eco1_late/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_lock_stretched"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/cases/fault_eco1_stretched/status.patch"
+fails = "bench"
