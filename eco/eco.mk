@@ -32,14 +32,15 @@ eco1-model: eco1-src
 	cd $(ECO1_SRC)/model && $${PYTHON_EXE:-python3} -m unittest -q test_model
 	$${PYTHON_EXE:-python3} $(ECO1_SRC)/model/make_cases.py --check > /dev/null
 
-# the release's synthesis script on the patched copy
+# the release's synthesis script on the patched copy, run again when the copy's RTL changes
+ECO1_SYNTH_INPUTS = $(ECO1_DESIGN_FILES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 eco1-synth: eco1-src
-	@if $(STAGE) fresh $(ECO1_STAMPS) synth src eco/design.json flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc; \
+	@if $(STAGE) fresh $(ECO1_STAMPS) synth - $(ECO1_SYNTH_INPUTS); \
 	then echo "eco1-synth: inputs unchanged"; \
 	else rm -f $(ECO1_STAMPS)/synth && \
 	  $(ECO1_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_DESIGN_FILES))" \
 	    do-yosys-canonicalize do-yosys do-1_synth && \
-	  $(STAGE) done $(ECO1_STAMPS) synth src eco/design.json flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc; fi
+	  $(STAGE) done $(ECO1_STAMPS) synth - $(ECO1_SYNTH_INPUTS); fi
 
 # the ECO list: new registers and gates of the patched synthesis, against the release's netlist
 ECO1_LIST = $(ECO1_DIR)/list/eco1.list
