@@ -184,7 +184,7 @@ signoff-run:
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
-CI_STEPS = ci-signoff ci-model ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS = ci-signoff ci-eco1 ci-model ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -192,6 +192,10 @@ ci:
 
 ci-signoff:
 	signoff run signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants
+
+# change 1: the patched copy's model and cases, and its bench beside the release's
+ci-eco1: eco1-model
+	signoff run signoff/cheonan_css_eco1.toml --only lock,design,bench
 
 # the reference model's unit tests, and the bench cases compared with what the model writes
 ci-model:

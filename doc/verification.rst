@@ -231,6 +231,17 @@ layout and by the first synthesis.
        ``rst_n`` alone, and ``rst_n`` with both link resets, each at its minimum length and at a
        different clk_ln phase, with an abort word after a cut packet.
      - R1, R5, D5, D6
+   * - lockirq (release 1.1)
+     - Lock losses with bit 5 of the interrupt enables off, then set in a vendor packet whose
+       picture has not started, then active: one lane falls in mid-picture, two lanes fall in the
+       same lane cycle and two in consecutive ``st_clk`` cycles, lane 3 falls with bits 3 and 5
+       active so that a lock pulse and a later resynchronization pulse follow, a fall comes in
+       the cycle in which another lane's resynchronization is counted, and ``rst_n`` is asserted
+       with the lanes locked and bit 5 active. Every ``st_clk`` cycle of ``st_irq`` is compared
+       with the model's lock-loss records: a pulse one cycle early or late, a missing one or an
+       extra one fails the run. The case and the bench change are part of change 1 and run
+       on the patched copy only.
+     - change 1 (lane lock-loss interrupt)
 
 .. list-table:: Events of the errors case (picture 0 has slice rows of two lines)
    :header-rows: 1
