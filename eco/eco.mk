@@ -102,3 +102,27 @@ eco1-final: eco1-route
 	  $(STAGE) done $(ECO1_STAMPS) final route $(FINAL_INPUTS); fi
 
 eco1: eco1-final
+
+# the worst path into st_irq and into each new register, before (release) and after (ECO):
+# setup at SS, hold at FF
+ECO1_TIMING = $(ECO1_ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/eco/eco1_timing.tcl
+.PHONY: eco1-timing eco1-picture
+eco1-timing:
+	@mkdir -p $(ECO1_DIR)/reports
+	@for corner in slow fast; do \
+	  $(ECO1_TIMING) CORNERS=$$corner TIMING_ODB=$(RESULTS)/6_final.odb RUN_LOG_NAME_STEM=eco1_timing_before_$$corner \
+	    TIMING_REPORT=$(ECO1_DIR)/reports/timing_before_$$corner.txt > $(ECO1_DIR)/reports/timing_before_$$corner.log 2>&1 || exit 1; \
+	  $(ECO1_TIMING) CORNERS=$$corner TIMING_ODB=$(ECO1_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=eco1_timing_after_$$corner \
+	    TIMING_REPORT=$(ECO1_DIR)/reports/timing_after_$$corner.txt > $(ECO1_DIR)/reports/timing_after_$$corner.log 2>&1 || exit 1; \
+	done
+	@cd $(ECO1_DIR)/reports && for file in timing_before_slow timing_after_slow timing_before_fast timing_after_fast; do \
+	  echo "$${file#timing_}:"; cat $$file.txt; echo; done | tee timing.txt
+
+# the ECO region, new cells filled
+eco1-picture:
+	@mkdir -p $(ECO1_DIR)/reports
+	PICTURE_ODB=$(ECO1_RESULTS)/6_final.odb PICTURE_RELEASED=$(ECO1_RESULTS)/eco1_released.txt \
+	  PICTURE_BOXES=$(ECO1_DIR)/reports/eco1_boxes.txt openroad -no_splash -exit eco/eco1_picture.tcl \
+	  > $(ECO1_DIR)/reports/eco1_boxes.log 2>&1
+	$${PYTHON_EXE:-python3} eco/eco1_picture.py $(ECO1_DIR)/reports/eco1_boxes.txt $(ECO1_RESULTS)/6_final.gds \
+	  $(ECO1_DIR)/reports/eco1_region.png
