@@ -12,8 +12,11 @@ ECO1_STAMPS = $(ECO1_WORK)/stamps
 ECO1_PATCHES = eco/status.patch $(sort $(filter-out eco/status.patch,$(wildcard eco/*.patch)))
 ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
 
+# The ECO's stages run on four threads whatever NUM_CORES is, so that they repeat exactly. With
+# eight, detailed routing of the routed database grew past 43 GB in its first iteration.
+ECO1_CORES = 4
 ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
-       NUM_CORES=$(NUM_CORES)
+       NUM_CORES=$(ECO1_CORES)
 ECO1_DESIGN_FILES := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
 
 .PHONY: eco1-src eco1-synth eco1-model
