@@ -20,6 +20,10 @@ if {$repair_mode eq "shift"} {
 }
 puts "eco repair hold in $repair_mode mode"
 set_propagated_clock [all_clocks]
+# Wires are estimated from the database's guides, as in the release's repair. The router is not
+# started: ending its incremental mode after an estimate saved every net's route again, finer
+# (3.7 million guides became 6.7 million in one session, and the database grew to 3.5 GB in five).
+# The nets of new repair buffers are routed globally in the routing stage.
 estimate_parasitics -global_routing
 
 # Only the new cells' nets may take repair buffers: every other net and cell of the release
@@ -59,7 +63,6 @@ foreach object $held {
 }
 puts "eco: $free_nets nets open to repair"
 
-global_route -start_incremental
 repair_timing_helper -hold
 foreach object $held {
   $object setDoNotTouch 0
@@ -79,10 +82,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus $status([$inst getName])
   }
 }
-global_route -end_incremental
 check_placement -verbose
 
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
