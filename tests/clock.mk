@@ -2,7 +2,8 @@
 CLOCK_GOAL := $(.DEFAULT_GOAL)
 
 CLOCK_STAGE ?= 6_final
-CLOCK_REPORTS = $(CURDIR)/build/checks
+CHECK_REPORTS ?= $(CURDIR)/build/checks
+CLOCK_REPORTS = $(CHECK_REPORTS)
 CLOCK_SESSIONS = func_slow func_fast shift_slow shift_fast
 CLOCK_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CLOCK_STAGE=$(CLOCK_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl
 
@@ -64,9 +65,11 @@ check-clock-cover-bad:
 # whole final netlist with zero-delay cell models that Yosys writes from the kit's Liberty.
 DIVIDER_NETLIST ?= $(RESULTS)/$(CLOCK_STAGE).v
 DIVIDER_RUN ?= this build
+DIVIDER_PHASE ?= build/divider_phase
 DIVIDER_WORK = $(CLOCK_REPORTS)/divider_netlist
 DIVIDER_KIT_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
-DIVIDER_MODELS = $(DIVIDER_WORK)/cells.v tests/scan_shift/icg_cells.v $(wildcard tb/macros/*.v)
+SIM_BENCH ?= tb
+DIVIDER_MODELS = $(DIVIDER_WORK)/cells.v tests/scan_shift/icg_cells.v $(wildcard $(SIM_BENCH)/macros/*.v)
 DIVIDER_TRACE = $${PYTHON_EXE:-python3} tests/divider/phase_trace.py
 
 OWN_CHECKS += check-divider-netlist
@@ -93,7 +96,7 @@ check-divider-netlist: $(DIVIDER_WORK)/cells.v
 	@( $(call divider_netlist,final,$(DIVIDER_NETLIST)) ) > $(CLOCK_REPORTS)/divider_netlist.txt 2>&1; \
 	cat $(CLOCK_REPORTS)/divider_netlist.txt; \
 	grep -q '^DIVIDER PASS' $(CLOCK_REPORTS)/divider_netlist.txt || exit 1; \
-	$(DIVIDER_TRACE) $(DIVIDER_WORK)/final.vcd "$(DIVIDER_RUN)" build/divider_phase.txt build/divider_phase.png
+	$(DIVIDER_TRACE) $(DIVIDER_WORK)/final.vcd "$(DIVIDER_RUN)" $(DIVIDER_PHASE).txt $(DIVIDER_PHASE).png
 
 # the h and q divider outputs are swapped at their bypass muxes, so clk_h runs at a quarter
 # and clk_q at half the clk_ln rate

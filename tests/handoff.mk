@@ -1,4 +1,5 @@
-HANDOFF_CHECKS = $(CURDIR)/build/checks/handoff
+CHECK_REPORTS ?= $(CURDIR)/build/checks
+HANDOFF_CHECKS = $(CHECK_REPORTS)/handoff
 HANDOFF_TOLERANCE_PS = 10
 HANDOFF_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

@@ -1,15 +1,20 @@
 # the including Makefile keeps its default goal, whether this file comes before or after it
 SIM_GOAL := $(.DEFAULT_GOAL)
 
-SIM_DIR = build/sim
-SIM_REPORTS = build/checks
-SIM_RTL := $(shell /usr/bin/python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_MODELS = $(wildcard tb/macros/*.v) tb/cells/asap7_cells.v
+# design, bench and cases under test, the frozen design's unless a caller names others
+DESIGN_JSON ?= design.json
+SIM_BENCH ?= tb
+SIM_CASES ?= tests/cases
+SIM_DIR ?= build/sim
+SIM_REPORTS ?= build/checks
+SIM_RTL := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SIM_CLOCK_GEN = $(filter %/clock_gen.sv,$(SIM_RTL))
+SIM_MODELS = $(wildcard $(SIM_BENCH)/macros/*.v) $(SIM_BENCH)/cells/asap7_cells.v
 IVERILOG = iverilog -g2012
 
 # rst_n is released at cycle 16, and the first packets leave link A near cycle 4,300 and link B
 # near cycle 4,900, so 7,000 cycles take a whole packet through each link
-FOURSTATE_ARGS = +lanes=tests/cases/workload/lanes.hex +cycles=7000
+FOURSTATE_ARGS = +lanes=$(SIM_CASES)/workload/lanes.hex +cycles=7000
 
 OWN_CHECKS += check-fourstate check-divider
 OWN_CHECKS_BAD += check-fourstate-bad check-divider-bad
@@ -17,23 +22,23 @@ OWN_CHECKS_BAD += check-fourstate-bad check-divider-bad
 .PHONY: check-fourstate check-fourstate-bad check-divider check-divider-bad
 
 # compile
-$(SIM_DIR)/fourstate.vvp: tests/fourstate/fourstate_tb.sv design.json $(SIM_RTL) $(SIM_MODELS)
+$(SIM_DIR)/fourstate.vvp: tests/fourstate/fourstate_tb.sv $(DESIGN_JSON) $(SIM_RTL) $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)
 	$(IVERILOG) -o $@ -s fourstate_tb $< $(SIM_RTL) $(SIM_MODELS) > $(SIM_DIR)/fourstate_compile.txt 2>&1 \
 	  || { cat $(SIM_DIR)/fourstate_compile.txt; false; }
 
-$(SIM_DIR)/divider.vvp: tests/divider/divider_tb.sv design.json $(SIM_RTL) $(SIM_MODELS)
+$(SIM_DIR)/divider.vvp: tests/divider/divider_tb.sv $(DESIGN_JSON) $(SIM_RTL) $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)
 	$(IVERILOG) -o $@ -s divider_tb $< $(SIM_RTL) $(SIM_MODELS) > $(SIM_DIR)/divider_compile.txt 2>&1 \
 	  || { cat $(SIM_DIR)/divider_compile.txt; false; }
 
 # the bad divider is the clock generator with its q register on the wrong phase
-$(SIM_DIR)/divider_bad/clock_gen.sv: rtl/clock_gen.sv tests/cases/divider_bad/clock_gen.patch
+$(SIM_DIR)/divider_bad/clock_gen.sv: $(SIM_CLOCK_GEN) $(SIM_CASES)/divider_bad/clock_gen.patch
 	@mkdir -p $(@D)
-	patch -s -r - -o - rtl/clock_gen.sv tests/cases/divider_bad/clock_gen.patch > $@ || { rm -f $@; false; }
+	patch -s -r - -o - $(SIM_CLOCK_GEN) $(SIM_CASES)/divider_bad/clock_gen.patch > $@ || { rm -f $@; false; }
 
-$(SIM_DIR)/divider_bad.vvp: tests/divider/divider_tb.sv design.json $(SIM_DIR)/divider_bad/clock_gen.sv $(SIM_RTL) $(SIM_MODELS)
-	$(IVERILOG) -o $@ -s divider_tb $< $(patsubst rtl/clock_gen.sv,$(SIM_DIR)/divider_bad/clock_gen.sv,$(SIM_RTL)) \
+$(SIM_DIR)/divider_bad.vvp: tests/divider/divider_tb.sv $(DESIGN_JSON) $(SIM_DIR)/divider_bad/clock_gen.sv $(SIM_RTL) $(SIM_MODELS)
+	$(IVERILOG) -o $@ -s divider_tb $< $(patsubst $(SIM_CLOCK_GEN),$(SIM_DIR)/divider_bad/clock_gen.sv,$(SIM_RTL)) \
 	  $(SIM_MODELS) > $(SIM_DIR)/divider_bad_compile.txt 2>&1 || { cat $(SIM_DIR)/divider_bad_compile.txt; false; }
 
 # checks
@@ -46,7 +51,7 @@ check-fourstate: $(SIM_DIR)/fourstate.vvp
 # rst_n is never asserted, so the block starts unknown and must fail the check
 check-fourstate-bad: $(SIM_DIR)/fourstate.vvp
 	@mkdir -p $(SIM_REPORTS)
-	vvp -n $< $$(cat tests/cases/fourstate_bad/plusargs) > $(SIM_REPORTS)/fourstate_bad.txt 2>&1 || true
+	vvp -n $< $$(cat $(SIM_CASES)/fourstate_bad/plusargs) > $(SIM_REPORTS)/fourstate_bad.txt 2>&1 || true
 	! grep -q '^FOURSTATE PASS' $(SIM_REPORTS)/fourstate_bad.txt
 	grep -q '^FOURSTATE FAIL: st_clk unknown' $(SIM_REPORTS)/fourstate_bad.txt
 	grep -q '^FOURSTATE FAIL: dsa_valid unknown' $(SIM_REPORTS)/fourstate_bad.txt
