@@ -23,16 +23,31 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {$right - $width}] $bottom $right $top
 
 # chain 0 cut after its first flop
-foreach term [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
-  if {[[$term getMTerm] getName] eq "SI"} {
-    set first [$term getInst]
+# On a routed database the hops pass through input and hold buffers, so the scan input is
+# looked for behind them too.
+proc scan_input_after {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return $term
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
   }
+  return ""
 }
-foreach term [[[$first findITerm QN] getNet] getITerms] {
-  if {[[$term getMTerm] getName] eq "SI"} {
-    $term disconnect
-  }
-}
+set first [[scan_input_after [[$block findBTerm "scan_in\[0\]"] getNet]] getInst]
+[scan_input_after [[$first findITerm QN] getNet]] disconnect
 
 # a cell cut off its supply
 foreach inst [$block getInsts] {
