@@ -134,6 +134,34 @@ dict for {clock counts} $lengths {
   set longest [tcl::mathfunc::max {*}$counts]
   puts [format "balance %-9s %2d chains, %d to %d flops, spread %d" $clock [llength $counts] \
     $shortest $longest [expr {$longest - $shortest}]]
+  if {$longest - $shortest > 1} {
+    puts "FAIL  chains of $clock differ by [expr {$longest - $shortest}] flops, 1 at most"
+  }
+}
+
+# lengths that the caller expects, as clock=flops or clock=fewest-most for each chain
+if {[info exists ::env(SCAN_LENGTHS)]} {
+  foreach expected $::env(SCAN_LENGTHS) {
+    if {![regexp {^([a-z_]+)=(([0-9]+)(-([0-9]+))?)$} $expected -> clock range fewest - most]} {
+      puts "FAIL  expected length $expected is not clock=flops or clock=fewest-most"
+      continue
+    }
+    if {$most eq ""} {
+      set most $fewest
+    }
+    set counts [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
+    set outside {}
+    foreach count $counts {
+      if {$count < $fewest || $count > $most} {
+        lappend outside $count
+      }
+    }
+    if {[llength $counts] > 0 && [llength $outside] == 0} {
+      puts "pass  chains of $clock hold $range flops each ($counts)"
+    } else {
+      puts "FAIL  chains of $clock hold $range flops each ($counts)"
+    }
+  }
 }
 
 if {$ports < 16 || $traced == 0} {

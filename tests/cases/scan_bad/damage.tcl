@@ -25,4 +25,11 @@ set low [odb::dbNet_create $block damage_low]
 [$tie findITerm L] connect $low
 [$flop findITerm SE] disconnect
 [$flop findITerm SE] connect $low
-puts "damaged [$moved getName] in chain 3 and [$flop getName] in chain 9"
+
+# chain 12: its 101st and 102nd flop bypassed, the first one's scan input tied low
+lassign [lrange [chain_flops 12 103] end-3 end] kept first second rejoined
+[$first findITerm SI] disconnect
+[$first findITerm SI] connect $low
+[$rejoined findITerm SI] disconnect
+[$rejoined findITerm SI] connect [[$kept findITerm QN] getNet]
+puts "damaged [$moved getName] in chain 3, [$flop getName] in chain 9 and [$first getName] in chain 12"

@@ -179,7 +179,7 @@ has changed (`flow/stage.py` keeps a digest of each in `build/flow/stamps`).
 | own check | what it measures | limit |
 |---|---|---|
 | `check-clock` | insertion delay, skew within each domain and at every crossing among clk_ln, clk_h and clk_q, SS and FF, func and shift, clock gates' enables reported apart; writes the inter-domain skew report | 350 / 420 / 420 ps, 80 ps |
-| `check-scan` | shifts a pattern through each of the 16 chains of the final netlist | every chain returns it |
+| `check-scan` | shifts a pattern through each of the 16 chains of the final netlist, and compares the chain lengths within each clock and with those that `SCAN_LENGTHS` names | every chain returns it, lengths within a clock differ by 1 at most |
 | `check-util` | SLVT share and utilization of the final database, die outline | SLVT at most 25% |
 | `check-fourstate` | no control output unknown after reset (Icarus, RTL) | none unknown |
 | `check-divider` | clk_h and clk_q rise with clk_ln after reset and after return from shift | every case |
