@@ -129,3 +129,61 @@ eco1-picture:
 	  > $(ECO1_DIR)/reports/eco1_boxes.log 2>&1
 	$${PYTHON_EXE:-python3} eco/eco1_picture.py $(ECO1_DIR)/reports/eco1_boxes.txt $(ECO1_RESULTS)/6_final.gds \
 	  $(ECO1_DIR)/reports/eco1_region.png
+	  $(STAGE) done $(ECO1_STAMPS) synth src eco/design.json flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc; fi
+
+# own checks on the ECO
+# The targets of tests/*.mk run with the ECO's results, hand-off views and patched copy, and
+# write their reports into build/eco1/checks. Review case E1 puts two new registers into each
+# clk_q chain and leaves the other chains as they were at release 1.0.
+ECO1_CHECKS = $(ECO1_DIR)/checks
+ECO1_HANDOFF = $(ECO1_DIR)/handoff
+ECO1_SCAN_LENGTHS ?= clk_ln=465 clk_h=620-621 clk_q=514 clk_dsa=98 clk_dsb=98
+ECO1_CHECK_VARIABLES = WORK_HOME=$(ECO1_WORK) RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_HANDOFF) \
+  CHECK_REPORTS=$(ECO1_CHECKS) SIM_REPORTS=build/eco1/checks SIM_DIR=build/eco1/sim \
+  DESIGN_JSON=eco/design.json SIM_BENCH=$(ECO1_SRC)/tb SIM_CASES=$(ECO1_SRC)/tests/cases \
+  DIVIDER_PHASE=build/eco1/divider_phase SCAN_LENGTHS="$(ECO1_SCAN_LENGTHS)"
+
+.PHONY: eco1-own-all eco1-own-checks eco1-own-checks-bad eco1-handoff eco1-scan-table eco1-floorplan \
+  eco1-floorplan-bad
+
+eco1-own-all eco1-own-checks eco1-own-checks-bad: eco1-src
+	@mkdir -p $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) $(ECO1_CHECK_VARIABLES)
+
+# one own check on the ECO, such as eco1-check-scan
+eco1-check-%: eco1-src
+	@mkdir -p $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory check-$* $(ECO1_CHECK_VARIABLES)
+
+# hand-off views of the ECO's final database, with the recipes of the release
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff WORK_HOME=$(ECO1_WORK) RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_HANDOFF)
+
+# chain table of the integration notes from the ECO's final netlist; SCAN_TABLE_RUN names the run
+eco1-scan-table:
+	@mkdir -p $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory scan-table $(ECO1_CHECK_VARIABLES) SCAN_TABLE=$(ECO1_DIR)/scan_chains.rst
+
+# the floorplan and scan check of the flow on the ECO's final database, and on a mutated copy
+# that it must reject as ci-floorplan-bad does
+ECO1_FLOORPLAN = $(ECO1_ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=6_final run \
+  RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
+
+eco1-floorplan:
+	@test -f $(ECO1_RESULTS)/6_final.odb || { echo "eco1-floorplan: no $(ECO1_RESULTS)/6_final.odb"; false; }
+	@mkdir -p $(ECO1_CHECKS)
+	@$(ECO1_FLOORPLAN) RUN_LOG_NAME_STEM=floorplan_check > $(ECO1_CHECKS)/floorplan.log 2>&1; \
+	status=$$?; grep "^FAIL\|^pass  chains of\|flops outside\|^floorplan check" $(ECO1_CHECKS)/floorplan.log \
+	  || tail -5 $(ECO1_CHECKS)/floorplan.log; exit $$status
+
+eco1-floorplan-bad:
+	@test -f $(ECO1_RESULTS)/6_final.odb || { echo "eco1-floorplan-bad: no $(ECO1_RESULTS)/6_final.odb"; false; }
+	@mkdir -p $(ECO1_CHECKS)
+	! $(ECO1_FLOORPLAN) RUN_LOG_NAME_STEM=floorplan_check_bad CHECK_CASE=$(CURDIR)/tests/cases/floorplan_bad/mutate.tcl \
+	  > $(ECO1_CHECKS)/floorplan_bad.log 2>&1
+	grep -q "FAIL  .* keeps R0 or MY" $(ECO1_CHECKS)/floorplan_bad.log
+	grep -q "FAIL  die and core outline" $(ECO1_CHECKS)/floorplan_bad.log
+	grep -q "FAIL  pins on their interface's edge.*rx0_data\[0\] (east)" $(ECO1_CHECKS)/floorplan_bad.log
+	grep -q "FAIL  chain 0 reaches" $(ECO1_CHECKS)/floorplan_bad.log
+	grep -q "FAIL  1 supply pins off their net" $(ECO1_CHECKS)/floorplan_bad.log
+	@echo "pass  the floorplan check fails on the turned macro, the taller die, the moved pin, the cut chain and the loose supply"
