@@ -129,7 +129,6 @@ eco1-picture:
 	  > $(ECO1_DIR)/reports/eco1_boxes.log 2>&1
 	$${PYTHON_EXE:-python3} eco/eco1_picture.py $(ECO1_DIR)/reports/eco1_boxes.txt $(ECO1_RESULTS)/6_final.gds \
 	  $(ECO1_DIR)/reports/eco1_region.png
-	  $(STAGE) done $(ECO1_STAMPS) synth src eco/design.json flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc; fi
 
 # own checks on the ECO
 # The targets of tests/*.mk run with the ECO's results, hand-off views and patched copy, and

@@ -8,13 +8,19 @@ synth = "build/eco1/flow/results/asap7/cheonan_css/base/1_2_yosys.v"
 odb = "build/eco1/flow/results/asap7/cheonan_css/base/6_final.odb"
 gds = "build/eco1/flow/results/asap7/cheonan_css/base/6_final.gds"
 
-# The ECO starts from release 1.0's final database and may only add cells in free sites. Fill
-# cells are taken out where the new cells go and put back around them, so fill is not compared.
+# The ECO starts from release 1.0's final database and adds cells in free sites only. Every
+# filler and decap cell (FILLER_*) is taken out before the new cells are legalized and placed
+# again after routing, so those differ where the new cells and their wires went.
 [frozen]
 start = "build/flow/results/asap7/cheonan_css/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*", "TAPCELL*"]
-reason = "fill is removed where the new cells are placed and inserted again after them"
+except = ["FILLER_*"]
+reason = "fill and decap cells are removed for the ECO's placement and inserted again after its routing"
+
+# the ECO list's 22 cells, and hold buffers on the new paths only
+[[goal]]
+figure = "cells_added"
+max = 40
 
 [[goal]]
 figure = "cells_moved"
@@ -23,7 +29,6 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
-
 
 # Assumed bump sites of the specification's floorplan section, each on the nearest M9 strap of
 # its rail. Written by flow/bumps.tcl from the floorplan database (BUMPS_ODB, BUMPS_OUT).
