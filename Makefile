@@ -163,10 +163,12 @@ define run_side_by_side
 	echo "$(2): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# the own checks share built models, so they run one after another, beside the sign-off
-.PHONY: signoff own-all own-checks own-checks-bad signoff-run
-signoff: final handoff
-	$(call run_side_by_side,own-all signoff-run,signoff)
+# The own checks share built models, so they run one after another, beside the sign-off. The
+# release 1.0 configuration is signed off on the frozen database, and change 1's on the ECO's
+# database, each with its own checks.
+.PHONY: signoff own-all own-checks own-checks-bad signoff-run eco1-signoff-run eco1-floorplan-all
+signoff: final handoff eco1 eco1-handoff
+	$(call run_side_by_side,own-all signoff-run eco1-own-all eco1-floorplan-all eco1-signoff-run,signoff)
 
 own-all:
 	$(call run_all,own-checks own-checks-bad,own checks)
@@ -181,6 +183,12 @@ own-checks-bad:
 SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run signoff/cheonan_css.toml $(SIGNOFF_FLAGS)
+
+eco1-signoff-run:
+	signoff run signoff/cheonan_css_eco1.toml $(SIGNOFF_FLAGS)
+
+eco1-floorplan-all:
+	$(call run_all,eco1-floorplan eco1-floorplan-bad,floorplan and scan check on the ECO)
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
