@@ -7,7 +7,8 @@ through it: ordinary operation at full load, limits, errors and mode changes, an
 area and clock budgets. Each fault that a failing case could show is a row below, with the
 change that was made to the specification. Rows R1 to R12 come from the review of the first
 plan. Rows D1 to D6 were found later by reading the specification, and each failing case holds
-for the specification as it stood before its fix.
+for the specification as it stood before its fix. Rows E1 and E2 come from the review of change 1
+after release 1.0 (the lane lock-loss interrupt), made as an ECO on the release's layout.
 
 The bench runs are those of the top-level testbench (``+test=`` workload, ready, lock, errors,
 params, config, alloc, and resets with two seeds) and of the decoder's unit bench. Rows R9, R11
@@ -210,3 +211,28 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        below one clk_ln period.
      - resets, seeds 1 and 2 (``rst_n`` at its minimum length at each clk_ln phase of a
        crossing), the divider-phase simulation after reset
+   * - E1
+     - Change 1 adds six registers beside the status unit and the parser's output stage.
+       Stitched into the nearest clk_q chain they give chains of 518, 512 and 512 flops,
+       against a release in which the clk_q chains are balanced. The floorplan check that fails
+       a spread above one runs on the frozen design only, and every later flop of that chain
+       moves six places in the chain table.
+     - medium
+     - Two new registers go into each of the three clk_q chains, 514 flops each, an even count
+       that keeps each chain's polarity.
+     - the chain lengths of the scan check and the floorplan and scan check on the ECO's final
+       database, the scan shift simulation of its netlist, and the chain table of the
+       integration notes written again from it (runs/eco1.rst)
+   * - E2
+     - The worst clk_q setup path of release 1.0 (+106.7 ps at SS) is launched on clk_ln by
+       ``rst_h``, the divided domains' reset, and reaches ``st_irq`` through a BUFx2 driving
+       17.2 fF at 135 ps slew. Resetting the four previous-lock registers and the two enables
+       from that net adds 5 to 8 fF, 16 to 26 ps on that stage, and six clk_ln to clk_q
+       endpoints.
+     - medium
+     - The previous-lock registers have no reset, since every interrupt enable is 0 from reset
+       to the next picture start. The two enable registers take their reset from a buffer off
+       the ``st_irq`` path, and are the only new clk_ln to clk_q endpoints.
+     - the worst setup path into ``st_irq`` and into each new register at SS and hold at FF,
+       before and after the ECO, and the inter-domain skew report of the ECO's database
+       (runs/eco1.rst)
