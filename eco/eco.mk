@@ -12,9 +12,11 @@ ECO1_STAMPS = $(ECO1_WORK)/stamps
 ECO1_PATCHES = eco/status.patch $(sort $(filter-out eco/status.patch,$(wildcard eco/*.patch)))
 ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
 
-# The ECO's stages run on four threads whatever NUM_CORES is, so that they repeat exactly. With
-# eight, detailed routing of the routed database grew past 43 GB in its first iteration.
+# The ECO's stages run on a fixed number of threads whatever NUM_CORES is, so that they repeat
+# exactly: four, and twelve for detailed routing. The router takes every net of the routed
+# database again, at about 30 minutes an iteration on four threads.
 ECO1_CORES = 4
+ECO1_ROUTE_CORES = 12
 ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
        NUM_CORES=$(ECO1_CORES)
 ECO1_DESIGN_FILES := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
@@ -92,7 +94,7 @@ eco1-route: eco1-hold
 	@if $(STAGE) fresh $(ECO1_STAMPS) route hold eco/eco1_route.tcl; \
 	then echo "eco1-route: inputs unchanged"; \
 	else rm -f $(ECO1_STAMPS)/route && \
-	  $(ECO1_STAGE) ECO_FROM=eco1_2_shift_fast ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_3_route \
+	  $(ECO1_STAGE) NUM_CORES=$(ECO1_ROUTE_CORES) ECO_FROM=eco1_2_shift_fast ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_3_route \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl && \
 	  cp $(ECO1_RESULTS)/eco1_0_release.sdc $(ECO1_RESULTS)/5_route.sdc && \
 	  $(STAGE) done $(ECO1_STAMPS) route hold eco/eco1_route.tcl; fi
