@@ -220,9 +220,9 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
      - medium
      - Two new registers go into each of the three clk_q chains, 514 flops each, an even count
        that keeps each chain's polarity.
-     - the chain lengths of the scan check and the floorplan and scan check on the ECO's final
-       database, the scan shift simulation of its netlist, and the chain table of the
-       integration notes written again from it (runs/eco1.rst)
+     - the ECO's stitching (three clk_q chains of 514 flops in runs/eco1.rst); not yet run on
+       a final database: the chain lengths of the scan check, the floorplan and scan check, the
+       scan shift simulation, and the chain table of the integration notes
    * - E2
      - The worst clk_q setup path of release 1.0 (+106.7 ps at SS) is launched on clk_ln by
        ``rst_h``, the divided domains' reset, and reaches ``st_irq`` through a BUFx2 driving
@@ -233,6 +233,6 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
      - The previous-lock registers have no reset, since every interrupt enable is 0 from reset
        to the next picture start. The two enable registers take their reset from a buffer off
        the ``st_irq`` path, and are the only new clk_ln to clk_q endpoints.
-     - the worst setup path into ``st_irq`` and into each new register at SS and hold at FF,
-       before and after the ECO, and the inter-domain skew report of the ECO's database
-       (runs/eco1.rst)
+     - the ECO list and its reset connections (runs/eco1.rst); not yet run on a final
+       database: the worst setup path into ``st_irq`` and into each new register at SS and hold
+       at FF before and after the ECO (``make eco1-timing``), and the inter-domain skew report

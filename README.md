@@ -16,6 +16,44 @@ sit on the north and south edges west of centre, the deskew buffers in a column 
 on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with the link
 pins beside them. `runs/signoff7_density.png` shows the cell density of the same layout.
 
+## Release 1.1 (change 1), not yet released
+
+Release 1.1 is release 1.0 with change 1, the lane lock-loss interrupt: bit 5 of the interrupt
+enables in vendor data byte 2, reserved at release 1.0, enables an interrupt when a lane's block
+lock falls (interface description, status section). No port, pin, clock, mode or memory changes.
+The frozen design is release 1.0: `rtl/`, `tb/` and `constraints/` are as at 07a5aa1, and so are
+the flow's scripts, so that `make final` rebuilds the release's final database exactly. The change is
+an ECO on that database: the patches in `eco/` are applied to a copy of the RTL, model, bench
+and cases, the copy is synthesized with the release's synthesis script, and `eco/eco1_list.py`
+derives the 22 new cells from that synthesis, which the stages of `eco/eco.mk` add to the
+release's final database, moving and removing no release cell (runs/eco1.rst). Its
+sign-off configuration is `signoff/cheonan_css_eco1.toml` (level `cheonan_css_eco1`), which
+includes the same locked limits and freezes the release's ports, pins, pin order, outline and
+placement.
+
+Status at this commit, from the build in this checkout (not a clean checkout):
+
+- Done: the interface description and the reference model give the new event, and the patched
+  bench's `lockirq` run checks `st_irq` in every `st_clk` cycle against the model (the test plan
+  lists the cases). On the patched copy, `signoff run signoff/cheonan_css_eco1.toml --only
+  lock,design,bench` passed 18 of 18, `--only faults` caught 5 of 5 faults of the change, and
+  `--only mutants` passed (27 of 30, control 18 of 20; no mutant was drawn in the new lines, and
+  21 hand-made mutants of them all failed the bench). The ECO list holds 22 cells (6 scan
+  registers, 16 gates). `make eco1-netlist` adds them with no release cell moved, two registers
+  in each clk_q chain (514 flops each), and the five hold sessions found no endpoint below
+  their 10 ps margin, so no repair buffer was added.
+- Open: the ECO's detailed routing did not finish. The router takes every net of the routed
+  database again (about 13 minutes an iteration on twelve threads), and it stopped twice with
+  DRT-1231 on scan-enable pins that the ECO did not touch, each time starting over; it was
+  stopped with 625 violations left. Routing only the changed nets, with every other net held as
+  special wiring, is the next step (runs/eco1.rst). With no ECO layout yet, the ECO's own
+  checks, its hand-off views, its timing before and after, its sign-off with `--record`, and
+  release 1.1's clean-checkout run with `--release` have not run. `runs/signoff.csv` has no
+  rows for `cheonan_css_eco1`, so its record check fails until then.
+- The release 1.0 configuration is unchanged. In this checkout's build every stage of `make
+  final` reported its inputs unchanged, and `6_final.odb` has the MD5 of run release-1.0's
+  (ecb3a7f9bd454ff32baaa55ef83cefcb); a clean rebuild on this commit has not been made.
+
 ## Release 1.0
 
 Release 1.0 is commit 07a5aa1. Run release-1.0 (runs/release-1.0.rst) built it
@@ -87,6 +125,9 @@ hand-off file.
 
 ## Closed and open
 
+Change 1 (release 1.1) is open: its bench, faults and mutants pass on the patched copy, and its
+ECO stops before a routed database (section above, runs/eco1.rst).
+
 Closed at release 1.0: every target of the table above, with the sign-off's SIGNOFF PASS under
 the release bars (31 checks passed; frozen, antenna and levels stood N/A: the configuration
 freezes nothing, the kit has no antenna rules, and no macro is a hardened block with a GDS and
@@ -137,9 +178,10 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
 | `tb/` | top-level testbench, decoder unit bench, models of the four SRAM macros |
 | `model/` | Python reference model of the receive path and the generator of the bench cases |
 | `tests/` | bench cases (`tests/cases/`, written by `model/make_cases.py`) and the floorplan check |
+| `eco/` | change 1 after release 1.0: patches to a copy of the RTL, model, bench and cases, the ECO list and its generator, the ECO's stages and reports (`eco/eco.mk`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan, reports |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0 (`cheonan_css.toml`) and of change 1 (`cheonan_css_eco1.toml`), and the specification's locked limits |
 | `runs/` | runs table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and run records |
 | `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated |
 
@@ -150,7 +192,8 @@ OpenROAD-flow-scripts with its ASAP7 platform in `/opt/orfs/flow`, Yosys with `r
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 The test command is `make ci` (called by `.ci/run`). It runs `signoff run
-signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants`, the reference model's
+signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants`, change 1's patched model
+and cases with `signoff run signoff/cheonan_css_eco1.toml --only lock,design,bench`, the reference model's
 unit tests and a comparison of the bench cases with what the model writes, the four-state and
 divider-phase simulations with their failing cases, the flow through global placement,
 `signoff run --early` on the placed database, and the floorplan and scan check, also on a
@@ -163,7 +206,11 @@ damaged database that it must reject.
 | `make route` | global route, the same repair sessions at global-route parasitics, detailed route |
 | `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
-| `make signoff` | `make final`, the hand-off views, the project's own checks, their failing cases and the whole sign-off, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | `make final`, change 1's ECO, the hand-off views of both, the project's own checks and their failing cases on both databases, and both sign-off configurations, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make eco1` | change 1: the patched copy (`eco1-src`), its synthesis (`eco1-synth`), the ECO list (`eco1-list`), and the ECO's stages on the release's final database (`eco1-netlist`, `eco1-hold`, `eco1-route`, `eco1-final`) in `build/eco1` |
+| `make eco1-handoff`, `eco1-own-all`, `eco1-floorplan-all` | hand-off views, own checks with their failing cases, and the floorplan and scan check, on the ECO's database and the patched copy |
+| `make eco1-timing`, `eco1-picture`, `eco1-scan-table` | the worst path into `st_irq` and into each new register before and after the ECO, a picture of the ECO region, the chain table of the integration notes from the ECO's netlist |
+| `make eco1-model` | the patched model's unit tests and its cases compared with what it writes |
 | `make handoff` | abstract LEF, Liberty models (func SS, TT, FF and shift SS, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
 | `make pictures`, `worst-paths` | pictures of the final layout (macros, cell density) and the worst setup and hold path of each clock |
 | `make hold-buffers` | hold buffers of each repair session by endpoint class |
