@@ -13,8 +13,7 @@ ECO1_PATCHES = eco/status.patch $(sort $(filter-out eco/status.patch,$(wildcard 
 ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
 
 # The ECO's stages run on a fixed number of threads whatever NUM_CORES is, so that they repeat
-# exactly: four, and twelve for detailed routing. The router takes every net of the routed
-# database again, at about 30 minutes an iteration on four threads.
+# exactly: four, and twelve for detailed routing.
 ECO1_CORES = 4
 ECO1_ROUTE_CORES = 12
 ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
@@ -89,15 +88,28 @@ eco1-hold: eco1-netlist
 	else rm -f $(ECO1_STAMPS)/hold && $(ECO1_HOLD_STEPS) && \
 	  $(STAGE) done $(ECO1_STAMPS) hold netlist eco/eco1_repair.tcl constraints/func.sdc constraints/shift.sdc; fi
 
-# detailed routing and fill, then the release's final steps: extraction, reports and GDS
+# Global routing of any repair buffer's nets, then detailed routing of the nets without wires
+# alone: every other net is held as special wiring while the router runs (eco1_route.py hold,
+# eco1_route.tcl, eco1_route.py restore). Then fill, and the release's final steps: extraction,
+# reports and GDS.
+ECO1_ROUTE_INPUTS = eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_fill.tcl
+ECO1_ROUTE_PY = openroad -python -no_splash -exit eco/eco1_route.py
 eco1-route: eco1-hold
-	@if $(STAGE) fresh $(ECO1_STAMPS) route hold eco/eco1_route.tcl; \
+	@if $(STAGE) fresh $(ECO1_STAMPS) route hold $(ECO1_ROUTE_INPUTS); \
 	then echo "eco1-route: inputs unchanged"; \
 	else rm -f $(ECO1_STAMPS)/route && \
-	  $(ECO1_STAGE) NUM_CORES=$(ECO1_ROUTE_CORES) ECO_FROM=eco1_2_shift_fast ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_3_route \
-	    RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl && \
+	  $(ECO1_STAGE) ECO_FROM=eco1_2_shift_fast ECO_TO=eco1_3_guides RUN_LOG_NAME_STEM=eco1_3_guides \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_guides.tcl && \
+	  $(ECO1_ROUTE_PY) hold $(ECO1_RESULTS)/eco1_3_guides.odb $(ECO1_RESULTS)/eco1_4_held.odb \
+	    $(ECO1_RESULTS)/eco1_4_guides.pickle && \
+	  $(ECO1_STAGE) NUM_CORES=$(ECO1_ROUTE_CORES) ECO_FROM=eco1_4_held ECO_TO=eco1_4_routed \
+	    RUN_LOG_NAME_STEM=eco1_4_route RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl && \
+	  $(ECO1_ROUTE_PY) restore $(ECO1_RESULTS)/eco1_4_routed.odb $(ECO1_RESULTS)/eco1_4_route.odb \
+	    $(ECO1_RESULTS)/eco1_4_guides.pickle && \
+	  $(ECO1_STAGE) ECO_FROM=eco1_4_route ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_5_fill \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco1_fill.tcl && \
 	  cp $(ECO1_RESULTS)/eco1_0_release.sdc $(ECO1_RESULTS)/5_route.sdc && \
-	  $(STAGE) done $(ECO1_STAMPS) route hold eco/eco1_route.tcl; fi
+	  $(STAGE) done $(ECO1_STAMPS) route hold $(ECO1_ROUTE_INPUTS); fi
 
 eco1-final: eco1-route
 	@if $(STAGE) fresh $(ECO1_STAMPS) final route $(FINAL_INPUTS); \

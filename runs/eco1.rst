@@ -133,7 +133,16 @@ database, chain table, or sign-off of ``cheonan_css_eco1`` beyond the checks tha
 sources (lock, design, bench, faults and mutants passed on the patched copy).
 
 Detailed routing of the whole routed database is not an incremental route: each iteration
-worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time.
-The next routing stage holds every net but the 51 that touch a new cell as special wiring, so
-that the router treats them as fixed shapes, routes those 51 nets alone, and then puts the held
-nets' wiring back unchanged.
+worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time. The
+routing stage now holds every routed net as special wiring while the router runs
+(``eco/eco1_route.py hold``, ``eco/eco1_route.tcl``, ``eco/eco1_route.py restore``): each held
+net's wires are copied as special shapes, its guides are set aside (the router stops on a
+special net's guides, DRT-0218), and afterwards the special shapes go and the guides come back.
+In the trials on the database after the hold sessions, 78,056 nets were held and the 51 nets
+without wires were routed alone: 664 um of wire, 1,311 vias, 138 violations after the first
+iteration and none after the fourth, in under two minutes of routing on twelve threads. Every
+trial then ended with a segmentation fault inside ``detailed_route`` after "Complete detail
+routing", before the database was written: with the held wires detached or left on their nets,
+with the held vias as vias or as one rectangle a layer, run from Python or from a Tcl session.
+No routed ECO database came out of it yet. The stage as committed is the last of these trials,
+and it stops there.

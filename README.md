@@ -42,11 +42,12 @@ Status at this commit, from the build in this checkout (not a clean checkout):
   registers, 16 gates). `make eco1-netlist` adds them with no release cell moved, two registers
   in each clk_q chain (514 flops each), and the five hold sessions found no endpoint below
   their 10 ps margin, so no repair buffer was added.
-- Open: the ECO's detailed routing did not finish. The router takes every net of the routed
-  database again (about 13 minutes an iteration on twelve threads), and it stopped twice with
-  DRT-1231 on scan-enable pins that the ECO did not touch, each time starting over; it was
-  stopped with 625 violations left. Routing only the changed nets, with every other net held as
-  special wiring, is the next step (runs/eco1.rst). With no ECO layout yet, the ECO's own
+- Open: the ECO has no routed database. Detailed routing of the whole routed database takes
+  every net again (about 13 minutes an iteration on twelve threads) and stopped twice with
+  DRT-1231 on scan-enable pins that the ECO did not touch; it was stopped with 625 violations
+  left. The routing stage now holds every other net as special wiring and routes the 51 changed
+  nets alone, which reached 0 violations in under two minutes, but `detailed_route` then ends in
+  a segmentation fault before the database is written (runs/eco1.rst). With no ECO layout yet, the ECO's own
   checks, its hand-off views, its timing before and after, its sign-off with `--record`, and
   release 1.1's clean-checkout run with `--release` have not run. `runs/signoff.csv` has no
   rows for `cheonan_css_eco1`, so its record check fails until then.
