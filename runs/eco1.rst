@@ -145,4 +145,6 @@ trial then ended with a segmentation fault inside ``detailed_route`` after "Comp
 routing", before the database was written: with the held wires detached or left on their nets,
 with the held vias as vias or as one rectangle a layer, run from Python or from a Tcl session.
 No routed ECO database came out of it yet. The stage as committed is the last of these trials,
-and it stops there.
+and it stops there. The sign-off tool's notes on ECOs describe the same crash from a database and
+route the held design from its DEF in a scratch session, splicing the new wiring back; that is
+the next attempt.
