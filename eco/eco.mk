@@ -13,9 +13,9 @@ ECO1_PATCHES = eco/status.patch $(sort $(filter-out eco/status.patch,$(wildcard 
 ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null))
 
 # The ECO's stages run on a fixed number of threads whatever NUM_CORES is, so that they repeat
-# exactly: four, and twelve for detailed routing.
+# exactly: four, and ten for detailed routing.
 ECO1_CORES = 4
-ECO1_ROUTE_CORES = 12
+ECO1_ROUTE_CORES = 10
 ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
        NUM_CORES=$(ECO1_CORES)
 ECO1_DESIGN_FILES := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
@@ -89,23 +89,27 @@ eco1-hold: eco1-netlist
 	  $(STAGE) done $(ECO1_STAMPS) hold netlist eco/eco1_repair.tcl constraints/func.sdc constraints/shift.sdc; fi
 
 # Global routing of any repair buffer's nets, then detailed routing of the nets without wires
-# alone: every other net is held as special wiring while the router runs (eco1_route.py hold,
-# eco1_route.tcl, eco1_route.py restore). Then fill, and the release's final steps: extraction,
-# reports and GDS.
-ECO1_ROUTE_INPUTS = eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_fill.tcl
-ECO1_ROUTE_PY = openroad -python -no_splash -exit eco/eco1_route.py
+# alone, in a scratch design read from DEF where every other net is special wiring
+# (eco1_route.py, eco1_route.tcl); their wires are copied into the ECO database
+# (eco1_copy_wires.py). Then fill, and the release's final steps: extraction, reports and GDS.
+ECO1_ROUTE_INPUTS = eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_copy_wires.py eco/eco1_fill.tcl
+ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef \
+  fakeram_256x64.lef fakeregfile_64x64.lef)
+ECO1_HELD = $(ECO1_DIR)/route
 eco1-route: eco1-hold
 	@if $(STAGE) fresh $(ECO1_STAMPS) route hold $(ECO1_ROUTE_INPUTS); \
 	then echo "eco1-route: inputs unchanged"; \
-	else rm -f $(ECO1_STAMPS)/route && \
+	else rm -f $(ECO1_STAMPS)/route && rm -rf $(ECO1_HELD) && mkdir -p $(ECO1_HELD) && \
 	  $(ECO1_STAGE) ECO_FROM=eco1_2_shift_fast ECO_TO=eco1_3_guides RUN_LOG_NAME_STEM=eco1_3_guides \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_guides.tcl && \
-	  $(ECO1_ROUTE_PY) hold $(ECO1_RESULTS)/eco1_3_guides.odb $(ECO1_RESULTS)/eco1_4_held.odb \
-	    $(ECO1_RESULTS)/eco1_4_guides.pickle && \
-	  $(ECO1_STAGE) NUM_CORES=$(ECO1_ROUTE_CORES) ECO_FROM=eco1_4_held ECO_TO=eco1_4_routed \
-	    RUN_LOG_NAME_STEM=eco1_4_route RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl && \
-	  $(ECO1_ROUTE_PY) restore $(ECO1_RESULTS)/eco1_4_routed.odb $(ECO1_RESULTS)/eco1_4_route.odb \
-	    $(ECO1_RESULTS)/eco1_4_guides.pickle && \
+	  openroad -python -no_splash -exit eco/eco1_route.py $(ECO1_RESULTS)/eco1_3_guides.odb $(ECO1_HELD)/held.def \
+	    $(ECO1_HELD)/held.guide $(ECO1_HELD)/nets.txt > $(ECO1_HELD)/held.log 2>&1 && \
+	  ECO_LEFS="$(ECO1_LEFS)" ECO_HELD_DEF=$(ECO1_HELD)/held.def ECO_HELD_GUIDES=$(ECO1_HELD)/held.guide \
+	    ECO_THREADS=$(ECO1_ROUTE_CORES) ECO_DRC_REPORT=$(ECO1_HELD)/drc.rpt ECO_ROUTED_ODB=$(ECO1_HELD)/routed.odb \
+	    openroad -no_splash -exit eco/eco1_route.tcl > $(ECO1_HELD)/route.log 2>&1 && \
+	  openroad -python -no_splash -exit eco/eco1_copy_wires.py $(ECO1_HELD)/routed.odb $(ECO1_RESULTS)/eco1_3_guides.odb \
+	    $(ECO1_RESULTS)/eco1_4_route.odb $(ECO1_HELD)/nets.txt > $(ECO1_HELD)/copy.log 2>&1 && \
 	  $(ECO1_STAGE) ECO_FROM=eco1_4_route ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_5_fill \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_fill.tcl && \
 	  cp $(ECO1_RESULTS)/eco1_0_release.sdc $(ECO1_RESULTS)/5_route.sdc && \

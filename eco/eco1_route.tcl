@@ -1,9 +1,10 @@
-# change 1: detailed routing of the nets without wires, every other net held as special wiring
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_FROM).odb eco1_0_release.sdc
-set arguments ""
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt {*}$arguments -verbose 1
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
+# change 1: detailed routing of the changed nets in a scratch design read from the held DEF, in
+# which every other net is special wiring. From the database the router crashed at its end.
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_HELD_DEF)
+read_guides $::env(ECO_HELD_GUIDES)
+set_thread_count $::env(ECO_THREADS)
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+write_db $::env(ECO_ROUTED_ODB)

@@ -80,11 +80,13 @@ Stages
        tester inputs' earliest arrival 60 ps early). Every net and cell of the release is marked
        don't-touch, so repair buffers can go only on the 51 nets that touch a new cell.
    * - ``eco1-route``
-     - global routing of nets that repair made, detailed routing, fill (``5_route.odb``)
+     - global routing of nets that repair made, detailed routing of the changed nets alone in a
+       scratch design where every other net is held (below), their wires copied into the ECO
+       database, and fill (``5_route.odb``)
    * - ``eco1-final``
      - the release's final steps on it: ``6_final.odb``, its DEF, netlist, SPEF and GDS
 
-The ECO stages run on four threads, and detailed routing on twelve, whatever ``NUM_CORES`` is.
+The ECO stages run on four threads, and detailed routing on ten, whatever ``NUM_CORES`` is.
 
 .. code-block:: text
 
@@ -124,27 +126,104 @@ What failed on the way
   stopped there, about 65 minutes into routing on twelve threads, since it could not end before
   this record was due.
 
+Detailed routing of the whole routed database is not an incremental route: each iteration
+worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time.
+
+Routing the changed nets alone
+==============================
+
+The routing stage now routes the nets without wires alone. ``eco/eco1_route.py`` writes a held
+design as DEF, in which every routed net is special, its wires copied as special shapes that the
+router treats as fixed and its guides left out, since the router stops on a special net's guides
+(DRT-0218). ``eco/eco1_route.tcl`` reads that DEF with the kit's LEFs and the changed nets'
+guides into a scratch design and routes it, and ``eco/eco1_copy_wires.py`` copies the routed
+nets' wires, opcode by opcode, into the ECO database, whose other wires were never touched.
+Holding the nets in the database itself routed them as well, but ``detailed_route`` then ended
+in a segmentation fault every time before the database was written (from Python and from Tcl,
+with the held wires detached or left on their nets, the vias as vias or as rectangles), as the
+sign-off tool's notes on ECOs describe.
+
+.. code-block:: text
+
+   eco route: 78056 nets held, 51 to route (22 s)
+   [INFO DRT-0199]   Number of violations = 129.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 664 um.
+   Total number of vias = 1307.
+   [INFO DRT-0267] cpu time = 00:10:31, elapsed time = 00:01:34, memory = 3374.26 (MB), peak = 4775.39 (MB)
+   copy wires: 51 nets
+
+In a trial of the copy on the same nets, every one of the 51 copied wires had the scratch
+design's shapes, 2,423 in all, and the held nets kept theirs.
+
+Results
+=======
+
+``make eco1`` ended with the ECO's final database (``6_final.odb``, its DEF, netlist, SPEF and
+GDS) in this checkout's build. On it:
+
+- ``signoff run signoff/cheonan_css_eco1.toml --only frozen,goals``: frozen passed the ports,
+  pins, pin order, outline and placement against the release's final database, with figures
+  cells_added 22, cells_moved 0, cells_removed 0, cells_resized 0 and nets_rerouted 51. It
+  failed one item only, the configuration's exception for fill cells (``FILLER_*``), which
+  matched no change, since fill went back where it was; the exception is removed. The goals on
+  cells added, moved and removed passed; the locked goals on the bench's rate and the die area
+  had no figures in a run of these two checks alone.
+- ``make eco1-floorplan``: every item passed, the clk_q chains at 514, 514 and 514 flops (review
+  case E1) and no functional flop outside a chain.
+- ``make eco1-timing``, functional constraints, extracted parasitics (before is the release's
+  final database):
+
+.. code-block:: text
+
+   before_slow:
+   6_final.odb, SS, setup, ps
+   u_status/st_irq$_SDFFE_PP0P_/D                       +106.7  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+
+   after_slow:
+   6_final.odb, SS, setup, ps
+   u_status/st_irq$_SDFFE_PP0P_/D                       +106.7  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+   u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/D       +280.0  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+   u_parser/u_output/pending_irq_q[5]$_SDFFE_PP0P_/D    +262.1  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+   u_status/lock_last[3]$_DFF_P_/D                     +3207.3  from u_status/st_lock[3]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[2]$_DFF_P_/D                     +3220.3  from u_status/st_lock[2]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[1]$_DFF_P_/D                     +3291.2  from u_status/st_lock[1]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[0]$_DFF_P_/D                     +3218.9  from u_status/st_lock[0]$_SDFF_PP0_/QN (clk_q)
+
+   before_fast:
+   6_final.odb, FF, hold, ps
+   u_status/st_irq$_SDFFE_PP0P_/D                        +61.0  from u_status/st_irq$_SDFFE_PP0P_/QN (clk_q)
+
+   after_fast:
+   6_final.odb, FF, hold, ps
+   u_status/st_irq$_SDFFE_PP0P_/D                        +61.0  from u_status/st_irq$_SDFFE_PP0P_/QN (clk_q)
+   u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/D        +62.9  from u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/QN (clk_q)
+   u_parser/u_output/pending_irq_q[5]$_SDFFE_PP0P_/D     +56.7  from u_parser/u_packets/vendor_data[69]$_DFF_P_/QN (clk_q)
+   u_status/lock_last[3]$_DFF_P_/D                       +70.9  from u_status/st_lock[3]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[2]$_DFF_P_/D                       +69.9  from u_status/st_lock[2]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[1]$_DFF_P_/D                       +39.8  from u_status/st_lock[1]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[0]$_DFF_P_/D                       +68.0  from u_status/st_lock[0]$_SDFF_PP0_/QN (clk_q)
+
+The worst clk_q path into ``st_irq`` keeps its +106.7 ps at SS, launched by ``rst_h`` as at release
+1.0 (review case E2). The enables' reset paths from ``rst_h`` are the new clk_ln to clk_q
+endpoints (+280.0 and +262.1 ps at SS), and every new D input holds at least +39.8 ps at FF.
+
+.. image:: eco1_region.png
+   :width: 600
+   :alt: the ECO region over M2 to M4, new cells filled
+
+The picture (``make eco1-picture``) shows M2 to M4 over the 48.9 by 66.6 um that holds the new
+cells, filled: the status unit's registers and fall detector at the top left, the interrupt
+term and the enable's inverter between, and the parser's two enable registers and their load
+logic at the bottom right.
+
 Open
 ====
 
-The ECO has no routed database yet, so nothing after ``eco1-hold`` has run: no extraction,
-timing before and after, picture of the ECO region, hand-off views, own checks on the ECO's
-database, chain table, or sign-off of ``cheonan_css_eco1`` beyond the checks that need only the
-sources (lock, design, bench, faults and mutants passed on the patched copy).
-
-Detailed routing of the whole routed database is not an incremental route: each iteration
-worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time. The
-routing stage now holds every routed net as special wiring while the router runs
-(``eco/eco1_route.py hold``, ``eco/eco1_route.tcl``, ``eco/eco1_route.py restore``): each held
-net's wires are copied as special shapes, its guides are set aside (the router stops on a
-special net's guides, DRT-0218), and afterwards the special shapes go and the guides come back.
-In the trials on the database after the hold sessions, 78,056 nets were held and the 51 nets
-without wires were routed alone: 664 um of wire, 1,311 vias, 138 violations after the first
-iteration and none after the fourth, in under two minutes of routing on twelve threads. Every
-trial then ended with a segmentation fault inside ``detailed_route`` after "Complete detail
-routing", before the database was written: with the held wires detached or left on their nets,
-with the held vias as vias or as one rectangle a layer, run from Python or from a Tcl session.
-No routed ECO database came out of it yet. The stage as committed is the last of these trials,
-and it stops there. The sign-off tool's notes on ECOs describe the same crash from a database and
-route the held design from its DEF in a scratch session, splicing the new wiring back; that is
-the next attempt.
+Not run on the ECO's database in this session: the whole sign-off of ``cheonan_css_eco1`` (with
+``--record``, then ``--release``), its own checks and their failing cases (``make
+eco1-own-all``), its hand-off views (``make eco1-handoff``, whose LEF must equal release 1.0's),
+the chain table of the integration notes, and release 1.1's run from a clean checkout.

@@ -8,14 +8,11 @@ synth = "build/eco1/flow/results/asap7/cheonan_css/base/1_2_yosys.v"
 odb = "build/eco1/flow/results/asap7/cheonan_css/base/6_final.odb"
 gds = "build/eco1/flow/results/asap7/cheonan_css/base/6_final.gds"
 
-# The ECO starts from release 1.0's final database and adds cells in free sites only. Every
-# filler and decap cell (FILLER_*) is taken out before the new cells are legalized and placed
-# again after routing, so those differ where the new cells and their wires went.
+# The ECO starts from release 1.0's final database and adds cells in free sites only. Fill and
+# decap cells are taken out for its placement and put back after its routing, where they were.
 [frozen]
 start = "build/flow/results/asap7/cheonan_css/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are removed for the ECO's placement and inserted again after its routing"
 
 # the ECO list's 22 cells, and hold buffers on the new paths only
 [[goal]]

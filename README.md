@@ -39,18 +39,20 @@ Status at this commit, from the build in this checkout (not a clean checkout):
   lock,design,bench` passed 18 of 18, `--only faults` caught 5 of 5 faults of the change, and
   `--only mutants` passed (27 of 30, control 18 of 20; no mutant was drawn in the new lines, and
   21 hand-made mutants of them all failed the bench). The ECO list holds 22 cells (6 scan
-  registers, 16 gates). `make eco1-netlist` adds them with no release cell moved, two registers
-  in each clk_q chain (514 flops each), and the five hold sessions found no endpoint below
-  their 10 ps margin, so no repair buffer was added.
-- Open: the ECO has no routed database. Detailed routing of the whole routed database takes
-  every net again (about 13 minutes an iteration on twelve threads) and stopped twice with
-  DRT-1231 on scan-enable pins that the ECO did not touch; it was stopped with 625 violations
-  left. The routing stage now holds every other net as special wiring and routes the 51 changed
-  nets alone, which reached 0 violations in under two minutes, but `detailed_route` then ends in
-  a segmentation fault before the database is written (runs/eco1.rst). With no ECO layout yet, the ECO's own
-  checks, its hand-off views, its timing before and after, its sign-off with `--record`, and
-  release 1.1's clean-checkout run with `--release` have not run. `runs/signoff.csv` has no
-  rows for `cheonan_css_eco1`, so its record check fails until then.
+  registers, 16 gates). `make eco1` adds them to the release's final database: no release cell
+  moved, two registers in each clk_q chain, no hold repair needed (every session's endpoints
+  stayed above the 10 ps margin), and the 51 changed nets routed alone, every other net held as
+  special wiring in a scratch design read from DEF, then copied into the ECO database. On that
+  database, `signoff --only frozen,goals` gave cells_added 22, cells_moved 0, cells_removed 0
+  and nets_rerouted 51, with ports, pins, pin order, outline and placement kept (its one failed
+  item, a fill exception that matched nothing, is removed); the floorplan and scan check passed
+  with the clk_q chains at 514 flops each; and the worst clk_q path into `st_irq` keeps +106.7
+  ps at SS (runs/eco1.rst, with the timing of each new register before and after).
+- Open: the full sign-off of `cheonan_css_eco1` (with `--record`, then `--release`), the own
+  checks and hand-off views on the ECO's database, the chain table, and release 1.1's run from
+  a clean checkout have not run. `runs/signoff.csv` has no rows for `cheonan_css_eco1`, so its
+  record check fails until then. Whole-database detailed routing of the ECO was tried first and
+  stopped (runs/eco1.rst).
 - The release 1.0 configuration is unchanged. In this checkout's build every stage of `make
   final` reported its inputs unchanged, and `6_final.odb` has the MD5 of run release-1.0's
   (ecb3a7f9bd454ff32baaa55ef83cefcb); a clean rebuild on this commit has not been made.
@@ -127,7 +129,7 @@ hand-off file.
 ## Closed and open
 
 Change 1 (release 1.1) is open: its bench, faults and mutants pass on the patched copy, and its
-ECO stops before a routed database (section above, runs/eco1.rst).
+ECO database is built, but its sign-off has not run (section above, runs/eco1.rst).
 
 Closed at release 1.0: every target of the table above, with the sign-off's SIGNOFF PASS under
 the release bars (31 checks passed; frozen, antenna and levels stood N/A: the configuration
