@@ -27,6 +27,17 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# Release 1.1's hand-off views, made again from the ECO database by make eco1-handoff: the
+# abstract must equal release 1.0's, since the ECO keeps ports, pins and outline; the timing
+# models are release 1.1's own (handoff/eco1).
+[[rebuilt]]
+committed = "handoff/cheonan_css.lef"
+built = "build/eco1/handoff/cheonan_css.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/cheonan_css_*.lib"
+built = "build/eco1/handoff/cheonan_css_*.lib"
+
 # Assumed bump sites of the specification's floorplan section, each on the nearest M9 strap of
 # its rail. Written by flow/bumps.tcl from the floorplan database (BUMPS_ODB, BUMPS_OUT).
 [power]
