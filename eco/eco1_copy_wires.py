@@ -17,7 +17,10 @@ tech = target_db.getTech()
 names = [line.strip() for line in open(net_file) if line.strip()]
 
 decoder = odb.dbWireDecoder
-shape = odb.dbShape()
+RECT_OPCODE = 14
+OPERAND_OPCODE = 11
+OPCODE_MASK = 0x1F
+patches = 0
 for name in names:
     source_wire = source.findNet(name).getWire()
     net = block.findNet(name)
@@ -29,7 +32,6 @@ for name in names:
     writer = odb.dbWireEncoder()
     writer.begin(wire)
     junctions = {}
-    last = (0, 0)
     while True:
         op = reader.next()
         if op == decoder.END_DECODE:
@@ -39,19 +41,20 @@ for name in names:
         elif op == decoder.JUNCTION:
             writer.newPath(junctions[reader.getJunctionValue()], reader.getWireType())
         elif op == decoder.POINT:
-            last = reader.getPoint()
-            junctions[reader.getJunctionId()] = writer.addPoint(*last)
+            junctions[reader.getJunctionId()] = writer.addPoint(*reader.getPoint())
         elif op == decoder.POINT_EXT:
-            x, y, extension = reader.getPoint_ext()
-            last = (x, y)
-            junctions[reader.getJunctionId()] = writer.addPoint(x, y, extension)
+            junctions[reader.getJunctionId()] = writer.addPoint(*reader.getPoint_ext())
         elif op == decoder.TECH_VIA:
             junctions[reader.getJunctionId()] = writer.addTechVia(tech.findVia(reader.getTechVia().getName()))
         elif op == decoder.RECT:
-            # the decoder gives a patch only through the wire's shape, in absolute coordinates
-            source_wire.getShape(reader.getJunctionId(), shape)
-            writer.addRect(shape.xMin() - last[0], shape.yMin() - last[1], shape.xMax() - last[0],
-                           shape.yMax() - last[1])
+            # The decoder gives a patch's offsets only to C++: they follow the opcode in the
+            # wire's data, as offsets from the last point, and are copied as they are.
+            index = reader.getJunctionId()
+            if (source_wire.getOpcode(index) & OPCODE_MASK != RECT_OPCODE
+                    or any(source_wire.getOpcode(index + k) & OPCODE_MASK != OPERAND_OPCODE for k in (1, 2, 3))):
+                raise SystemExit(f"copy wires: {name}: no patch at opcode {index}")
+            writer.addRect(*(source_wire.getData(index + k) for k in range(4)))
+            patches += 1
         elif op == decoder.ITERM:
             iterm = reader.getITerm()
             writer.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
@@ -60,5 +63,5 @@ for name in names:
         elif op != decoder.RULE:
             raise SystemExit(f"copy wires: {name}: wire opcode {op} is not copied")
     writer.end()
-print(f"copy wires: {len(names)} nets")
+print(f"copy wires: {len(names)} nets, {patches} patches")
 odb.write_db(target_db, target)

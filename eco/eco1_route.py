@@ -19,7 +19,45 @@ odb.read_db(db, source)
 block = db.getChip().getBlock()
 start = time.time()
 
+RECT_OPCODE = 14
+OPERAND_OPCODE = 11
+OPCODE_MASK = 0x1F
+
+
+def wire_patches(wire):
+    """Absolute boxes of the wire's patches, each with its layer."""
+    reader = odb.dbWireDecoder()
+    reader.begin(wire)
+    points = {}
+    last = None
+    patches = []
+    while True:
+        op = reader.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return patches
+        if op == odb.dbWireDecoder.POINT:
+            last = tuple(reader.getPoint())
+            points[reader.getJunctionId()] = last
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            last = tuple(reader.getPoint_ext()[:2])
+            points[reader.getJunctionId()] = last
+        elif op in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            points[reader.getJunctionId()] = last
+        elif op == odb.dbWireDecoder.JUNCTION:
+            last = points[reader.getJunctionValue()]
+        elif op == odb.dbWireDecoder.RECT:
+            index = reader.getJunctionId()
+            if (wire.getOpcode(index) & OPCODE_MASK != RECT_OPCODE
+                    or any(wire.getOpcode(index + k) & OPCODE_MASK != OPERAND_OPCODE for k in (1, 2, 3))):
+                raise SystemExit(f"eco route: {wire.getNet().getName()}: no patch at opcode {index}")
+            if last is None:
+                raise SystemExit(f"eco route: {wire.getNet().getName()}: patch before any point")
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            patches.append((reader.getLayer(), last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+
+
 held = 0
+patches = 0
 to_route = []
 paths = odb.dbWirePathItr()
 path = odb.dbWirePath()
@@ -42,6 +80,11 @@ for net in block.getNets():
                 odb.dbSBox_create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
             else:
                 odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    # The path iterator leaves out a wire's patches (RECT), which the decoder gives only by
+    # position: the opcode and its four offsets from the last point follow in the wire's data.
+    for layer, x1, y1, x2, y2 in wire_patches(wire):
+        odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
+        patches += 1
     for guide in list(net.getGuides()):
         odb.dbGuide.destroy(guide)
     odb.dbWire_destroy(wire)
@@ -59,4 +102,4 @@ with open(guide_file, "w") as guides, open(net_file, "w") as names:
             guides.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
         guides.write(")\n")
 odb.write_def(block, held_def)
-print(f"eco route: {held} nets held, {len(to_route)} to route ({time.time() - start:.0f} s)")
+print(f"eco route: {held} nets held with {patches} patches, {len(to_route)} to route ({time.time() - start:.0f} s)")
