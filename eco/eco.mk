@@ -92,7 +92,7 @@ eco1-hold: eco1-netlist
 # alone, in a scratch design read from DEF where every other net is special wiring
 # (eco1_route.py, eco1_route.tcl); their wires are copied into the ECO database
 # (eco1_copy_wires.py). Then fill, and the release's final steps: extraction, reports and GDS.
-ECO1_ROUTE_INPUTS = eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_copy_wires.py eco/eco1_fill.tcl
+ECO1_ROUTE_INPUTS = eco/eco1.list eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_copy_wires.py eco/eco1_fill.tcl
 ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef \
   fakeram_256x64.lef fakeregfile_64x64.lef)
@@ -104,7 +104,7 @@ eco1-route: eco1-hold
 	  $(ECO1_STAGE) ECO_FROM=eco1_2_shift_fast ECO_TO=eco1_3_guides RUN_LOG_NAME_STEM=eco1_3_guides \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_guides.tcl && \
 	  openroad -python -no_splash -exit eco/eco1_route.py $(ECO1_RESULTS)/eco1_3_guides.odb $(ECO1_HELD)/held.def \
-	    $(ECO1_HELD)/held.guide $(ECO1_HELD)/nets.txt > $(ECO1_HELD)/held.log 2>&1 && \
+	    $(ECO1_HELD)/held.guide $(ECO1_HELD)/nets.txt eco/eco1.list > $(ECO1_HELD)/held.log 2>&1 && \
 	  ECO_LEFS="$(ECO1_LEFS)" ECO_HELD_DEF=$(ECO1_HELD)/held.def ECO_HELD_GUIDES=$(ECO1_HELD)/held.guide \
 	    ECO_THREADS=$(ECO1_ROUTE_CORES) ECO_DRC_REPORT=$(ECO1_HELD)/drc.rpt ECO_ROUTED_ODB=$(ECO1_HELD)/routed.odb \
 	    openroad -no_splash -exit eco/eco1_route.tcl > $(ECO1_HELD)/route.log 2>&1 && \

@@ -21,11 +21,16 @@ RECT_OPCODE = 14
 OPERAND_OPCODE = 11
 OPCODE_MASK = 0x1F
 patches = 0
+replaced = 0
 for name in names:
     source_wire = source.findNet(name).getWire()
     net = block.findNet(name)
-    if source_wire is None or net is None or net.getWire() is not None:
-        raise SystemExit(f"copy wires: {name} is not routed in the scratch design or is wired already")
+    if source_wire is None or net is None:
+        raise SystemExit(f"copy wires: {name} is not routed in the scratch design")
+    # a release net that crossed a new cell was routed again: its release wire goes
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+        replaced += 1
     wire = odb.dbWire_create(net)
     reader = odb.dbWireDecoder()
     reader.begin(source_wire)
@@ -63,5 +68,5 @@ for name in names:
         elif op != decoder.RULE:
             raise SystemExit(f"copy wires: {name}: wire opcode {op} is not copied")
     writer.end()
-print(f"copy wires: {len(names)} nets, {patches} patches")
+print(f"copy wires: {len(names)} nets, {patches} patches, {replaced} release wires replaced")
 odb.write_db(target_db, target)

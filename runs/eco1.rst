@@ -126,6 +126,29 @@ What failed on the way
   stopped there, about 65 minutes into routing on twelve threads, since it could not end before
   this record was due.
 
+- The first version of the scratch-design route left out the wires' patches. The path iterator
+  that ``eco1_route.py`` read the held wires with gives no patches, so the scratch design had
+  none of the held nets' 127,960, and the router could lay the changed nets over them. The copy
+  read each routed patch through the wire's shape, which returns an empty box for a patch, and
+  wrote it as a zero-size box at the origin. A trial that compared the copied wires with the
+  scratch design's shape by shape read the patches the same empty way on both sides, so it
+  matched (51 of 51 nets, 2,423 shapes) and hid both faults. The first whole sign-off of the ECO
+  database found them: ``lvs`` and ``drc`` failed on 203 database shapes at the origin that the
+  GDS lacks, 7 shorts between changed nets and release nets next to new cells (for example
+  ``st_lock[2]`` to ``u_status/_0030_``), 35 V1 enclosure errors by M2 (V1.M2.EN.2) at the new
+  cells' pins, and one corner-to-corner spacing error each on M2 and M3. Both scripts now take
+  a patch's offsets from the wire's data, where they follow its opcode (the decoder gives them
+  only to C++), and the ECO was routed again.
+
+- With the patches in place, the next sign-off still found the same 7 shorts, and one M2
+  corner-to-corner error beside a new scan flop. The scan flop (SDFHx1) carries its D, SI and
+  SE pins and obstructions on M2 and V1, and 16 release nets had M2 wires over the sites that
+  the flops took, which held only fill at release 1.0. The router treats both the held wires and
+  the cells as fixed and does not check them against each other. ``eco1_route.py`` now finds
+  every release net with a wire on M1 or V1 over a new cell's metal on that layer, or on M2
+  within 30 nm of it (M2's spacing is 18 nm, its corner rule 20 nm), and routes it again with its
+  release guides instead of holding it; the copy replaces its release wire.
+
 Detailed routing of the whole routed database is not an incremental route: each iteration
 worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time.
 
@@ -145,19 +168,29 @@ sign-off tool's notes on ECOs describe.
 
 .. code-block:: text
 
-   eco route: 78056 nets held, 51 to route (22 s)
-   [INFO DRT-0199]   Number of violations = 129.
-   [INFO DRT-0199]   Number of violations = 3.
-   [INFO DRT-0199]   Number of violations = 1.
+   eco route: 78056 nets held with 127960 patches, 51 to route (29 s)
+   [INFO DRT-0199]   Number of violations = 138.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0198] Complete detail routing.
    Total wire length = 664 um.
-   Total number of vias = 1307.
-   [INFO DRT-0267] cpu time = 00:10:31, elapsed time = 00:01:34, memory = 3374.26 (MB), peak = 4775.39 (MB)
-   copy wires: 51 nets
+   Total number of vias = 1302.
+   [INFO DRT-0267] cpu time = 00:10:19, elapsed time = 00:01:35, memory = 3393.88 (MB), peak = 4796.82 (MB)
+   copy wires: 51 nets, 205 patches
 
-In a trial of the copy on the same nets, every one of the 51 copied wires had the scratch
-design's shapes, 2,423 in all, and the held nets kept theirs.
+Release nets whose wires pass over a new cell's metal (M1 and V1 as drawn, M2 within 30 nm)
+are not held but routed again with their release guides, as the sign-off tool's notes on ECOs
+advise for nets in the way. There were 16: a net of the scan-enable tree, ``net5854``, seven
+parser nets and seven status-unit nets, none of them a clock net; so the router took 67 nets,
+the 51 changed ones and these 16.
+
+Both scripts carry the wires' patches (``RECT`` in DEF), the short pieces of metal that the
+router adds where a via's landing is too small: the held design gives each held net's patches
+as special shapes, 127,960 of them, and the copy writes each routed net's patches (205) with
+their offsets from the wire's data. The first version of both left them out (below). After the
+fix the route gave the figures above; before it, 0 violations after four iterations too,
+664 um and 1,307 vias.
 
 Results
 =======
