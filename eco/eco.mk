@@ -92,7 +92,13 @@ eco1-hold: eco1-netlist
 # alone, in a scratch design read from DEF where every other net is special wiring
 # (eco1_route.py, eco1_route.tcl); their wires are copied into the ECO database
 # (eco1_copy_wires.py). Then fill, and the release's final steps: extraction, reports and GDS.
-ECO1_ROUTE_INPUTS = eco/eco1.list eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_copy_wires.py eco/eco1_fill.tcl
+ECO1_ROUTE_INPUTS = eco/eco1.list eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_route_check.py \
+  eco/eco1_copy_wires.py eco/eco1_fill.tcl
+# Rounds of routing: the routed nets that the route check finds too near a held shape are routed
+# again in the next round, every other net held, with a nub outside each corner that they came
+# too near. A second round did not converge (runs/eco1.rst), so the stage routes once and
+# reports the pairs that are left; the sign-off's drc judges them.
+ECO1_ROUTE_ROUNDS = 1
 ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef \
   fakeram_256x64.lef fakeregfile_64x64.lef)
@@ -101,15 +107,36 @@ eco1-route: eco1-hold
 	@if $(STAGE) fresh $(ECO1_STAMPS) route hold $(ECO1_ROUTE_INPUTS); \
 	then echo "eco1-route: inputs unchanged"; \
 	else rm -f $(ECO1_STAMPS)/route && rm -rf $(ECO1_HELD) && mkdir -p $(ECO1_HELD) && \
+	  : > $(ECO1_HELD)/again.txt && : > $(ECO1_HELD)/nubs.txt && \
 	  $(ECO1_STAGE) ECO_FROM=eco1_2_shift_fast ECO_TO=eco1_3_guides RUN_LOG_NAME_STEM=eco1_3_guides \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_guides.tcl && \
-	  openroad -python -no_splash -exit eco/eco1_route.py $(ECO1_RESULTS)/eco1_3_guides.odb $(ECO1_HELD)/held.def \
-	    $(ECO1_HELD)/held.guide $(ECO1_HELD)/nets.txt eco/eco1.list > $(ECO1_HELD)/held.log 2>&1 && \
-	  ECO_LEFS="$(ECO1_LEFS)" ECO_HELD_DEF=$(ECO1_HELD)/held.def ECO_HELD_GUIDES=$(ECO1_HELD)/held.guide \
-	    ECO_THREADS=$(ECO1_ROUTE_CORES) ECO_DRC_REPORT=$(ECO1_HELD)/drc.rpt ECO_ROUTED_ODB=$(ECO1_HELD)/routed.odb \
-	    openroad -no_splash -exit eco/eco1_route.tcl > $(ECO1_HELD)/route.log 2>&1 && \
-	  openroad -python -no_splash -exit eco/eco1_copy_wires.py $(ECO1_HELD)/routed.odb $(ECO1_RESULTS)/eco1_3_guides.odb \
-	    $(ECO1_RESULTS)/eco1_4_route.odb $(ECO1_HELD)/nets.txt > $(ECO1_HELD)/copy.log 2>&1 && \
+	  from=$(ECO1_RESULTS)/eco1_3_guides.odb && \
+	  for round in $(ECO1_ROUTE_ROUNDS); do \
+	    openroad -python -no_splash -exit eco/eco1_route.py $$from $(ECO1_HELD)/held.def \
+	      $(ECO1_HELD)/held.guide $(ECO1_HELD)/nets_$$round.txt eco/eco1.list $(ECO1_HELD)/again.txt \
+	      $(ECO1_HELD)/nubs.txt \
+	      > $(ECO1_HELD)/held_$$round.log 2>&1 || { tail -5 $(ECO1_HELD)/held_$$round.log; exit 1; }; \
+	    grep "eco route: [0-9]" $(ECO1_HELD)/held_$$round.log; \
+	    ECO_LEFS="$(ECO1_LEFS)" ECO_HELD_DEF=$(ECO1_HELD)/held.def ECO_HELD_GUIDES=$(ECO1_HELD)/held.guide \
+	      ECO_THREADS=$(ECO1_ROUTE_CORES) ECO_DRC_REPORT=$(ECO1_HELD)/drc_$$round.rpt ECO_ROUTED_ODB=$(ECO1_HELD)/routed.odb \
+	      openroad -no_splash -exit eco/eco1_route.tcl > $(ECO1_HELD)/route_$$round.log 2>&1 \
+	      || { tail -5 $(ECO1_HELD)/route_$$round.log; exit 1; }; \
+	    grep "Number of violations" $(ECO1_HELD)/route_$$round.log | tail -1; \
+	    openroad -python -no_splash -exit eco/eco1_copy_wires.py $(ECO1_HELD)/routed.odb $$from \
+	      $(ECO1_HELD)/round_$$round.odb $(ECO1_HELD)/nets_$$round.txt > $(ECO1_HELD)/copy_$$round.log 2>&1 \
+	      || { tail -5 $(ECO1_HELD)/copy_$$round.log; exit 1; }; \
+	    from=$(ECO1_HELD)/round_$$round.odb; \
+	    status=0; openroad -python -no_splash -exit eco/eco1_route_check.py $(ECO1_HELD)/routed.odb \
+	      $(ECO1_HELD)/nets_$$round.txt $(ECO1_HELD)/nubs.txt $(ECO1_HELD)/conflicts_$$round.txt \
+	      > $(ECO1_HELD)/check_$$round.log 2>&1 || status=$$?; \
+	    tail -1 $(ECO1_HELD)/check_$$round.log; \
+	    cat $(ECO1_HELD)/conflicts_$$round.txt >> $(ECO1_HELD)/nubs.txt; \
+	    awk '{print $$1}' $(ECO1_HELD)/conflicts_$$round.txt | sort -u > $(ECO1_HELD)/again.txt; \
+	    test $$status -eq 0 && break; \
+	    test $$status -eq 3 || { tail -5 $(ECO1_HELD)/check_$$round.log; exit 1; }; \
+	  done && \
+	  { test $$status -eq 0 || echo "eco1-route: pairs too near are left after $(words $(ECO1_ROUTE_ROUNDS)) rounds (check_*.log)"; } && \
+	  cp $$from $(ECO1_RESULTS)/eco1_4_route.odb && \
 	  $(ECO1_STAGE) ECO_FROM=eco1_4_route ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_5_fill \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_fill.tcl && \
 	  cp $(ECO1_RESULTS)/eco1_0_release.sdc $(ECO1_RESULTS)/5_route.sdc && \

@@ -1,6 +1,6 @@
 """Change 1: the held design for detailed routing of the changed nets alone.
 
-openroad -python eco1_route.py FROM.odb HELD.def HELD.guide NETS ECO_LIST
+openroad -python eco1_route.py FROM.odb HELD.def HELD.guide NETS ECO_LIST AGAIN NUBS
 
 Run on the whole routed database, the router takes every net again. In the held design each
 routed net is special, its wires copied as special shapes that the router treats as fixed, and
@@ -12,16 +12,29 @@ A release net whose wires pass over a new cell's metal is not held but routed ag
 release guides: the scan flops carry pins and obstructions on M2 and V1, and the release's M2
 wires crossed those sites when they held only fill. The router treats held wires and the cells
 as fixed and does not check them against each other.
+
+NEAR names release nets that eco1_route_check.py found too close to a routed net's shapes after
+an earlier round; they are routed again too.
 """
 import sys
 import time
 
 import odb
 
-source, held_def, guide_file, net_file, eco_list = sys.argv[1:6]
+source, held_def, guide_file, net_file, eco_list, again_file, nub_file = sys.argv[1:8]
+near = {line.strip() for line in open(again_file) if line.strip()}
+nubs = {}
+for line in open(nub_file):
+    fields = line.split()
+    if fields:
+        nubs.setdefault(fields[1], []).append((fields[2],) + tuple(int(value) for value in fields[3:7]))
+# Release wires are checked against the new cells in the first round, whose AGAIN is empty; the
+# router has laid every later wire with the cells in place.
+first_round = not near
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
+tech = db.getTech()
 start = time.time()
 
 RECT_OPCODE = 14
@@ -134,8 +147,10 @@ def crosses_new_cell(wire):
 
 held = 0
 patches = 0
+nub_count = 0
 to_route = []
 crossing = []
+too_near = []
 paths = odb.dbWirePathItr()
 path = odb.dbWirePath()
 shape = odb.dbWirePathShape()
@@ -147,7 +162,14 @@ for net in block.getNets():
         if len(net.getITerms()) + len(net.getBTerms()) >= 2:
             to_route.append(net)
         continue
-    cell = crosses_new_cell(wire)
+    if net.getName() in near:
+        if not net.getGuides():
+            raise SystemExit(f"eco route: {net.getName()} is to be routed again and has no guides")
+        odb.dbWire_destroy(wire)
+        too_near.append(net)
+        to_route.append(net)
+        continue
+    cell = crosses_new_cell(wire) if first_round else None
     if cell is not None:
         if not net.getGuides():
             raise SystemExit(f"eco route: {net.getName()} crosses {cell} and has no guides")
@@ -163,7 +185,8 @@ for net in block.getNets():
             box = shape.shape
             if box.isVia():
                 via = box.getTechVia() or box.getVia()
-                odb.dbSBox_create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
+                x, y = shape.point.getX(), shape.point.getY()
+                odb.dbSBox_create(special, via, x, y, "NONE")
             else:
                 odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
     # The path iterator leaves out a wire's patches (RECT), which the decoder gives only by
@@ -171,6 +194,9 @@ for net in block.getNets():
     for layer, x1, y1, x2, y2 in wire_patches(wire):
         odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
         patches += 1
+    for layer_name, x1, y1, x2, y2 in nubs.get(net.getName(), ()):
+        odb.dbSBox_create(special, tech.findLayer(layer_name), x1, y1, x2, y2, "NONE")
+        nub_count += 1
     for guide in list(net.getGuides()):
         odb.dbGuide.destroy(guide)
     odb.dbWire_destroy(wire)
@@ -188,5 +214,9 @@ with open(guide_file, "w") as guides, open(net_file, "w") as names:
             guides.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
         guides.write(")\n")
 odb.write_def(block, held_def)
-print(f"eco route: {held} nets held with {patches} patches, {len(to_route)} to route, "
-      f"{len(crossing)} of them release nets over new cells ({time.time() - start:.0f} s)")
+print(f"eco route: {held} nets held with {patches} patches and {nub_count} nubs, {len(to_route)} to route, "
+      f"{len(crossing)} of them release nets over new cells and {len(too_near)} routed again "
+      f"({time.time() - start:.0f} s)")
+missing = near - {net.getName() for net in too_near}
+if missing:
+    raise SystemExit("eco route: not routed wires: " + " ".join(sorted(missing)))

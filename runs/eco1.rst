@@ -149,6 +149,25 @@ What failed on the way
   within 30 nm of it (M2's spacing is 18 nm, its corner rule 20 nm), and routes it again with its
   release guides instead of holding it; the copy replaces its release wire.
 
+- The sign-off after that passed ``lvs`` but ``drc`` failed on corner-to-corner spacing: one
+  error on M2 and three on M3 (M2.S.6, M3.S.6, 20 nm) in the deck's sampled windows, each
+  between a shape of a routed net and a held via or patch on the next track, 18 nm apart across
+  the tracks and 3 to 8 nm along them. The router keeps the layer's spacing from the held
+  shapes, which are fixed, but not the corner rule, which it keeps between the nets that it
+  routes. ``eco/eco1_route_check.py`` finds such pairs in the scratch design after routing: on
+  that route it found 36 held nets, every one a corner pair 18 nm across and 1 to 8 nm along,
+  the four of the sign-off among them. A nub of 2 nm outside each corner of every held shape
+  on M2 and M3, to make the router keep the corner rule, was tried once in a scratch session
+  and stopped: the first iteration had 893 violations at 70%, against 138 without the nubs.
+  Routing the 36 held nets again in a second round, with every other net held, was tried next
+  and stopped: the second round found 42 held nets too near those 36, since each release net
+  routed again brings new line ends beside held wires all along its length. Routing the routed
+  side of each pair again was tried last: the first round left 56 pairs on 21 of the 67 routed
+  nets, and the second round routed those 21 with a nub of 2 nm outside each of the 56 held
+  corners. The router then kept 8 violations on M2 (2 end-of-line, 3 spacing, 3 end-of-line
+  keep-out) through 60 iterations, its later iterations slowed to minutes, and it was stopped.
+  The stage now routes once and writes the pairs that are left (below); they are open.
+
 Detailed routing of the whole routed database is not an incremental route: each iteration
 worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time.
 
@@ -178,6 +197,14 @@ sign-off tool's notes on ECOs describe.
    Total number of vias = 1302.
    [INFO DRT-0267] cpu time = 00:10:19, elapsed time = 00:01:35, memory = 3393.88 (MB), peak = 4796.82 (MB)
    copy wires: 51 nets, 205 patches
+
+After routing, ``eco/eco1_route_check.py`` reads the scratch design and lists each pair of a
+routed net's shape and a held shape that lie closer than the layer's spacing side by side, or
+closer than the corner-to-corner spacing (20 nm, Euclidean) where they lie diagonally. The stage
+is written for rounds (``ECO1_ROUTE_ROUNDS``): the next round would route the routed nets of
+those pairs again, every other net held, with a nub of 2 nm outside each held corner of a pair.
+Since a second round did not converge (above), the stage makes one round and reports the pairs
+that are left in ``build/eco1/route/check_1.log``; the sign-off's drc judges them.
 
 Release nets whose wires pass over a new cell's metal (M1 and V1 as drawn, M2 within 30 nm)
 are not held but routed again with their release guides, as the sign-off tool's notes on ECOs
