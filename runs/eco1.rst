@@ -23,7 +23,8 @@ every gate of the status unit, so there the list takes the new registers and the
 only them, registers and ports (the fall detector), and joins the fall and ``irq_enable[5]`` into
 the interrupt's OR in one AO21 ahead of the B input of the OA211 that drives ``st_irq``'s D. That
 input is the OR of the enabled events and of the first cycle after reset, so the reset term
-(input C) and its net are not touched (review case E2). Synthesis buffers that the flow had
+(input C) and its net keep their connections (review case E2); the net's wire is routed again
+at the routing stage, since it crossed a new register (Results). Synthesis buffers that the flow had
 removed are not added.
 
 .. list-table:: Cells added (22)
@@ -179,7 +180,7 @@ design as DEF, in which every routed net is special, its wires copied as special
 router treats as fixed and its guides left out, since the router stops on a special net's guides
 (DRT-0218). ``eco/eco1_route.tcl`` reads that DEF with the kit's LEFs and the changed nets'
 guides into a scratch design and routes it, and ``eco/eco1_copy_wires.py`` copies the routed
-nets' wires, opcode by opcode, into the ECO database, whose other wires were never touched.
+nets' wires, opcode by opcode, into the ECO database, whose other wires are not touched.
 Holding the nets in the database itself routed them as well, but ``detailed_route`` then ended
 in a segmentation fault every time before the database was written (from Python and from Tcl,
 with the held wires detached or left on their nets, the vias as vias or as rectangles), as the
@@ -223,19 +224,63 @@ Results
 =======
 
 ``make eco1`` ended with the ECO's final database (``6_final.odb``, its DEF, netlist, SPEF and
-GDS) in this checkout's build. On it:
+GDS) in this checkout's build, with the stages as committed with this record. Run eco1-record is
+``signoff run signoff/cheonan_css_eco1.toml --record`` on it (its own ``--out``), which wrote the
+``cheonan_css_eco1`` rows of ``runs/signoff.csv``:
 
-- ``signoff run signoff/cheonan_css_eco1.toml --only frozen,goals``: frozen passed the ports,
-  pins, pin order, outline and placement against the release's final database, with figures
-  cells_added 22, cells_moved 0, cells_removed 0, cells_resized 0 and nets_rerouted 51. It
-  failed one item only, the configuration's exception for fill cells (``FILLER_*``), which
-  matched no change, since fill went back where it was; the exception is removed. The goals on
-  cells added, moved and removed passed; the locked goals on the bench's rate and the die area
-  had no figures in a run of these two checks alone.
-- ``make eco1-floorplan``: every item passed, the clk_q chains at 514, 514 and 514 flops (review
-  case E1) and no functional flop outside a chain.
-- ``make eco1-timing``, functional constraints, extracted parasitics (before is the release's
-  final database):
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 96 s
+   PASS  size         2 of 2 items passed, 115 s
+   PASS  structure    6 of 6 items passed, 149 s
+   PASS  grid         7 of 7 items passed, 183 s
+   PASS  design       14 of 14 items passed, 188 s
+   PASS  bench        18 of 18 items passed, 205 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  coverage     3 of 3 items passed, 325 s
+   PASS  frozen       5 of 5 items passed, 576 s
+   PASS  lvs          7 of 7 items passed, 855 s
+   PASS  crossings    7 of 7 items passed, 859 s
+   PASS  gatesim      24 of 24 items passed, 917 s
+   PASS  electrical   13 of 13 items passed, 1145 s
+   PASS  parasitics   3 of 3 items passed, 1148 s
+   PASS  slack        36 of 36 items passed, 1156 s
+   PASS  power        6 of 6 items passed, 1158 s
+   PASS  corners      11 of 11 items passed, 1159 s
+   PASS  macros       19 of 19 items passed, 1328 s
+   FAIL  drc          3 of 5 items passed, 1373 s
+   PASS  mutants      2 of 2 items passed, 1389 s
+   PASS  ir           2 of 2 items passed, 1664 s
+   PASS  exceptions   3 of 3 items passed, 1795 s
+   PASS  clocks       22 of 22 items passed, 1796 s
+   PASS  constrained  19 of 19 items passed, 1796 s
+   PASS  sdc          23 of 23 items passed, 1797 s
+   FAIL  routing      4 of 6 items passed, 2430 s
+   PASS  rtl          7 of 7 items passed, 2719 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 191 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cheonan_css_eco1 (not signed off): 29 passed; failed: routing, drc; not applicable:
+
+- frozen: ports, pins, pin order, outline and placement kept against the release's final
+  database; cells_added 22, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 67.
+- rebuilt: the abstract LEF that ``make eco1-handoff`` writes equals release 1.0's, and the eight
+  timing models equal those under ``handoff/eco1``; a second ``make eco1-handoff`` on the
+  database of the last ``make eco1`` wrote the same files.
+- drc failed on four corner-to-corner errors in its sampled windows, M2.S.6 at (80.62, 138.68)
+  and M3.S.6 at (107.67, 89.27), (80.02, 138.84) and (77.50, 138.37); routing failed on the same
+  rule, 4 pairs on M2 and 9 on M3, in the tiles that it reads. Each is a routed net beside a
+  held shape on the next track; ``check_1.log`` of the route check lists 56 such pairs, the
+  drc's four among them.
+- setup slack +42.9 ps and hold +2.9 ps, as at release 1.0 (+43.0 and +2.9): the worst paths
+  are the release's.
+
+``make eco1-timing``, functional constraints, extracted parasitics (before is the release's
+final database):
 
 .. code-block:: text
 
@@ -245,13 +290,13 @@ GDS) in this checkout's build. On it:
 
    after_slow:
    6_final.odb, SS, setup, ps
-   u_status/st_irq$_SDFFE_PP0P_/D                       +106.7  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
-   u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/D       +280.0  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
-   u_parser/u_output/pending_irq_q[5]$_SDFFE_PP0P_/D    +262.1  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
-   u_status/lock_last[3]$_DFF_P_/D                     +3207.3  from u_status/st_lock[3]$_SDFF_PP0_/QN (clk_q)
+   u_status/st_irq$_SDFFE_PP0P_/D                       +105.0  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+   u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/D       +280.1  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+   u_parser/u_output/pending_irq_q[5]$_SDFFE_PP0P_/D    +261.8  from u_clock_gen/rst_h$_SDFF_PP1_/QN (clk_ln)
+   u_status/lock_last[3]$_DFF_P_/D                     +3207.1  from u_status/st_lock[3]$_SDFF_PP0_/QN (clk_q)
    u_status/lock_last[2]$_DFF_P_/D                     +3220.3  from u_status/st_lock[2]$_SDFF_PP0_/QN (clk_q)
-   u_status/lock_last[1]$_DFF_P_/D                     +3291.2  from u_status/st_lock[1]$_SDFF_PP0_/QN (clk_q)
-   u_status/lock_last[0]$_DFF_P_/D                     +3218.9  from u_status/st_lock[0]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[1]$_DFF_P_/D                     +3289.3  from u_status/st_lock[1]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[0]$_DFF_P_/D                     +3218.6  from u_status/st_lock[0]$_SDFF_PP0_/QN (clk_q)
 
    before_fast:
    6_final.odb, FF, hold, ps
@@ -259,31 +304,41 @@ GDS) in this checkout's build. On it:
 
    after_fast:
    6_final.odb, FF, hold, ps
-   u_status/st_irq$_SDFFE_PP0P_/D                        +61.0  from u_status/st_irq$_SDFFE_PP0P_/QN (clk_q)
-   u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/D        +62.9  from u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/QN (clk_q)
-   u_parser/u_output/pending_irq_q[5]$_SDFFE_PP0P_/D     +56.7  from u_parser/u_packets/vendor_data[69]$_DFF_P_/QN (clk_q)
-   u_status/lock_last[3]$_DFF_P_/D                       +70.9  from u_status/st_lock[3]$_SDFF_PP0_/QN (clk_q)
-   u_status/lock_last[2]$_DFF_P_/D                       +69.9  from u_status/st_lock[2]$_SDFF_PP0_/QN (clk_q)
-   u_status/lock_last[1]$_DFF_P_/D                       +39.8  from u_status/st_lock[1]$_SDFF_PP0_/QN (clk_q)
-   u_status/lock_last[0]$_DFF_P_/D                       +68.0  from u_status/st_lock[0]$_SDFF_PP0_/QN (clk_q)
+   u_status/st_irq$_SDFFE_PP0P_/D                        +61.1  from u_status/st_irq$_SDFFE_PP0P_/QN (clk_q)
+   u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/D        +63.8  from u_parser/u_output/irq_enable[5]$_SDFFE_PP0P_/QN (clk_q)
+   u_parser/u_output/pending_irq_q[5]$_SDFFE_PP0P_/D     +57.2  from u_parser/u_packets/vendor_data[69]$_DFF_P_/QN (clk_q)
+   u_status/lock_last[3]$_DFF_P_/D                       +71.0  from u_status/st_lock[3]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[2]$_DFF_P_/D                       +70.0  from u_status/st_lock[2]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[1]$_DFF_P_/D                       +41.0  from u_status/st_lock[1]$_SDFF_PP0_/QN (clk_q)
+   u_status/lock_last[0]$_DFF_P_/D                       +68.1  from u_status/st_lock[0]$_SDFF_PP0_/QN (clk_q)
 
-The worst clk_q path into ``st_irq`` keeps its +106.7 ps at SS, launched by ``rst_h`` as at release
-1.0 (review case E2). The enables' reset paths from ``rst_h`` are the new clk_ln to clk_q
-endpoints (+280.0 and +262.1 ps at SS), and every new D input holds at least +39.8 ps at FF.
+The worst clk_q path into ``st_irq`` is launched by ``rst_h`` as at release 1.0 (review case
+E2) and has +105.0 ps at SS against +106.7 ps. One of the 16 release nets routed again is
+``net5854``, which drives the reset input (C) of the OA211 ahead of ``st_irq``'s D, since it
+crossed ``lock_last[3]``; the path of the 1.7 ps was not traced further. It stays within the
+record's 2% of the period. The enables' reset paths from ``rst_h`` are the new clk_ln to clk_q endpoints,
+and every new D input holds at least +41.0 ps at FF; ``st_irq`` holds +61.1 ps.
 
 .. image:: eco1_region.png
    :width: 600
    :alt: the ECO region over M2 to M4, new cells filled
 
-The picture (``make eco1-picture``) shows M2 to M4 over the 48.9 by 66.6 um that holds the new
-cells, filled: the status unit's registers and fall detector at the top left, the interrupt
-term and the enable's inverter between, and the parser's two enable registers and their load
-logic at the bottom right.
+The picture (``make eco1-picture``, on the database of run eco1-record) shows M2 to M4 over the
+48.9 by 66.6 um that holds the new cells, filled: the status unit's registers and fall detector
+at the top left, the interrupt term and the enable's inverter between, and the parser's two
+enable registers and their load logic at the bottom right.
 
 Open
 ====
 
-Not run on the ECO's database in this session: the whole sign-off of ``cheonan_css_eco1`` (with
-``--record``, then ``--release``), its own checks and their failing cases (``make
-eco1-own-all``), its hand-off views (``make eco1-handoff``, whose LEF must equal release 1.0's),
-the chain table of the integration notes, and release 1.1's run from a clean checkout.
+- The corner-to-corner errors of the ECO's routing (drc and routing checks of run eco1-record);
+  ``cheonan_css_eco1`` is not signed off. Ways not yet tried: whole-database detailed routing
+  with every wire taken up and the guides kept, as the sign-off tool's notes on ECOs describe
+  (the release's detailed route took 72 minutes on twelve threads and 28 GB, and must run alone
+  on this machine), or a repair of each pair's line end in place.
+- Release 1.1's run from a clean checkout. One was started on commit 608828e; its detailed
+  routing was stopped once by a kill meant for a scratch routing session, which matched its
+  router by name, and resumed from global routing; the kernel's out-of-memory killer then ended
+  its router at 29.5 GB while run eco1-record ran beside it.
+- ``--release`` for both configurations, and the chain table of the integration notes for
+  release 1.1.

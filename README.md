@@ -31,28 +31,34 @@ sign-off configuration is `signoff/cheonan_css_eco1.toml` (level `cheonan_css_ec
 includes the same locked limits and freezes the release's ports, pins, pin order, outline and
 placement.
 
-Status at this commit, from the build in this checkout (not a clean checkout):
+Status at this commit, from the ECO built in this checkout's build folder (not a clean
+checkout), run eco1-record (runs/eco1.rst):
 
 - Done: the interface description and the reference model give the new event, and the patched
   bench's `lockirq` run checks `st_irq` in every `st_clk` cycle against the model (the test plan
-  lists the cases). On the patched copy, `signoff run signoff/cheonan_css_eco1.toml --only
-  lock,design,bench` passed 18 of 18, `--only faults` caught 5 of 5 faults of the change, and
-  `--only mutants` passed (27 of 30, control 18 of 20; no mutant was drawn in the new lines, and
-  21 hand-made mutants of them all failed the bench). The ECO list holds 22 cells (6 scan
-  registers, 16 gates). `make eco1` adds them to the release's final database: no release cell
-  moved, two registers in each clk_q chain, no hold repair needed (every session's endpoints
-  stayed above the 10 ps margin), and the 51 changed nets routed alone, every other net held as
-  special wiring in a scratch design read from DEF, then copied into the ECO database. On that
-  database, `signoff --only frozen,goals` gave cells_added 22, cells_moved 0, cells_removed 0
-  and nets_rerouted 51, with ports, pins, pin order, outline and placement kept (its one failed
-  item, a fill exception that matched nothing, is removed); the floorplan and scan check passed
-  with the clk_q chains at 514 flops each; and the worst clk_q path into `st_irq` keeps +106.7
-  ps at SS (runs/eco1.rst, with the timing of each new register before and after).
-- Open: the full sign-off of `cheonan_css_eco1` (with `--record`, then `--release`), the own
-  checks and hand-off views on the ECO's database, the chain table, and release 1.1's run from
-  a clean checkout have not run. `runs/signoff.csv` has no rows for `cheonan_css_eco1`, so its
-  record check fails until then. Whole-database detailed routing of the ECO was tried first and
-  stopped (runs/eco1.rst).
+  lists the cases). `make eco1` adds the ECO list's 22 cells (6 scan registers, 16 gates) to
+  the release's final database: no release cell moved, two registers in each clk_q chain (514
+  flops each), no hold repair needed. The 51 changed nets and 16 release nets whose M2 wires lay
+  over the new scan flops' sites are routed alone, every other net held as special wiring in a
+  scratch design read from DEF, and copied into the ECO database with their patches.
+- Run eco1-record, `signoff run signoff/cheonan_css_eco1.toml --record` on that database
+  (commit abe4cd0's stages): SIGNOFF FAIL, 29 checks passed, `drc` and `routing` failed. `frozen` passed (ports, pins, pin order, outline and
+  placement kept; cells_added 22, cells_moved 0, cells_removed 0, 67 nets rerouted), as did
+  `lvs`, `slack` (36 of 36), `bench` (18 of 18), `gatesim`, `equiv`, `faults` (5 of 5),
+  `mutants` and `rebuilt` (the abstract LEF equals release 1.0's, and the release 1.1 timing
+  models under `handoff/eco1` equal the ones just built). The worst setup and hold slacks are the release's
+  (+42.9 and +2.9 ps); the worst clk_q path into `st_irq` has +105.0 ps at SS against +106.7 ps
+  at release 1.0 (`make eco1-timing`).
+- Open: `drc` fails on four corner-to-corner spacing errors (one on M2, three on M3, 20 nm) in
+  the deck's sampled windows, and `routing` on 13 of the same rule (4 on M2, 9 on M3), each
+  between a routed net's shape and a held via, patch or wire on the next track. The router keeps the layer's spacing from held shapes but not the corner rule.
+  `eco/eco1_route_check.py` finds 56 such pairs on 21 of the 67 routed nets, the four among them;
+  routing the pairs again in further rounds did not converge (runs/eco1.rst). Release 1.1's run
+  from a clean checkout has not been made. One was started on commit 608828e: its detailed
+  routing was stopped once by a kill meant for a scratch routing session, which matched its
+  router by name, and it was resumed from global routing; the kernel's out-of-memory killer then
+  ended its router at 29.5 GB while the ECO's sign-off ran beside it, on a machine of 47 GB. The
+  base layout's detailed routing must run alone on this machine.
 - The release 1.0 configuration is unchanged. In this checkout's build every stage of `make
   final` reported its inputs unchanged, and `6_final.odb` has the MD5 of run release-1.0's
   (ecb3a7f9bd454ff32baaa55ef83cefcb); a clean rebuild on this commit has not been made.
@@ -129,7 +135,9 @@ hand-off file.
 ## Closed and open
 
 Change 1 (release 1.1) is open: its bench, faults and mutants pass on the patched copy, and its
-ECO database is built, but its sign-off has not run (section above, runs/eco1.rst).
+ECO database's sign-off (run eco1-record) fails only on corner-to-corner spacing of the ECO's
+routing (its drc and routing checks); no clean-checkout run of release 1.1 has been made (section above,
+runs/eco1.rst).
 
 Closed at release 1.0: every target of the table above, with the sign-off's SIGNOFF PASS under
 the release bars (31 checks passed; frozen, antenna and levels stood N/A: the configuration
@@ -186,7 +194,7 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan, reports |
 | `signoff/` | sign-off configurations of release 1.0 (`cheonan_css.toml`) and of change 1 (`cheonan_css_eco1.toml`), and the specification's locked limits |
 | `runs/` | runs table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and run records |
-| `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated |
+| `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated; `handoff/eco1/` the timing models of change 1's ECO database |
 
 ## Tools and commands
 

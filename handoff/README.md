@@ -23,3 +23,7 @@ flat layout's port slack (10 ps).
 The constraints of each mode are `constraints/func.sdc` and `constraints/shift.sdc`, as signed
 off. The gate netlists (with and without supply pins), SPEF, DEF and GDS are built files in
 `build/handoff` and are not committed.
+
+The timing models of change 1 (release 1.1, not yet released), written by `make eco1-handoff`
+from the ECO's final database, are under `handoff/eco1` (see its README); the abstract LEF of
+that database equals the one here.
