@@ -279,6 +279,12 @@ GDS) in this checkout's build, with the stages as committed with this record. Ru
 - setup slack +42.9 ps and hold +2.9 ps, as at release 1.0 (+43.0 and +2.9): the worst paths
   are the release's.
 
+``make eco1-own-all`` on the same database and the patched copy: own checks 8 of 8 passed
+(``check-clock``, ``check-scan`` with 16 of 16 chains traced and shifted and clk_q at 514, 514
+and 514 flops, ``check-util`` with SLVT 1.9% of cells and utilization 53.8%,
+``check-fourstate``, ``check-divider``, ``check-divider-netlist``, ``check-scan-en``,
+``check-handoff``), and the 9 damaged-input cases failed as they should.
+
 ``make eco1-timing``, functional constraints, extracted parasitics (before is the release's
 final database):
 

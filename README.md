@@ -46,7 +46,12 @@ checkout), run eco1-record (runs/eco1.rst):
   placement kept; cells_added 22, cells_moved 0, cells_removed 0, 67 nets rerouted), as did
   `lvs`, `slack` (36 of 36), `bench` (18 of 18), `gatesim`, `equiv`, `faults` (5 of 5),
   `mutants` and `rebuilt` (the abstract LEF equals release 1.0's, and the release 1.1 timing
-  models under `handoff/eco1` equal the ones just built). The worst setup and hold slacks are the release's
+  models under `handoff/eco1` equal the ones just built). The project's own checks passed 8 of 8 on the ECO
+  database and the patched copy (`make eco1-own-all`: clock insertion and skew with the
+  inter-domain skew report, scan shift through all 16 chains with clk_q at 514 flops each, SLVT
+  share 1.9% and utilization 53.8%, four-state and divider-phase simulations, scan-enable tree,
+  hand-off models), and their 9 damaged-input cases failed as they should. The worst setup and
+  hold slacks are the release's
   (+42.9 and +2.9 ps); the worst clk_q path into `st_irq` has +105.0 ps at SS against +106.7 ps
   at release 1.0 (`make eco1-timing`).
 - Open: `drc` fails on four corner-to-corner spacing errors (one on M2, three on M3, 20 nm) in
