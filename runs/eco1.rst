@@ -285,6 +285,10 @@ and 514 flops, ``check-util`` with SLVT 1.9% of cells and utilization 53.8%,
 ``check-fourstate``, ``check-divider``, ``check-divider-netlist``, ``check-scan-en``,
 ``check-handoff``), and the 9 damaged-input cases failed as they should.
 
+``make eco1-floorplan`` on the same database: every item passed, the clk_q chains balanced at
+514, 514 and 514 flops (review case E1). Its damaged-database twin (``eco1-floorplan-bad``) was
+still running when this record was written.
+
 ``make eco1-timing``, functional constraints, extracted parasitics (before is the release's
 final database):
 
