@@ -93,11 +93,14 @@ eco1-hold: eco1-netlist
 # (eco1_route.py, eco1_route.tcl); their wires are copied into the ECO database
 # (eco1_copy_wires.py). Then fill, and the release's final steps: extraction, reports and GDS.
 ECO1_ROUTE_INPUTS = eco/eco1.list eco/eco1_guides.tcl eco/eco1_route.py eco/eco1_route.tcl eco/eco1_route_check.py \
-  eco/eco1_copy_wires.py eco/eco1_fill.tcl
+  eco/eco1_copy_wires.py eco/eco1_corner_fix.py eco/eco1_corner_check.tcl eco/eco1_fill.tcl
 # Rounds of routing: the routed nets that the route check finds too near a held shape are routed
 # again in the next round, every other net held, with a nub outside each corner that they came
 # too near. A second round did not converge (runs/eco1.rst), so the stage routes once and
-# reports the pairs that are left; the sign-off's drc judges them.
+# reports the pairs that are left. The router keeps the layer's spacing from the held wires but
+# not the corner rule; eco1_corner_fix.py then runs the router's checker over the routed nets'
+# area and mends each corner marker on a routed net with a patch that extends the routed shape
+# beside the other, taking back any patch that brings a new marker.
 ECO1_ROUTE_ROUNDS = 1
 ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef \
@@ -136,7 +139,14 @@ eco1-route: eco1-hold
 	    test $$status -eq 3 || { tail -5 $(ECO1_HELD)/check_$$round.log; exit 1; }; \
 	  done && \
 	  { test $$status -eq 0 || echo "eco1-route: pairs too near are left after $(words $(ECO1_ROUTE_ROUNDS)) rounds (check_*.log)"; } && \
-	  cp $$from $(ECO1_RESULTS)/eco1_4_route.odb && \
+	  cat $(ECO1_HELD)/nets_*.txt | sort -u > $(ECO1_HELD)/nets_routed.txt && \
+	  status=0; CORNER_THREADS=$(ECO1_CORES) openroad -python -no_splash -exit eco/eco1_corner_fix.py $$from \
+	    $(ECO1_HELD)/nets_routed.txt $(ECO1_HELD)/corner.odb $(ECO1_HELD)/corner.rpt > $(ECO1_HELD)/corner.log 2>&1 \
+	    || status=$$?; \
+	  grep "^corner fix: [0-9]" $(ECO1_HELD)/corner.log; \
+	  test $$status -eq 0 || test $$status -eq 3 || { tail -5 $(ECO1_HELD)/corner.log; exit 1; }; \
+	  { test $$status -eq 0 || echo "eco1-route: corner markers are left after the corner fix (corner.rpt)"; } && \
+	  cp $(ECO1_HELD)/corner.odb $(ECO1_RESULTS)/eco1_4_route.odb && \
 	  $(ECO1_STAGE) ECO_FROM=eco1_4_route ECO_TO=5_route RUN_LOG_NAME_STEM=eco1_5_fill \
 	    RUN_SCRIPT=$(CURDIR)/eco/eco1_fill.tcl && \
 	  cp $(ECO1_RESULTS)/eco1_0_release.sdc $(ECO1_RESULTS)/5_route.sdc && \

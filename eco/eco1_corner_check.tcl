@@ -1,0 +1,8 @@
+# change 1: the router's checker over the areas that eco1_corner_fix.py gives, one report each
+read_db $::env(CORNER_ODB)
+set_thread_count $::env(CORNER_THREADS)
+set index 0
+foreach area $::env(CORNER_AREAS) {
+  incr index
+  drt::check_drc -box $area -output_file $::env(CORNER_REPORT)_$index.rpt -marker_name corner_$index
+}
