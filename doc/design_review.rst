@@ -220,10 +220,11 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
      - medium
      - Two new registers go into each of the three clk_q chains, 514 flops each, an even count
        that keeps each chain's polarity.
-     - the ECO's final database of run eco1-record (runs/eco1.rst): the scan check of the
-       project's own checks traced 16 of 16 chains of its netlist, clk_q at 514, 514 and 514
-       flops with a spread of 0, and shifted a pattern through each. Not yet run: the chain
-       table of the integration notes for release 1.1, and a clean-checkout run
+     - the ECO's final database of run eco1-record2 (runs/eco1.rst), which signed off: the
+       scan check of the project's own checks traced 16 of 16 chains of its netlist, clk_q at
+       514, 514 and 514 flops with a spread of 0, and shifted a pattern through each; the
+       floorplan check on that database balanced the clk_q chains; the chain table of the
+       integration notes gives release 1.1's chains. Not yet run: a clean-checkout run
    * - E2
      - The worst clk_q setup path of release 1.0 (+106.7 ps at SS) is launched on clk_ln by
        ``rst_h``, the divided domains' reset, and reaches ``st_irq`` through a BUFx2 driving
@@ -234,7 +235,7 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
      - The previous-lock registers have no reset, since every interrupt enable is 0 from reset
        to the next picture start. The two enable registers take their reset from a buffer off
        the ``st_irq`` path, and are the only new clk_ln to clk_q endpoints.
-     - ``make eco1-timing`` on the ECO's final database of run eco1-record (runs/eco1.rst):
+     - ``make eco1-timing`` on the ECO's final database of run eco1-record2 (runs/eco1.rst):
        ``st_irq`` +105.0 ps at SS (+106.7 before, launched by ``rst_h`` as before), the
        enables +280.1 and +261.8 ps from ``rst_h``, every new D input +41.0 ps or more of hold
        at FF; the inter-domain skew report of ``check-clock`` on that database counts 256

@@ -378,6 +378,46 @@ scan shift simulation, which passed on all 16 chains.
 
 The chains hold 8,403 flops. Shift runs at the 10 ns ``test_clk`` period.
 
+Release 1.1 adds two registers to each clk_q chain (review case E1): chains 11 to 13 hold 514
+flops each and return the pattern as shifted in, the other chains are as above, and the chains
+hold 8,409 flops. The table below was written by ``make eco1-scan-table`` from the trace of the
+ECO's final netlist of run eco1-record2 (runs/eco1.rst).
+
+.. written by tests/scan_shift/chain_table.py (make scan-table) from the trace of build/eco1/flow/results/asap7/cheonan_css/base/6_final.v
+
+.. list-table:: Scan chains (run eco1-record2)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - clk_ln
+     - 465
+     - inverted
+   * - 1, 3, 6, 8
+     - clk_h
+     - 620 each
+     - as shifted in
+   * - 2, 4, 5, 7, 9, 10
+     - clk_h
+     - 621 each
+     - inverted
+   * - 11 to 13
+     - clk_q
+     - 514 each
+     - as shifted in
+   * - 14
+     - clk_dsa
+     - 98
+     - as shifted in
+   * - 15
+     - clk_dsb
+     - 98
+     - as shifted in
+
 ``scan_en`` drives the SE pins of every scan flop and of the 36 clock gates through a balanced
 buffer tree that the flow builds after stitching. Every level splits its loads three times by
 location (fanout 8), so every SE pin lies at depth 4 and a leaf buffer drives at most 36 loads, and

@@ -83,7 +83,7 @@ Stages
    * - ``eco1-route``
      - global routing of nets that repair made, detailed routing of the changed nets alone in a
        scratch design where every other net is held (below), their wires copied into the ECO
-       database, and fill (``5_route.odb``)
+       database, the corner fix (below), and fill (``5_route.odb``)
    * - ``eco1-final``
      - the release's final steps on it: ``6_final.odb``, its DEF, netlist, SPEF and GDS
 
@@ -150,7 +150,9 @@ What failed on the way
   within 30 nm of it (M2's spacing is 18 nm, its corner rule 20 nm), and routes it again with its
   release guides instead of holding it; the copy replaces its release wire.
 
-- The sign-off after that passed ``lvs`` but ``drc`` failed on corner-to-corner spacing: one
+- The sign-off after that, run eco1-record (stages of commit abe4cd0), ended SIGNOFF FAIL with
+  29 checks passed: ``lvs`` passed, and ``routing`` failed on 13 corner-spacing markers (4 on
+  M2, 9 on M3) and ``drc`` on corner-to-corner spacing: one
   error on M2 and three on M3 (M2.S.6, M3.S.6, 20 nm) in the deck's sampled windows, each
   between a shape of a routed net and a held via or patch on the next track, 18 nm apart across
   the tracks and 3 to 8 nm along them. The router keeps the layer's spacing from the held
@@ -167,7 +169,8 @@ What failed on the way
   nets, and the second round routed those 21 with a nub of 2 nm outside each of the 56 held
   corners. The router then kept 8 violations on M2 (2 end-of-line, 3 spacing, 3 end-of-line
   keep-out) through 60 iterations, its later iterations slowed to minutes, and it was stopped.
-  The stage now routes once and writes the pairs that are left (below); they are open.
+  The stage now routes once and writes the pairs that are left, and the corner fix (below)
+  mends what the router's checker finds.
 
 Detailed routing of the whole routed database is not an incremental route: each iteration
 worked over every region of the die, and its scan-enable pins hit DRT-1231 one at a time.
@@ -205,7 +208,47 @@ closer than the corner-to-corner spacing (20 nm, Euclidean) where they lie diago
 is written for rounds (``ECO1_ROUTE_ROUNDS``): the next round would route the routed nets of
 those pairs again, every other net held, with a nub of 2 nm outside each held corner of a pair.
 Since a second round did not converge (above), the stage makes one round and reports the pairs
-that are left in ``build/eco1/route/check_1.log``; the sign-off's drc judges them.
+that are left in ``build/eco1/route/check_1.log``. The route check reads each wire, via and patch
+box on its own, so it also counts corners that lie inside a net's merged shape: it lists 56
+pairs where the router's checker, which the sign-off's routing check runs, finds 13.
+
+Corner fix
+----------
+
+The 13 markers were read from the router's checker (``drt::check_drc``) on the ECO database over
+the routed nets' area: each pairs a routed net with a held net on the next track, 18 nm across
+and 0 to 8 nm along, and in 9 of them the routed side is a patch that the router added at a via
+landing (5 to 9 nm) after routing, without the corner rule against the held wires. Taking such a
+patch away would leave 8 nm or less along, still under 20 nm diagonally.
+
+``eco/eco1_corner_fix.py`` now runs in the routing stage after the copy. It runs the router's
+checker over the routed nets' area (grown by 1.5 um, one area of 58.9 by 65.0 um here) in a
+session of its own (``eco/eco1_corner_check.tcl``), and for each corner marker on a routed net
+adds a patch of the track's width to the routed net's shape, along its track, so that it runs
+4 nm beside the other net's shape: the two then face edge to edge at the layer's spacing (18 nm),
+which the rules allow, and no corners face. It tries 4 nm of overlap, then 10 nm, then the
+other shape's whole length, and last the other net's shape extended the same way. After each
+round the checker runs again, and a patch is kept only if its marker is gone and no new marker
+lies within 100 nm of it. On this route the first round mended all 13 with 4 nm of overlap, by
+patches 4 to 12 nm long on 10 routed nets, and the last check had no marker that the first did
+not have (``build/eco1/route/corner.rpt``):
+
+.. code-block:: text
+
+   corner fix: 67 routed nets, checked in 1 areas: (73.6 80.0 132.5 145.0)
+   corner fix: 80 markers in the areas, 13 corner markers on routed nets
+   corner fix: round 1: u_status/_0106_ M2 patch (80618 138654 80630 138672) clears the marker with u_status/_0106_ u_status/_0672_
+   corner fix: round 1: net5854 M3 patch (83412 134047 83430 134054) clears the marker with net5854 u_status/_0484_
+   ...
+   corner fix: 13 corner markers on routed nets, 13 mended by a patch, 0 left; 0 markers that the first check did not have
+
+The other 67 markers of the area are the checker's on the release's own final database over the
+same area, marker for marker (a scratch session ran the checker there): spacing, end-of-line and
+width markers where the area's edges cut shapes, and seven corner markers between release nets,
+while release 1.0 passed the sign-off's routing check, which reads its own tiles. So after the
+fix the routed nets add no marker to the release's. A first trial that tried the other shape's whole
+length first needed a second round for 5 of the 13 (new markers beside patches up to 1.5 um
+long) and left patches up to 733 nm long, so the order now starts with the shortest patch.
 
 Release nets whose wires pass over a new cell's metal (M1 and V1 as drawn, M2 within 30 nm)
 are not held but routed again with their release guides, as the sign-off tool's notes on ECOs
@@ -224,58 +267,59 @@ Results
 =======
 
 ``make eco1`` ended with the ECO's final database (``6_final.odb``, its DEF, netlist, SPEF and
-GDS) in this checkout's build, with the stages as committed with this record. Run eco1-record is
-``signoff run signoff/cheonan_css_eco1.toml --record`` on it (its own ``--out``), which wrote the
-``cheonan_css_eco1`` rows of ``runs/signoff.csv``:
+GDS) in this checkout's build, with the stages of commit 933e550, and ``make eco1-handoff`` wrote
+views equal to the committed ones. Run eco1-record2 is ``signoff run
+signoff/cheonan_css_eco1.toml --record`` on it (its own ``--out``); the figures that it wrote to
+``runs/signoff.csv`` are those of run eco1-record, so the file did not change:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 2 s
    PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 96 s
-   PASS  size         2 of 2 items passed, 115 s
-   PASS  structure    6 of 6 items passed, 149 s
-   PASS  grid         7 of 7 items passed, 183 s
-   PASS  design       14 of 14 items passed, 188 s
-   PASS  bench        18 of 18 items passed, 205 s
-   PASS  equiv        6 of 6 items passed, 320 s
-   PASS  coverage     3 of 3 items passed, 325 s
-   PASS  frozen       5 of 5 items passed, 576 s
-   PASS  lvs          7 of 7 items passed, 855 s
-   PASS  crossings    7 of 7 items passed, 859 s
-   PASS  gatesim      24 of 24 items passed, 917 s
-   PASS  electrical   13 of 13 items passed, 1145 s
-   PASS  parasitics   3 of 3 items passed, 1148 s
-   PASS  slack        36 of 36 items passed, 1156 s
-   PASS  power        6 of 6 items passed, 1158 s
-   PASS  corners      11 of 11 items passed, 1159 s
-   PASS  macros       19 of 19 items passed, 1328 s
-   FAIL  drc          3 of 5 items passed, 1373 s
-   PASS  mutants      2 of 2 items passed, 1389 s
-   PASS  ir           2 of 2 items passed, 1664 s
-   PASS  exceptions   3 of 3 items passed, 1795 s
-   PASS  clocks       22 of 22 items passed, 1796 s
-   PASS  constrained  19 of 19 items passed, 1796 s
-   PASS  sdc          23 of 23 items passed, 1797 s
-   FAIL  routing      4 of 6 items passed, 2430 s
-   PASS  rtl          7 of 7 items passed, 2719 s
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  structure    6 of 6 items passed, 107 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  bench        18 of 18 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  coverage     3 of 3 items passed, 333 s
+   PASS  crossings    7 of 7 items passed, 404 s
+   PASS  grid         7 of 7 items passed, 421 s
+   PASS  frozen       5 of 5 items passed, 434 s
+   PASS  mutants      2 of 2 items passed, 450 s
+   PASS  macros       19 of 19 items passed, 465 s
+   PASS  gatesim      24 of 24 items passed, 526 s
+   PASS  lvs          7 of 7 items passed, 625 s
+   PASS  electrical   13 of 13 items passed, 664 s
+   PASS  parasitics   3 of 3 items passed, 668 s
+   PASS  slack        36 of 36 items passed, 672 s
+   PASS  corners      11 of 11 items passed, 672 s
+   PASS  power        6 of 6 items passed, 783 s
+   PASS  drc          3 of 3 items passed, 996 s
+   PASS  ir           2 of 2 items passed, 1225 s
+   PASS  exceptions   3 of 3 items passed, 1254 s
+   PASS  constrained  19 of 19 items passed, 1254 s
+   PASS  clocks       22 of 22 items passed, 1254 s
+   PASS  sdc          23 of 23 items passed, 1254 s
+   PASS  routing      5 of 5 items passed, 1344 s
+   PASS  rtl          7 of 7 items passed, 2292 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
-   PASS  faults       5 of 5 items passed, 191 s
+   PASS  faults       5 of 5 items passed, 157 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL cheonan_css_eco1 (not signed off): 29 passed; failed: routing, drc; not applicable:
+   SIGNOFF PASS cheonan_css_eco1: 31 passed; not applicable: antenna, levels, record
 
 - frozen: ports, pins, pin order, outline and placement kept against the release's final
   database; cells_added 22, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 67.
 - rebuilt: the abstract LEF that ``make eco1-handoff`` writes equals release 1.0's, and the eight
-  timing models equal those under ``handoff/eco1``; a second ``make eco1-handoff`` on the
-  database of the last ``make eco1`` wrote the same files.
-- drc failed on four corner-to-corner errors in its sampled windows, M2.S.6 at (80.62, 138.68)
-  and M3.S.6 at (107.67, 89.27), (80.02, 138.84) and (77.50, 138.37); routing failed on the same
-  rule, 4 pairs on M2 and 9 on M3, in the tiles that it reads. Each is a routed net beside a
-  held shape on the next track; ``check_1.log`` of the route check lists 56 such pairs, the
-  drc's four among them.
+  timing models equal those under ``handoff/eco1``.
+- drc: no marker in the judged rules in the deck's 54 sampled windows (default seed). They are
+  the windows of run eco1-record: read from the two runs' window files, the M3 extent of each of
+  the 54 is the same, and windows 26, 27, 40, 46, 47 and 51 hold the four places of that run's
+  corner errors. 76,163 markers lie in the 17 rules that the sign-off does not judge.
+- routing: 0 violations of the router's rules, 0 shorts, 0 opens of 78,127 signal nets;
+  400,016 um of wire and 797,651 vias.
 - setup slack +42.9 ps and hold +2.9 ps, as at release 1.0 (+43.0 and +2.9): the worst paths
   are the release's.
 
@@ -285,9 +329,12 @@ and 514 flops, ``check-util`` with SLVT 1.9% of cells and utilization 53.8%,
 ``check-fourstate``, ``check-divider``, ``check-divider-netlist``, ``check-scan-en``,
 ``check-handoff``), and the 9 damaged-input cases failed as they should.
 
-``make eco1-floorplan`` on the same database: every item passed, the clk_q chains balanced at
-514, 514 and 514 flops (review case E1). Its damaged-database twin (``eco1-floorplan-bad``) was
-still running when this record was written.
+``make eco1-floorplan-all`` on the same database: the floorplan and scan check passed every
+item, the clk_q chains balanced at 514, 514 and 514 flops (review case E1), and its
+damaged-database twin failed on the turned macro, the taller die, the moved pin, the cut chain
+and the loose supply, as it should (2 passed, 0 failed). ``make eco1-scan-table`` wrote the
+release 1.1 chain table of the integration notes from the ECO's final netlist: 8,409 flops in
+the 16 chains.
 
 ``make eco1-timing``, functional constraints, extracted parasitics (before is the release's
 final database):
@@ -333,7 +380,7 @@ and every new D input holds at least +41.0 ps at FF; ``st_irq`` holds +61.1 ps.
    :width: 600
    :alt: the ECO region over M2 to M4, new cells filled
 
-The picture (``make eco1-picture``, on the database of run eco1-record) shows M2 to M4 over the
+The picture (``make eco1-picture``, on the database of run eco1-record2) shows M2 to M4 over the
 48.9 by 66.6 um that holds the new cells, filled: the status unit's registers and fall detector
 at the top left, the interrupt term and the enable's inverter between, and the parser's two
 enable registers and their load logic at the bottom right.
@@ -341,14 +388,5 @@ enable registers and their load logic at the bottom right.
 Open
 ====
 
-- The corner-to-corner errors of the ECO's routing (drc and routing checks of run eco1-record);
-  ``cheonan_css_eco1`` is not signed off. Ways not yet tried: whole-database detailed routing
-  with every wire taken up and the guides kept, as the sign-off tool's notes on ECOs describe
-  (the release's detailed route took 72 minutes on twelve threads and 28 GB, and must run alone
-  on this machine), or a repair of each pair's line end in place.
-- Release 1.1's run from a clean checkout. One was started on commit 608828e; its detailed
-  routing was stopped once by a kill meant for a scratch routing session, which matched its
-  router by name, and resumed from global routing; the kernel's out-of-memory killer then ended
-  its router at 29.5 GB while run eco1-record ran beside it.
-- ``--release`` for both configurations, and the chain table of the integration notes for
-  release 1.1.
+- Release 1.1's run from a clean checkout with ``--release`` for both configurations
+  (runs/release-1.1.rst when it has been made).

@@ -24,3 +24,4 @@ signoff7,2026-12-25,same checkout,sign-off (extracted SS; hold worst of all corn
 release-1.0,2026-12-25,clean checkout of 07a5aa1 (make signoff --release),global route,0.002,0.0,0.010,0,,
 release-1.0,2026-12-25,same checkout,sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10363
 eco1-record,2026-12-26,checkout of abe4cd0 (ECO built in its build folder),ECO sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,4 sampled (corner spacing),10367
+eco1-record2,2026-12-26,checkout of 933e550 (ECO built in its build folder),ECO sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10367

@@ -32,41 +32,43 @@ includes the same locked limits and freezes the release's ports, pins, pin order
 placement.
 
 Status at this commit, from the ECO built in this checkout's build folder (not a clean
-checkout), run eco1-record (runs/eco1.rst):
+checkout), run eco1-record2 (runs/eco1.rst):
 
 - Done: the interface description and the reference model give the new event, and the patched
   bench's `lockirq` run checks `st_irq` in every `st_clk` cycle against the model (the test plan
   lists the cases). `make eco1` adds the ECO list's 22 cells (6 scan registers, 16 gates) to
   the release's final database: no release cell moved, two registers in each clk_q chain (514
-  flops each), no hold repair needed. The 51 changed nets and 16 release nets whose M2 wires lay
-  over the new scan flops' sites are routed alone, every other net held as special wiring in a
-  scratch design read from DEF, and copied into the ECO database with their patches.
-- Run eco1-record, `signoff run signoff/cheonan_css_eco1.toml --record` on that database
-  (commit abe4cd0's stages): SIGNOFF FAIL, 29 checks passed, `drc` and `routing` failed. `frozen` passed (ports, pins, pin order, outline and
-  placement kept; cells_added 22, cells_moved 0, cells_removed 0, 67 nets rerouted), as did
-  `lvs`, `slack` (36 of 36), `bench` (18 of 18), `gatesim`, `equiv`, `faults` (5 of 5),
-  `mutants` and `rebuilt` (the abstract LEF equals release 1.0's, and the release 1.1 timing
-  models under `handoff/eco1` equal the ones just built). The project's own checks passed 8 of 8 on the ECO
-  database and the patched copy (`make eco1-own-all`: clock insertion and skew with the
-  inter-domain skew report, scan shift through all 16 chains with clk_q at 514 flops each, SLVT
-  share 1.9% and utilization 53.8%, four-state and divider-phase simulations, scan-enable tree,
-  hand-off models), and their 9 damaged-input cases failed as they should. The worst setup and
-  hold slacks are the release's
-  (+42.9 and +2.9 ps); the worst clk_q path into `st_irq` has +105.0 ps at SS against +106.7 ps
-  at release 1.0 (`make eco1-timing`).
-- Open: `drc` fails on four corner-to-corner spacing errors (one on M2, three on M3, 20 nm) in
-  the deck's sampled windows, and `routing` on 13 of the same rule (4 on M2, 9 on M3), each
-  between a routed net's shape and a held via, patch or wire on the next track. The router keeps the layer's spacing from held shapes but not the corner rule.
-  `eco/eco1_route_check.py` finds 56 such pairs on 21 of the 67 routed nets, the four among them;
-  routing the pairs again in further rounds did not converge (runs/eco1.rst). Release 1.1's run
-  from a clean checkout has not been made. One was started on commit 608828e: its detailed
-  routing was stopped once by a kill meant for a scratch routing session, which matched its
-  router by name, and it was resumed from global routing; the kernel's out-of-memory killer then
-  ended its router at 29.5 GB while the ECO's sign-off ran beside it, on a machine of 47 GB. The
-  base layout's detailed routing must run alone on this machine.
+  flops each, 8,409 in all chains), no hold repair needed. The 51 changed nets and 16 release
+  nets whose M2 wires lay over the new scan flops' sites are routed alone, every other net held
+  as special wiring in a scratch design read from DEF, and copied into the ECO database with
+  their patches. The router keeps the layer's spacing from the held wires but not the
+  corner-to-corner rule, so `eco/eco1_corner_fix.py` then runs the router's checker over the
+  routed nets' area and mends each corner marker on a routed net with a patch of 4 to 12 nm
+  that makes the routed shape run beside the other (13 markers, all mended in one round; the
+  area's markers afterwards equal the release database's).
+- Run eco1-record2, `signoff run signoff/cheonan_css_eco1.toml --record` on that database
+  (stages of commit 933e550): **SIGNOFF PASS**, 31 checks passed, not applicable antenna,
+  levels and record. `frozen` passed (ports, pins, pin order, outline and placement kept;
+  cells_added 22, cells_moved 0, cells_removed 0, 67 nets rerouted), as did `drc`, `routing`
+  (0 violations, 0 shorts, 0 opens), `lvs`, `slack` (36 of 36), `bench` (18 of 18), `gatesim`,
+  `equiv`, `faults` (5 of 5), `mutants` and `rebuilt` (the abstract LEF equals release 1.0's,
+  and the release 1.1 timing models under `handoff/eco1` equal the ones just built). Its
+  figures equal those that run eco1-record wrote to `runs/signoff.csv`. The worst setup and
+  hold slacks are the release's (+42.9 and +2.9 ps); the worst clk_q path into `st_irq` has
+  +105.0 ps at SS against +106.7 ps at release 1.0 (`make eco1-timing`).
+- The project's own checks passed 8 of 8 on the ECO database and the patched copy (`make
+  eco1-own-all`: clock insertion and skew with the inter-domain skew report, scan shift through
+  all 16 chains with clk_q at 514 flops each, SLVT share 1.9% and utilization 53.8%, four-state
+  and divider-phase simulations, scan-enable tree, hand-off models), and their 9 damaged-input
+  cases failed as they should; `make eco1-floorplan-all` passed, its damaged twin failing as it
+  should. The integration notes give release 1.1's chain table (8,409 flops).
+- Open: release 1.1's run from a clean checkout, to end SIGNOFF PASS with `--release` for both
+  configurations, has not been made. A fresh clone of commit 39b92a2 with an empty build folder
+  is building the base layout on this machine (its stages are those of release 1.0), to be
+  followed by the ECO and both sign-offs (runs/eco1.rst).
 - The release 1.0 configuration is unchanged. In this checkout's build every stage of `make
   final` reported its inputs unchanged, and `6_final.odb` has the MD5 of run release-1.0's
-  (ecb3a7f9bd454ff32baaa55ef83cefcb); a clean rebuild on this commit has not been made.
+  (ecb3a7f9bd454ff32baaa55ef83cefcb).
 
 ## Release 1.0
 
