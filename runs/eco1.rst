@@ -390,3 +390,7 @@ Open
 
 - Release 1.1's run from a clean checkout with ``--release`` for both configurations
   (runs/release-1.1.rst when it has been made).
+- The ECO scripts read wires in four places with the same code (the path iterator and the
+  patches' offsets in ``eco1_route.py``, ``eco1_route_check.py``, ``eco1_copy_wires.py`` and
+  ``eco1_corner_fix.py``); one shared module would serve all four. It was left as it is so that
+  the clean-checkout run builds the ECO with the stages of run eco1-record2.
