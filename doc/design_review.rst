@@ -224,7 +224,8 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        scan check of the project's own checks traced 16 of 16 chains of its netlist, clk_q at
        514, 514 and 514 flops with a spread of 0, and shifted a pattern through each; the
        floorplan check on that database balanced the clk_q chains; the chain table of the
-       integration notes gives release 1.1's chains. Not yet run: a clean-checkout run
+       integration notes gives release 1.1's chains; run release-1.1 (runs/release-1.1.rst)
+       repeated the scan check and the floorplan check from a clean clone
    * - E2
      - The worst clk_q setup path of release 1.0 (+106.7 ps at SS) is launched on clk_ln by
        ``rst_h``, the divided domains' reset, and reaches ``st_irq`` through a BUFx2 driving

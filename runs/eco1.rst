@@ -388,8 +388,9 @@ enable registers and their load logic at the bottom right.
 Open
 ====
 
-- Release 1.1's run from a clean checkout with ``--release`` for both configurations
-  (runs/release-1.1.rst when it has been made).
+Run release-1.1 (runs/release-1.1.rst) built the ECO again from a clean clone at commit
+c2a6f6a and signed off both configurations with ``--release``.
+
 - The ECO scripts read wires in four places with the same code (the path iterator and the
   patches' offsets in ``eco1_route.py``, ``eco1_route_check.py``, ``eco1_copy_wires.py`` and
   ``eco1_corner_fix.py``); one shared module would serve all four. It was left as it is so that

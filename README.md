@@ -16,59 +16,72 @@ sit on the north and south edges west of centre, the deskew buffers in a column 
 on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with the link
 pins beside them. `runs/signoff7_density.png` shows the cell density of the same layout.
 
-## Release 1.1 (change 1), not yet released
+## Release 1.1 (change 1)
 
-Release 1.1 is release 1.0 with change 1, the lane lock-loss interrupt: bit 5 of the interrupt
-enables in vendor data byte 2, reserved at release 1.0, enables an interrupt when a lane's block
-lock falls (interface description, status section). No port, pin, clock, mode or memory changes.
+Release 1.1 is commit c2a6f6a: release 1.0 with change 1, the lane lock-loss interrupt. Bit 5
+of the interrupt enables in vendor data byte 2, reserved at release 1.0, enables an interrupt
+when a lane's block lock falls (interface description, status section). No port, pin, clock,
+mode or memory changes, and the abstract LEF is release 1.0's.
+
 The frozen design is release 1.0: `rtl/`, `tb/` and `constraints/` are as at 07a5aa1, and so are
-the flow's scripts, so that `make final` rebuilds the release's final database exactly. The change is
-an ECO on that database: the patches in `eco/` are applied to a copy of the RTL, model, bench
-and cases, the copy is synthesized with the release's synthesis script, and `eco/eco1_list.py`
-derives the 22 new cells from that synthesis, which the stages of `eco/eco.mk` add to the
-release's final database, moving and removing no release cell (runs/eco1.rst). Its
-sign-off configuration is `signoff/cheonan_css_eco1.toml` (level `cheonan_css_eco1`), which
-includes the same locked limits and freezes the release's ports, pins, pin order, outline and
-placement.
+the flow's scripts, so that `make final` rebuilds the release's final database exactly. The
+change is an ECO on that database: the patches in `eco/` are applied to a copy of the RTL,
+model, bench and cases, the copy is synthesized with the release's synthesis script, and
+`eco/eco1_list.py` derives the 22 new cells (6 scan registers, 16 gates) from that synthesis,
+which the stages of `eco/eco.mk` add to the release's final database, moving and removing no
+release cell, two registers into each clk_q chain. The 51 changed nets and 16 release nets
+whose M2 wires lay over the new scan flops' sites are routed alone, every other net held, and
+`eco/eco1_corner_fix.py` mends the 13 corner-to-corner spacing markers that the router left
+against the held wires with patches of 4 to 12 nm (runs/eco1.rst). Its sign-off configuration
+is `signoff/cheonan_css_eco1.toml` (level `cheonan_css_eco1`), which includes the same locked
+limits and freezes the release's ports, pins, pin order, outline and placement.
 
-Status at this commit, from the ECO built in this checkout's build folder (not a clean
-checkout), run eco1-record2 (runs/eco1.rst):
+Run release-1.1 (runs/release-1.1.rst) built it from a fresh clone on this machine in two parts:
+the base layout at commit 39b92a2, whose base stages are those of c2a6f6a, then at c2a6f6a
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`, in which every base stage reported its
+inputs unchanged. The clone's base databases have the MD5 sums of release 1.0's (`6_final.odb`
+ecb3a7f9bd454ff32baaa55ef83cefcb, `6_final.def` b5be68db3daedabc07ef6abee852bf97). Results of
+run release-1.1:
 
-- Done: the interface description and the reference model give the new event, and the patched
-  bench's `lockirq` run checks `st_irq` in every `st_clk` cycle against the model (the test plan
-  lists the cases). `make eco1` adds the ECO list's 22 cells (6 scan registers, 16 gates) to
-  the release's final database: no release cell moved, two registers in each clk_q chain (514
-  flops each, 8,409 in all chains), no hold repair needed. The 51 changed nets and 16 release
-  nets whose M2 wires lay over the new scan flops' sites are routed alone, every other net held
-  as special wiring in a scratch design read from DEF, and copied into the ECO database with
-  their patches. The router keeps the layer's spacing from the held wires but not the
-  corner-to-corner rule, so `eco/eco1_corner_fix.py` then runs the router's checker over the
-  routed nets' area and mends each corner marker on a routed net with a patch of 4 to 12 nm
-  that makes the routed shape run beside the other (13 markers, all mended in one round; the
-  area's markers afterwards equal the release database's).
-- Run eco1-record2, `signoff run signoff/cheonan_css_eco1.toml --record` on that database
-  (stages of commit 933e550): **SIGNOFF PASS**, 31 checks passed, not applicable antenna,
-  levels and record. `frozen` passed (ports, pins, pin order, outline and placement kept;
-  cells_added 22, cells_moved 0, cells_removed 0, 67 nets rerouted), as did `drc`, `routing`
-  (0 violations, 0 shorts, 0 opens), `lvs`, `slack` (36 of 36), `bench` (18 of 18), `gatesim`,
-  `equiv`, `faults` (5 of 5), `mutants` and `rebuilt` (the abstract LEF equals release 1.0's,
-  and the release 1.1 timing models under `handoff/eco1` equal the ones just built). Its
-  figures equal those that run eco1-record wrote to `runs/signoff.csv`. The worst setup and
-  hold slacks are the release's (+42.9 and +2.9 ps); the worst clk_q path into `st_irq` has
-  +105.0 ps at SS against +106.7 ps at release 1.0 (`make eco1-timing`).
-- The project's own checks passed 8 of 8 on the ECO database and the patched copy (`make
-  eco1-own-all`: clock insertion and skew with the inter-domain skew report, scan shift through
-  all 16 chains with clk_q at 514 flops each, SLVT share 1.9% and utilization 53.8%, four-state
-  and divider-phase simulations, scan-enable tree, hand-off models), and their 9 damaged-input
-  cases failed as they should; `make eco1-floorplan-all` passed, its damaged twin failing as it
-  should. The integration notes give release 1.1's chain table (8,409 flops).
-- Open: release 1.1's run from a clean checkout, to end SIGNOFF PASS with `--release` for both
-  configurations, has not been made. A fresh clone of commit 39b92a2 with an empty build folder
-  is building the base layout on this machine (its stages are those of release 1.0), to be
-  followed by the ECO and both sign-offs (runs/eco1.rst).
-- The release 1.0 configuration is unchanged. In this checkout's build every stage of `make
-  final` reported its inputs unchanged, and `6_final.odb` has the MD5 of run release-1.0's
-  (ecb3a7f9bd454ff32baaa55ef83cefcb).
+- `cheonan_css` (release 1.0's configuration, frozen database): **SIGNOFF PASS** with the
+  release bars, 30 passed; not applicable lock, frozen, antenna and levels.
+- `cheonan_css_eco1` (change 1, ECO database): **SIGNOFF PASS** with the release bars, 31
+  passed; not applicable lock, antenna and levels. `frozen` passed: ports, pins, pin order,
+  outline and placement kept; cells_added 22, cells_moved 0, cells_removed 0, 67 nets
+  rerouted. Record 17 of 17, rebuilt 9 of 9 (the LEF equals release 1.0's, the Liberty models
+  equal `handoff/eco1`), faults 5 of 5, bench 18 of 18, gatesim 24 of 24.
+- `lock` stood N/A in the clone, which has no lock folder beside it; in this checkout `signoff
+  run signoff/cheonan_css_eco1.toml --only lock` passed after the run.
+- The project's own checks passed 8 of 8 on each database, each of their 9 damaged-input cases
+  failing as it should, and the floorplan and scan check on the ECO passed with its damaged
+  twin failing.
+
+| figure | limit | release 1.1 | release 1.0 |
+|---|---|---|---|
+| setup slack, func, SS (extracted) | no violation | +42.9 ps | +43.0 ps |
+| hold slack, worst corner | no violation | +2.9 ps | +2.9 ps |
+| worst clk_q path into `st_irq`, SS | within the record's 2% | +105.0 ps | +106.7 ps |
+| new registers' D inputs, hold at FF | no violation | +41.0 ps or more | |
+| clk_q insertion, SS (check-clock) | 420 ps | 401 ps over 1,542 registers | 401 ps over 1,536 |
+| clk_ln to clk_q register pairs, skew at SS (func) | 80 ps | 256 pairs, +52 to +69 ps | 254 pairs, +52 to +69 ps |
+| scan chains (check-scan) | 16, each returns a shifted pattern | 16 of 16, 8,409 flops, clk_q 514 each | 16 of 16, 8,403, clk_q 512 each |
+| hold slack, func, SS | no violation | +5.5 ps | +5.3 ps |
+| cell area / utilization / SLVT | SLVT at most 25% | 10,367 um2 / 53.8% / 1.9% | 10,363 um2 / 53.8% / 1.9% |
+| synthesized cells / placed cells | 100,000 (locked) | 72,051 (patched copy) / 77,920 | 72,123 / 77,898 |
+| detailed route | no violation | 0, 400,016 um, 797,651 vias | 0, 399,655 um, 797,173 vias |
+| bench runs (top level, decoder unit, `lockirq`) | all pass | 18 of 18 | 17 of 17 |
+| bench on the final netlist (gatesim) | all pass | 24 of 24 | 22 of 22 |
+
+The worst-path figures are from `make eco1-timing` on the ECO database of run eco1-record2, which
+has the same DEF and netlist as run release-1.1's (runs/eco1.rst); the others are from run
+release-1.1, which signed off release 1.0's configuration on a base database equal to release
+1.0's (record 17 of 17).
+The other figures of the table below agree for both releases at the precision given there.
+
+To rebuild release 1.1: clone the repository, check out commit c2a6f6a, make `build` an empty
+folder (or a link to one), and run `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`. It
+builds the frozen layout, then the ECO, and signs off both; the time depends on the machine
+(run release-1.1: 3 h 02 min for the base and 1 h 43 min for the rest, here in two parts).
 
 ## Release 1.0
 
@@ -141,10 +154,11 @@ hand-off file.
 
 ## Closed and open
 
-Change 1 (release 1.1) is open: its bench, faults and mutants pass on the patched copy, and its
-ECO database's sign-off (run eco1-record) fails only on corner-to-corner spacing of the ECO's
-routing (its drc and routing checks); no clean-checkout run of release 1.1 has been made (section above,
-runs/eco1.rst).
+Closed at release 1.1: change 1, signed off with the release bars on both configurations in
+run release-1.1 (section above). Open there: the wire reading repeated in four ECO scripts
+(runs/eco1.rst), and the ECO's databases are not byte for byte repeatable from the netlist
+stage on (the same DEF, netlist and SPEF, a few bytes of the `.odb` differing;
+runs/release-1.1.rst).
 
 Closed at release 1.0: every target of the table above, with the sign-off's SIGNOFF PASS under
 the release bars (31 checks passed; frozen, antenna and levels stood N/A: the configuration

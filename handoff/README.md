@@ -24,6 +24,6 @@ The constraints of each mode are `constraints/func.sdc` and `constraints/shift.s
 off. The gate netlists (with and without supply pins), SPEF, DEF and GDS are built files in
 `build/handoff` and are not committed.
 
-The timing models of change 1 (release 1.1, not yet released), written by `make eco1-handoff`
+The timing models of change 1 (release 1.1, commit c2a6f6a), written by `make eco1-handoff`
 from the ECO's final database, are under `handoff/eco1` (see its README); the abstract LEF of
 that database equals the one here.

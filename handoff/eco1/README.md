@@ -8,6 +8,10 @@ in one checkout with the ECO stages as committed with these files. The ECO confi
 (`[[rebuilt]]` in signoff/cheonan_css_eco1.toml) compares each with the one that a run has just
 built.
 
+Run release-1.1 (runs/release-1.1.rst), a clean clone at commit c2a6f6a, built them again and
+its rebuilt check found them equal (9 of 9 with the LEF); that record gives the sizes and
+SHA-256 sums of every built hand-off file of release 1.1.
+
 The views are those of the table in `handoff/README.md`, for release 1.1. The ECO adds cells
 in free sites only and keeps every port, pin and the outline, so the abstract LEF that the
 same target writes must equal release 1.0's `handoff/cheonan_css.lef`, and the rebuilt check
