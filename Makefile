@@ -130,7 +130,6 @@ hold-buffers:
 	@column -t $(WORK_HOME)/hold_buffers.tsv
 
 include flow/handoff.mk
-include eco/eco.mk
 
 # the project's own checks; each tests/*.mk adds its targets to OWN_CHECKS and the
 # demonstrations that they fail on a damaged input to OWN_CHECKS_BAD
@@ -163,12 +162,10 @@ define run_side_by_side
 	echo "$(2): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# The own checks share built models, so they run one after another, beside the sign-off. The
-# release 1.0 configuration is signed off on the frozen database, and change 1's on the ECO's
-# database, each with its own checks.
-.PHONY: signoff own-all own-checks own-checks-bad signoff-run eco1-signoff-run eco1-floorplan-all
-signoff: final handoff eco1 eco1-handoff
-	$(call run_side_by_side,own-all signoff-run eco1-own-all eco1-floorplan-all eco1-signoff-run,signoff)
+# The own checks share built models, so they run one after another, beside the sign-off.
+.PHONY: signoff own-all own-checks own-checks-bad signoff-run
+signoff: final handoff
+	$(call run_side_by_side,own-all signoff-run,signoff)
 
 own-all:
 	$(call run_all,own-checks own-checks-bad,own checks)
@@ -184,15 +181,9 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run signoff/cheonan_css.toml $(SIGNOFF_FLAGS)
 
-eco1-signoff-run:
-	signoff run signoff/cheonan_css_eco1.toml $(SIGNOFF_FLAGS)
-
-eco1-floorplan-all:
-	$(call run_all,eco1-floorplan eco1-floorplan-bad,floorplan and scan check on the ECO)
-
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
-CI_STEPS = ci-signoff ci-eco1 ci-model ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS = ci-signoff ci-model ci-sims ci-flow ci-early ci-floorplan ci-floorplan-bad
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -200,10 +191,6 @@ ci:
 
 ci-signoff:
 	signoff run signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants
-
-# change 1: the patched copy's model and cases, and its bench beside the release's
-ci-eco1: eco1-model
-	signoff run signoff/cheonan_css_eco1.toml --only lock,design,bench
 
 # the reference model's unit tests, and the bench cases compared with what the model writes
 ci-model:

@@ -94,7 +94,8 @@
       "+test=burst",
       "+test=passes",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=lockirq"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,7 @@ LOSS_ERRORS = 4
 DESKEW_WINDOW_WORDS = 64
 MAX_LINK_BYTES = 2048
 RESET_VENDOR = (0, 0x0B, 0, 0x0B, 0)
+LOCK_LOSS_ENABLE = 5
 
 
 @dataclass
@@ -69,6 +70,8 @@ class Result:
     lost: list = field(default_factory=lambda: [0, 0])
     pictures: int = 0
     frames: int = 0
+    enables: list = field(default_factory=list)
+    lock_losses: list = field(default_factory=list)
 
 
 # lane lock and gearbox
@@ -420,6 +423,7 @@ class Parser:
             if picture_start:
                 self.active = None
                 self.vendor_active = self.vendor_pending
+                self.result.enables.append((cycle, self.vendor_active[4]))
                 self.picture += 1
                 self.result.config_errors += 1
             if length:
@@ -434,6 +438,7 @@ class Parser:
         if picture_start:
             self.active = params
             self.vendor_active = self.vendor_pending
+            self.result.enables.append((cycle, self.vendor_active[4]))
             self.picture += 1
             self.result.pictures += 1
             self.line_index = 0
@@ -587,6 +592,8 @@ def receive(words):
     traces = [lane_front_end(lane_bits(words, lane)) for lane in range(LANES)]
     items = deskew(traces)
     result = Result([])
+    result.lock_losses = sorted((time, lane) for lane, trace in enumerate(traces)
+                                for time, kind in trace.events if kind == "lock loss")
     counts = {"corrected": 0, "uncorrectable": 0}
     parser = Parser(result)
     framer = MtpFramer()
@@ -617,3 +624,27 @@ def receive(words):
     result.corrected = counts["corrected"]
     result.uncorrectable = counts["uncorrectable"]
     return result
+
+
+# lock-loss interrupt (from release 1.1)
+
+def enables_at(result, time):
+    # the interrupt enables of the last picture start before time, zero before the first
+    enables = 0
+    for cycle, value in result.enables:
+        if cycle >= time:
+            break
+        enables = value
+    return enables
+
+
+def lock_loss_interrupts(result):
+    # Losses of one lane word share a status cycle and give one interrupt. Each entry is
+    # (time, lanes, raised), with the lanes as a mask.
+    groups = []
+    for time, lane in result.lock_losses:
+        if groups and groups[-1][0] == time:
+            groups[-1][1] |= 1 << lane
+        else:
+            groups.append([time, 1 << lane])
+    return [(time, lanes, bool(enables_at(result, time) >> LOCK_LOSS_ENABLE & 1)) for time, lanes in groups]

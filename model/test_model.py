@@ -5,8 +5,8 @@ import numpy as np
 
 import codes
 import rs
-from frame import BLOCK_BITS, CONTROL_HEADER, DATA_HEADER, FRAME_BLOCKS, HEADER_BITS, MTP_SLOTS
-from receive import lane_front_end, link_words, receive
+from frame import BLOCK_BITS, CONTROL_HEADER, DATA_HEADER, FRAME_BLOCKS, HEADER_BITS, MTP_SLOTS, WORD_BITS
+from receive import Result, lane_front_end, link_words, lock_loss_interrupts, receive
 from transmit import Transmitter
 
 
@@ -237,6 +237,21 @@ class LaneFramingTest(unittest.TestCase):
         trace = lane_front_end(self._blocks(headers))
         self.assertEqual([lane_frame.start_bit // BLOCK_BITS for lane_frame in trace.frames], [30])
         self.assertEqual([text for _, text in trace.events], ["control block out of place"])
+
+
+class LockInterruptTest(unittest.TestCase):
+    def test_enables_of_the_picture_before(self):
+        # bit 5 takes effect at a picture start, and losses in one lane word share a pulse
+        result = Result([], enables=[(100, 0x20), (400, 0x1F)],
+                        lock_losses=[(50, 0), (150, 1), (150, 2), (300, 3), (500, 0)])
+        self.assertEqual(lock_loss_interrupts(result),
+                         [(50, 0b0001, False), (150, 0b0110, True), (300, 0b1000, True), (500, 0b0001, False)])
+
+    def test_loss_of_a_lane(self):
+        frame = [CONTROL_HEADER] + [DATA_HEADER] * (FRAME_BLOCKS - 1)
+        headers = frame + frame[:10] + [0b0000, 0b1111, 0b0101, 0b1010] + frame[14:]
+        trace = lane_front_end(LaneFramingTest._blocks(headers))
+        self.assertEqual(trace.events, [((FRAME_BLOCKS + 13) * BLOCK_BITS // WORD_BITS, "lock loss")])
 
 
 if __name__ == "__main__":

@@ -146,6 +146,33 @@ name = "short_chunk_skip"
 patch = "tests/cases/fault_short_skip/parser_packets.patch"
 fails = "bench"
 
+# faults of the lane lock-loss interrupt in the status unit
+
+[[fault]]
+name = "lock_loss_on_rise"
+patch = "tests/cases/fault_lock_rising/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "lock_loss_ungated"
+patch = "tests/cases/fault_lock_ungated/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "lock_loss_on_bit4"
+patch = "tests/cases/fault_lock_bit4/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "lock_loss_late"
+patch = "tests/cases/fault_lock_late/status.patch"
+fails = "bench"
+
+[[fault]]
+name = "lock_loss_stretched"
+patch = "tests/cases/fault_lock_stretched/status.patch"
+fails = "bench"
+
 # Hand-off views committed from run signoff7 (handoff/README.md), compared with those that
 # make handoff has just built
 [[rebuilt]]
