@@ -952,3 +952,96 @@ then leave behind ``st_clk``, and hold repair in functional mode keeps them ther
      - at most 80 ps
    * - skew between the sinks of each crossing among clk_ln, clk_h and clk_q
      - at most 80 ps
+
+Release 2.0
+===========
+
+Release 2.0 is a new base layout of the release 1.1 design. Change 1 (the lane lock-loss
+interrupt) is part of the RTL and the testbench, and ports, pins, pin order, outline, floorplan,
+constraints and clock plan are those of release 1.0, whose abstract the release keeps. Three
+things change in the layout: spare cells are designed in, the scan chains follow the clock tree,
+and hold has a margin for flat chip timing.
+
+Spare cells
+-----------
+
+Spare groups stand on a staggered grid over the standard-cell area, in rows 16 um apart with
+groups 32 um apart along a row and every other row shifted by 16 um. The 16 um Manhattan
+diamonds around the sites then cover the plane and leave 4 um for legalization. A site under a
+macro, a halo or a channel-mouth blockage moves its group to the nearest free place, and a site
+more than half off the core is dropped.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - NAND2, NOR2, inverter
+     - 2 each
+   * - AOI22, OAI22, XOR2
+     - 1 each
+   * - BUFx4
+     - 1
+   * - BUFx2 (the hold repair's buffer)
+     - 2
+   * - SDFHx1 (the design's register cell)
+     - 2
+   * - tie-low cell, which holds every input of the group
+     - 1
+
+The groups are placed after global placement, legalized with the logic and then fixed. Every
+output is open. The spares join no clock tree, scan chain or repair. A check after they are
+fixed adds a group wherever a point of the standard-cell area lies more than 20 um (Manhattan)
+from a spare of any kind, and the same check runs on the final database. A later metal-only
+change uses these cells.
+
+Scan order
+----------
+
+The 16 chains keep their ports, their clocks and their balanced lengths. After the tree is built
+and before hold repair they are ordered again: within a chain's clock, the flops are grouped by
+the leaf buffer that clocks them, each group is walked by placement, and the groups follow one
+another along the leaves. A hop then crosses leaves only between groups, and where the wire
+allows it runs from a later-clocked leaf to an earlier one, which needs no hold buffer, since
+shift has a 10 ns period. Each chain starts on its clock's earliest leaf near its ``scan_in`` pin,
+and no chain ends on a synchronizer's first stage.
+
+Hold margin
+-----------
+
+Hold inside a block reads 4 to 6 ps worse in flat chip timing than in the block alone, so after
+extraction the worst hold slack must be at least +6 ps in both modes at SS, TT and FF. The flow
+keeps its repair margins, and a stage on the routed database repairs the endpoints below +6 ps
+with extracted parasitics, one corner at a time. It routes its nets with every other net held,
+clock nets included, since the incremental router otherwise moves neighbouring wires and clock
+trunks. After each round all three corners are extracted again and both modes timed at every
+corner, and the stage repeats on what is still short, for at most three rounds.
+
+.. list-table:: Release 2.0 budgets
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Release 1.0 / 1.1
+   * - worst hold slack, extracted, func and shift, SS/TT/FF
+     - at least +6 ps
+     - +2.9 ps / +2.9 ps
+   * - worst setup slack, func, SS
+     - at least +30 ps
+     - +43.0 ps / +42.9 ps
+   * - power at the workload, spares included
+     - at most 70.94 mW
+     - 70.94 mW (release 1.1)
+   * - cell area
+     - release 1.1's 10,366.6 um2 plus the spares
+     - 10,362.9 / 10,366.6 um2
+   * - hold buffers on hops inside chains
+     - at most 300
+     - 1,933 (release 1.0)
+   * - hold buffers in all, the post-route stage included
+     - at most 4,000
+     - 5,218 (release 1.0)
+
+The crossing class of hold buffers between clk_ln and the divided clocks and the SRAM input
+class follow from the insertion limits and the macros' 50 ps hold time, and are left as the tree
+gives them.

@@ -146,6 +146,21 @@ name = "short_chunk_skip"
 patch = "tests/cases/fault_short_skip/parser_packets.patch"
 fails = "bench"
 
+# Release 2.0 budgets (design plan, release 2.0 section): hold margin after
+# extraction for flat chip timing, setup at SS, power at the workload no higher than release
+# 1.1's with the spares' leakage, cell area release 1.1's 10,366.6 um2 plus the spares' own
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "power_mw"
+max = 70.94
+
 # faults of the lane lock-loss interrupt in the status unit
 
 [[fault]]
