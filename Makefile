@@ -13,7 +13,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* $(LVT_LOGIC) *_ASAP7_75t_SL
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan gplace place timing tree cts route eco final ci clean hold-buffers
+.PHONY: synth floorplan gplace place timing tree cts groute route eco final ci clean hold-buffers
 
 # A stage runs again only when the content of its inputs or of the stage before it changed.
 # ORFS's own targets go by file dates, so its unconditional steps are called.
@@ -32,7 +32,8 @@ GPLACE_INPUTS = flow/scan_stitch.tcl flow/scan_en_tree.tcl
 PLACE_INPUTS = flow/supplies.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc
 REPAIR_INPUTS = flow/cts_repair.tcl constraints/shift.sdc
-ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
+GROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
+ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/final_layers.tcl
 
 synth:
@@ -84,9 +85,10 @@ tree: place
 cts: tree
 	$(call stage,cts,tree,$(REPAIR_INPUTS),$(REPAIR_STEPS))
 
-# global route, repair at global-route parasitics one corner a session, detailed route
+# global route and its repair at global-route parasitics, one corner a session (groute), then
+# detailed route (route), so that a change can be judged at global route
 GRT_REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl
-ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
+GROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
 	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt REPAIR_TO=5_1_grt_setup RUN_LOG_NAME_STEM=5_1_grt_setup && \
 	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_setup REPAIR_TO=5_1_grt_hold RUN_LOG_NAME_STEM=5_1_grt_hold && \
 	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_FROM=5_1_grt_hold REPAIR_TO=5_1_grt_hold_slow RUN_LOG_NAME_STEM=5_1_grt_hold_slow && \
@@ -94,11 +96,14 @@ ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt && \
 	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_hold_typical REPAIR_TO=5_1_grt_shift_slow RUN_LOG_NAME_STEM=5_1_grt_shift_slow && \
 	$(GRT_REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_MODE=shift REPAIR_FROM=5_1_grt_shift_slow REPAIR_TO=5_1_grt_shift_fast RUN_LOG_NAME_STEM=5_1_grt_shift_fast && \
 	rm -f $(RESULTS)/5_1_grt.odb && \
-	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt_shift_fast REPAIR_TO=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_setup2 && \
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(GRT_REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=5_1_grt_shift_fast REPAIR_TO=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_setup2
+ROUTE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),$(ROUTE_STEPS))
+groute: cts
+	$(call stage,groute,cts,$(GROUTE_INPUTS),$(GROUTE_STEPS))
+
+route: groute
+	$(call stage,route,groute,$(ROUTE_INPUTS),$(ROUTE_STEPS))
 
 # cells that a script placed take their row's orientation, and their nets are routed again
 ECO_INPUTS = flow/eco_orient.tcl
