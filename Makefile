@@ -28,8 +28,8 @@ endef
 
 SYNTH_INPUTS = design.json $(DESIGN_FILES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
-GPLACE_INPUTS = flow/scan_stitch.tcl flow/scan_en_tree.tcl
-PLACE_INPUTS = flow/supplies.tcl
+GPLACE_INPUTS = flow/scan_stitch.tcl flow/scan_en_tree.tcl flow/spares.tcl flow/spares_common.tcl
+PLACE_INPUTS = flow/supplies.tcl flow/spares_fix.tcl flow/spares_common.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc
 REPAIR_INPUTS = flow/cts_repair.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc

@@ -8,9 +8,9 @@ HANDOFF_VIEWS = func_slow func_typical func_fast shift_slow
 HANDOFF_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 
-.PHONY: handoff handoff-abstract handoff-models handoff-files
+.PHONY: handoff handoff-abstract handoff-models handoff-files handoff-spares
 
-handoff: handoff-abstract handoff-models handoff-files
+handoff: handoff-abstract handoff-models handoff-files handoff-spares
 	@ls -l $(HANDOFF_DIR)
 
 handoff-abstract:
@@ -48,3 +48,11 @@ handoff-files:
 	ln -f $(HANDOFF_DIR)/cheonan_css_ss.spef $(HANDOFF_DIR)/cheonan_css_ff.spef
 	cp constraints/func.sdc $(HANDOFF_DIR)/cheonan_css_func.sdc
 	cp constraints/shift.sdc $(HANDOFF_DIR)/cheonan_css_shift.sdc
+
+# the spares' names, cells, positions and tie nets, for a metal-only change
+handoff-spares:
+	@test -f $(RESULTS)/$(HANDOFF_STAGE).odb || { echo "handoff: no $(RESULTS)/$(HANDOFF_STAGE).odb"; false; }
+	@mkdir -p $(HANDOFF_LOGS)
+	SPARES_ODB=$(RESULTS)/$(HANDOFF_STAGE).odb SPARES_OUT=$(HANDOFF_DIR)/cheonan_css_spares.txt \
+	  openroad -no_splash -exit flow/handoff_spares.tcl > $(HANDOFF_LOGS)/spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/spares.log; false; }

@@ -120,3 +120,6 @@ set_case_analysis 0 [get_ports test_mode]
 global_connect
 
 source [file join [file dirname [info script]] scan_en_tree.tcl]
+
+# spares go in once the chains stand, so that stitching never sees them
+source [file join [file dirname [info script]] spares.tcl]

@@ -282,8 +282,32 @@ dict for {clock counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   check {$spread <= 1} "chains of $clock are balanced ($counts)"
 }
+# a spare flop is one named as a spare whose every input hangs on a tie cell
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
 set unchained 0
 set wrongly_scanned 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -292,6 +316,8 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master]} {
     if {$excluded} {
       incr wrongly_scanned
+    } elseif {[tied_spare $inst]} {
+      incr spares
     } elseif {![dict exists $chained $inst]} {
       incr unchained
     }
@@ -299,7 +325,7 @@ foreach inst [$block getInsts] {
     incr unchained
   }
 }
-check {$unchained == 0} "$unchained functional flops outside the chains"
+check {$unchained == 0} "$unchained functional flops outside the chains ($spares tied spare flops left out)"
 check {$wrongly_scanned == 0} "$wrongly_scanned synchronizer or divider flops made scan flops"
 
 if {$failures > 0} {

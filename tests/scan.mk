@@ -49,7 +49,7 @@ endef
 define scan_shift
 $(call scan_trace,$(1),$(2)); \
 status=$$?; \
-grep -E '^(damaged|chain|balance|pass|FAIL|scan trace)' $(1)/trace.log; \
+grep -E '^(damaged|chain|balance|unchained|pass|FAIL|scan trace)' $(1)/trace.log; \
 test $$status -eq 0 || { tail -5 $(1)/trace.log; exit 1; }; \
 iverilog -g2012 -s scan_shift_tb -o $(1)/shift.vvp $(SCAN_WORK)/cells.v $(SCAN_WORK)/macros.v \
   tests/scan_shift/icg_cells.v $(3) tests/scan_shift/scan_shift_tb.sv && \

@@ -67,6 +67,7 @@ if {[info exists ::env(SCAN_CASE)] && $::env(SCAN_CASE) ne ""} {
 }
 
 set chains [open $::env(SCAN_CHAINS) w]
+set chained [dict create]
 set traced 0
 set lengths [dict create]
 set ports 0
@@ -105,6 +106,7 @@ for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
       break
     }
     dict set visited $next 1
+    dict set chained $next 1
     incr members
     incr inversions
     lappend clocks [expr {[dict exists $domain $next] ? [dict get $domain $next] : "unclocked"}]
@@ -128,6 +130,45 @@ for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
   puts [format "chain %2d  %-9s %5d flops %5d inversions  %s" $i $clock $members $inversions $note]
 }
 close $chains
+
+# Scan flops on no chain; a spare flop, named as a spare with every input on a tie cell,
+# belongs on none.
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+set unchained 0
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $chained $inst]} continue
+  if {[tied_spare $inst]} {
+    incr spares
+  } else {
+    incr unchained
+  }
+}
+puts "unchained $unchained scan flops on no chain, $spares tied spare flops left out"
+if {$unchained > 0} {
+  puts "FAIL  $unchained scan flops on no chain"
+}
 
 dict for {clock counts} $lengths {
   set shortest [tcl::mathfunc::min {*}$counts]
