@@ -14,7 +14,7 @@ set start_y [expr {$bottom + 6.0}]
 
 # share of a site's diamond that lies in the core, on a 0.5 um lattice
 proc diamond_in_core {x y} {
-  global left bottom right top
+  lassign [spare_core] left bottom right top
   set inside 0
   set total 0
   for {set i -32} {$i <= 32} {incr i} {

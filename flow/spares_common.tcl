@@ -1,3 +1,6 @@
+# The flow sources this file inside a procedure, so the settings are declared global.
+global spare_group spare_tie spare_kinds spare_reach spare_step
+
 # group contents as kind, cell, count
 set spare_group {
   flop  SDFHx1_ASAP7_75t_L  2
