@@ -58,6 +58,14 @@ check {[llength $moved] == 0} "[llength $moved] spares moved or changed since th
 check {[llength $loose] == 0} "[llength $loose] spares no longer fixed [some $loose]"
 check {[llength $unlisted] == 0} "[llength $unlisted] spares not in the list [some $unlisted]"
 
+# count and area from the cell sizes
+set area 0.0
+foreach inst [spare_instances] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "spares: %d cells, %.2f um2" [llength [spare_instances]] $area]
+
 # group contents
 set contents [dict create]
 foreach inst [spare_instances] {
