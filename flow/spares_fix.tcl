@@ -40,7 +40,7 @@ for {set round 1} {1} {incr round} {
   }
   detailed_placement
   fix_spares
-  puts "spares: placement violations [check_placement -verbose]"
+  check_placement -verbose
 }
 
 # the fixed positions, which the spare check compares with later databases
