@@ -13,7 +13,7 @@ Placement
 The grid gave 48 groups (720 cells); 24 of its sites moved off a macro, a halo or a channel-mouth
 blockage, and 54 sites fell more than half off the core. After detailed placement the
 coverage step found points up to 34.9 um from a spare, all along the core's west and east edges,
-at its corners, in the channel mouths beside the deskew buffers and at three macro corners. It
+at its corners, in the channel mouths beside the deskew buffers and at two macro corners. It
 added 14 groups in one round, and the second round found every point in reach.
 
 ::
