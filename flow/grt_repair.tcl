@@ -22,6 +22,12 @@ source $repair_sdc
 if {$repair_mode eq "shift"} {
   set_input_delay {*}[at_mean_arrival test_clk] -min -60 $tester_inputs
 }
+# Setup at SS is repaired to +30 ps at global-route parasitics, the release 2.0 budget. Without
+# a margin, the first global-route estimate of the release 2.0 netlist left 61 endpoints under
+# +30 ps.
+if {$::env(REPAIR_CHECK) eq "setup"} {
+  set ::env(SETUP_SLACK_MARGIN) 30
+}
 puts "repair $::env(REPAIR_CHECK) in $repair_mode mode"
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -113,6 +113,13 @@ says = "FAIL  SLVT share"
 needs = ["build/flow/results/asap7/cheonan_css/base/6_final.odb"]
 
 [[fault]]
+name = "spare_group_removed"
+build = "PLANT_DB=build/flow/results/asap7/cheonan_css/base/6_final.odb PLANT_CASE=tests/cases/spares_bad/damage.tcl PLANT_OUT=build/planted.odb openroad -exit -no_init -no_splash tests/plant_case.tcl && mv build/planted.odb build/flow/results/asap7/cheonan_css/base/6_final.odb"
+command = "make check-spares"
+says = "FAIL  15 spares missing"
+needs = ["build/flow/results/asap7/cheonan_css/base/6_final.odb"]
+
+[[fault]]
 name = "scan_chains_damaged"
 build = "make check-scan-bad && mv build/checks/scan/bad/damaged.v build/flow/results/asap7/cheonan_css/base/6_final.v"
 command = "make check-scan"
@@ -160,6 +167,11 @@ min = 0.030
 [[goal]]
 figure = "power_mw"
 max = 70.94
+
+# 10,366.6 + 118.42 (62 spare groups of 1.91 um2, run spares-trial)
+[[goal]]
+figure = "cell_area_um2"
+max = 10485.0
 
 # faults of the lane lock-loss interrupt in the status unit
 
