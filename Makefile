@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.
 GPLACE_INPUTS = flow/scan_stitch.tcl flow/scan_en_tree.tcl
 PLACE_INPUTS = flow/supplies.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc
-REPAIR_INPUTS = flow/cts_repair.tcl constraints/shift.sdc
+REPAIR_INPUTS = flow/scan_order.tcl flow/cts_repair.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
 FINAL_INPUTS = flow/final_layers.tcl
 
@@ -68,8 +68,11 @@ TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
 TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
-REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
-	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_shift REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
+# the scan chains are ordered along the tree's leaves before any repair
+REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb $(RESULTS)/4_1_cts_scan.odb && \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=4_1_cts_scan run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl && \
+	test -f $(RESULTS)/4_1_cts_scan.odb && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_scan REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_hold_slow RUN_LOG_NAME_STEM=4_3_cts_hold_slow && \
 	$(REPAIR) $(TYPICAL) CORNERS=typical REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold_slow REPAIR_TO=4_3_cts_hold_typical RUN_LOG_NAME_STEM=4_3_cts_hold_typical && \
