@@ -115,21 +115,31 @@ final: eco
 # pictures and worst paths of a final database
 include flow/final_reports.mk
 
-# hold buffers of each repair session by endpoint class (session, its input, corner, mode)
+# Hold buffers of each repair session by endpoint class, one entry a session as
+# database:its input:corner:mode. The post-route hold stage reads 5_4_eco and writes 5_route;
+# a session whose databases are absent is left out with a note.
 HOLD_SESSIONS = 4_3_cts_hold:4_2_cts_setup:fast:func 4_3_cts_hold_slow:4_3_cts_hold:slow:func \
 	4_3_cts_hold_typical:4_3_cts_hold_slow:typical:func 4_3_cts_shift_slow:4_3_cts_hold_typical:slow:shift \
 	4_3_cts_shift_fast:4_3_cts_shift_slow:fast:shift 5_1_grt_hold:5_1_grt_setup:fast:func \
 	5_1_grt_hold_slow:5_1_grt_hold:slow:func 5_1_grt_hold_typical:5_1_grt_hold_slow:typical:func \
-	5_1_grt_shift_slow:5_1_grt_hold_typical:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift
+	5_1_grt_shift_slow:5_1_grt_hold_typical:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift \
+	5_route:5_4_eco:fast:func
 hold-buffers:
-	@printf 'session\tmode\tcorner\tbuffers\tmacro_input\tcrossing\tlink_output\tscan_hop\tother\n' > $(WORK_HOME)/hold_buffers.tsv
+	@printf 'session\tmode\tcorner\tbuffers\tmacro_input\tcrossing\tlink_output\tchain_hop\tscan_port\tother\n' \
+	  > $(WORK_HOME)/hold_buffers.tsv
 	@for entry in $(HOLD_SESSIONS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
-	  test -f $(RESULTS)/$$1.odb || continue; \
+	  if ! test -f $(RESULTS)/$$1.odb || ! test -f $(RESULTS)/$$2.odb; then \
+	    echo "hold buffers: $$1 left out, no $$1.odb or $$2.odb"; continue; \
+	  fi; \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TYPICAL) CORNERS=$$3 REPAIR_MODE=$$4 HOLD_SESSION=$$1 HOLD_BEFORE=$$2 \
 	    HOLD_TABLE=$(WORK_HOME)/hold_buffers.tsv RUN_LOG_NAME_STEM=hold_$$1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl > /dev/null || exit 1; \
+	  grep -q "^$$1	" $(WORK_HOME)/hold_buffers.tsv || { echo "hold buffers: $$1 gave no row"; exit 1; }; \
 	done
+	@awk -F '\t' 'NR > 1 { for (i = 4; i <= NF; i++) sum[i] += $$i; n = NF } \
+	  END { printf "all\t-\t-"; for (i = 4; i <= n; i++) printf "\t%d", sum[i]; printf "\n" }' \
+	  $(WORK_HOME)/hold_buffers.tsv >> $(WORK_HOME)/hold_buffers.tsv
 	@column -t $(WORK_HOME)/hold_buffers.tsv
 
 include flow/handoff.mk

@@ -8,7 +8,9 @@ load_design $session.odb no_constraints.sdc
 set ::clock_tree_built 1
 source [file join [file dirname $::env(PROJECT_SDC_FILE)] $mode.sdc]
 set_propagated_clock [all_clocks]
-if {[string match 5_* $session]} {
+# A routed database keeps no global route, and the placement estimate serves to rank the
+# endpoints of a buffer.
+if {[string match 5_1_* $session]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -70,6 +72,23 @@ proc hold_slack {kind object} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e30 : $slack}]
 }
 
+# A scan input is on a hop inside a chain when a flop drives it through buffers and inverters
+# alone, and on a scan port when scan_in does.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return scan_port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return chain_hop
+}
+
 # clock pairs of the other class are counted apart
 set pairs [dict create]
 proc endpoint_class {kind object} {
@@ -79,7 +98,7 @@ proc endpoint_class {kind object} {
       return link_output
     }
     if {[string match scan_out* $object]} {
-      return scan_hop
+      return scan_port
     }
     dict incr pairs "port $object"
     return other
@@ -90,7 +109,7 @@ proc endpoint_class {kind object} {
   }
   set pin [[$object getMTerm] getName]
   if {$pin eq "SI"} {
-    return scan_hop
+    return [scan_source $object]
   }
   set path [find_timing_paths -to [get_pins [$inst getName]/$pin] -path_delay min]
   if {![llength $path]} {
@@ -106,7 +125,7 @@ proc endpoint_class {kind object} {
   return other
 }
 
-set order {macro_input crossing link_output scan_hop other}
+set order {macro_input crossing link_output chain_hop scan_port other}
 set counts [dict create]
 foreach class $order {
   dict set counts $class 0
