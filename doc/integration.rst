@@ -338,7 +338,10 @@ Scan chains
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Scan flops replace plain flops after
 the floorplan, and the chains are stitched by location after global placement, each within one
-clock domain and balanced in length within it. The divider and the synchronizers are on no
+clock domain and balanced in length within it. Once the clock tree is built, and before hold
+repair, each clock's chains are ordered again along its tree at the same lengths: the flops of
+one leaf follow one another, and the leaves follow the tree, so that a hop between leaves has
+little hold skew (run scanorder2). The divider and the synchronizers are on no
 chain. Every hop joins one flop's QN to the next flop's SI, so a chain of odd length returns its
 pattern inverted. The lengths were read from the final netlist of run signoff7 by the project's
 scan shift simulation, which passed on all 16 chains.
@@ -631,10 +634,14 @@ counted once, at the endpoint of least hold slack in its fanout (``make hold-buf
      - Endpoint
      - Buffers
      - Cause
-   * - scan hop
-     - a scan input (SI) or ``scan_out``
-     - 2,101
+   * - chain hop
+     - a scan input (SI) whose data comes from a flop
+     - 1,880
      - The chain order joins flops on different leaves of one tree, and a hop has no logic.
+   * - scan port
+     - a scan input whose data comes from ``scan_in``, or ``scan_out``
+     - 221
+     - The tester inputs' repair margin in shift mode, and the first flops in functional mode.
    * - crossing
      - a clk_h or clk_q register on a path from clk_ln
      - 1,387

@@ -95,8 +95,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     members $members]
 }
 
-# The leaf of a flop is the cell that drives its clock net. A flop whose clock net has no
-# clock driver (a spare, tied low) is never stitched.
+# The leaf of a flop is the cell that drives its clock net. Only the flops already on the
+# chains are ordered, so a spare flop, whose clock is tied low, is never stitched.
 proc clock_input {inst} {
   foreach term [$inst getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
@@ -166,10 +166,10 @@ proc hop_skew {from to} {
     - 0.95 * ([dict get $leaf_arrival $from] - $common)}]
 }
 
-# A hop between leaves costs its wire and, for the skew beyond 2 ps, 4 um a ps. On release
+# A hop between leaves costs its wire and 4 um for each ps of skew beyond 2 ps. On release
 # 1.0's chains the hold slack of such a hop at the fast corner fell by 0.9 ps for each ps of
-# this skew and rose by 0.7 ps for each um of wire, with hops of 5 ps and more short of the
-# repair's 10 ps margin.
+# this skew and rose by 0.7 ps for each um of wire, and a quarter of the hops from 5 ps of
+# skew, most of them from 10 ps, fell short of the repair's 10 ps margin.
 proc hop_cost {from to} {
   global leaf_centre dbu
   lassign [dict get $leaf_centre $from] x0 y0

@@ -234,7 +234,7 @@ damaged database that it must reject.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
-| `make tree`, `cts` | clock tree built and balanced at SS, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS; each functional session repairs slew and capacitance first with a 5% margin |
+| `make tree`, `cts` | clock tree built and balanced at SS, scan chains ordered along its leaves, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS; each functional session repairs slew and capacitance first with a 5% margin |
 | `make route` | global route, the same repair sessions at global-route parasitics, detailed route |
 | `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
@@ -245,7 +245,7 @@ damaged database that it must reject.
 | `make eco1-model` | the patched model's unit tests and its cases compared with what it writes |
 | `make handoff` | abstract LEF, Liberty models (func SS, TT, FF and shift SS, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
 | `make pictures`, `worst-paths` | pictures of the final layout (macros, cell density) and the worst setup and hold path of each clock |
-| `make hold-buffers` | hold buffers of each repair session by endpoint class |
+| `make hold-buffers` | hold buffers of each repair session by endpoint class, hops inside chains and scan ports apart, with a total |
 | `make own-checks`, `own-checks-bad` | the own checks alone, on the final layout |
 | `make timing` | worst setup slack per clock of the placed design, into `runs/` |
 | `make bumps` | the bump sites of the sign-off configuration's `[power]` sources |
