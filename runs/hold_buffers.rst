@@ -422,3 +422,32 @@ Run release-1.0
 
 ``make hold-buffers`` on the build of run release-1.0 gave the table of run signoff7 above, row
 for row: 5,218 buffers. The two runs' databases are the same files.
+
+Chain hops and scan ports
+-------------------------
+
+The report now splits the scan class by where a scan input's data comes from: ``chain_hop``
+when a flop drives it through buffers and inverters alone, ``scan_port`` when ``scan_in`` does,
+and ``scan_out`` with the latter. It lists the post-route hold stage as ``5_route`` read against
+``5_4_eco``, leaves out a session whose databases are absent with a note, and closes the table
+with the totals. ``make hold-buffers`` on the databases of run release-1.0:
+
+.. code-block:: text
+
+   session               mode   corner   buffers  macro_input  crossing  link_output  chain_hop  scan_port  other
+   4_3_cts_hold          func   fast     4509     986          1387      0            1809       53         274
+   4_3_cts_hold_slow     func   slow     46       0            0         0            0          0          46
+   4_3_cts_hold_typical  func   typical  0        0            0         0            0          0          0
+   4_3_cts_shift_slow    shift  slow     66       0            0         0            0          16         50
+   4_3_cts_shift_fast    shift  fast     500      1            0         0            0          151        348
+   5_1_grt_hold          func   fast     96       23           0         0            71         0          2
+   5_1_grt_hold_slow     func   slow     0        0            0         0            0          0          0
+   5_1_grt_hold_typical  func   typical  0        0            0         0            0          0          0
+   5_1_grt_shift_slow    shift  slow     0        0            0         0            0          0          0
+   5_1_grt_shift_fast    shift  fast     1        0            0         0            0          1          0
+   all                   -      -        5218     1010         1387      0            1880       221        720
+
+The old class's 2,101 buffers are 1,880 on hops inside chains and 221 on scan ports. Split by
+the sessions' mode instead, as before, the functional sessions held 1,933 and the shift
+sessions 168; the difference is the 53 buffers that the functional FF session put ahead of the
+first flop of a chain. Run scanorder2 orders the chains along the tree.
