@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.
 GPLACE_INPUTS = flow/scan_stitch.tcl flow/scan_en_tree.tcl flow/spares.tcl flow/spares_common.tcl
 PLACE_INPUTS = flow/supplies.tcl flow/spares_fix.tcl flow/spares_common.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc
-REPAIR_INPUTS = flow/cts_repair.tcl constraints/shift.sdc
+REPAIR_INPUTS = flow/scan_order.tcl flow/cts_repair.tcl constraints/shift.sdc
 GROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/final_layers.tcl
@@ -69,8 +69,11 @@ TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
 TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
-REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb && \
-	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_shift REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
+# the scan chains are ordered along the tree's leaves before any repair
+REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb $(RESULTS)/4_1_cts_scan.odb && \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=4_1_cts_scan run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl && \
+	test -f $(RESULTS)/4_1_cts_scan.odb && \
+	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_scan REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_hold_slow RUN_LOG_NAME_STEM=4_3_cts_hold_slow && \
 	$(REPAIR) $(TYPICAL) CORNERS=typical REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold_slow REPAIR_TO=4_3_cts_hold_typical RUN_LOG_NAME_STEM=4_3_cts_hold_typical && \
@@ -117,21 +120,31 @@ final: eco
 # pictures and worst paths of a final database
 include flow/final_reports.mk
 
-# hold buffers of each repair session by endpoint class (session, its input, corner, mode)
+# Hold buffers of each repair session by endpoint class, one entry a session as
+# database:its input:corner:mode. The post-route hold stage reads 5_4_eco and writes 5_route;
+# a session whose databases are absent is left out with a note.
 HOLD_SESSIONS = 4_3_cts_hold:4_2_cts_setup:fast:func 4_3_cts_hold_slow:4_3_cts_hold:slow:func \
 	4_3_cts_hold_typical:4_3_cts_hold_slow:typical:func 4_3_cts_shift_slow:4_3_cts_hold_typical:slow:shift \
 	4_3_cts_shift_fast:4_3_cts_shift_slow:fast:shift 5_1_grt_hold:5_1_grt_setup:fast:func \
 	5_1_grt_hold_slow:5_1_grt_hold:slow:func 5_1_grt_hold_typical:5_1_grt_hold_slow:typical:func \
-	5_1_grt_shift_slow:5_1_grt_hold_typical:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift
+	5_1_grt_shift_slow:5_1_grt_hold_typical:slow:shift 5_1_grt_shift_fast:5_1_grt_shift_slow:fast:shift \
+	5_route:5_4_eco:fast:func
 hold-buffers:
-	@printf 'session\tmode\tcorner\tbuffers\tmacro_input\tcrossing\tlink_output\tscan_hop\tother\n' > $(WORK_HOME)/hold_buffers.tsv
+	@printf 'session\tmode\tcorner\tbuffers\tmacro_input\tcrossing\tlink_output\tchain_hop\tscan_port\tother\n' \
+	  > $(WORK_HOME)/hold_buffers.tsv
 	@for entry in $(HOLD_SESSIONS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
-	  test -f $(RESULTS)/$$1.odb || continue; \
+	  if ! test -f $(RESULTS)/$$1.odb || ! test -f $(RESULTS)/$$2.odb; then \
+	    echo "hold buffers: $$1 left out, no $$1.odb or $$2.odb"; continue; \
+	  fi; \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TYPICAL) CORNERS=$$3 REPAIR_MODE=$$4 HOLD_SESSION=$$1 HOLD_BEFORE=$$2 \
 	    HOLD_TABLE=$(WORK_HOME)/hold_buffers.tsv RUN_LOG_NAME_STEM=hold_$$1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl > /dev/null || exit 1; \
+	  grep -q "^$$1	" $(WORK_HOME)/hold_buffers.tsv || { echo "hold buffers: $$1 gave no row"; exit 1; }; \
 	done
+	@awk -F '\t' 'NR > 1 { for (i = 4; i <= NF; i++) sum[i] += $$i; n = NF } \
+	  END { printf "all\t-\t-"; for (i = 4; i <= n; i++) printf "\t%d", sum[i]; printf "\n" }' \
+	  $(WORK_HOME)/hold_buffers.tsv >> $(WORK_HOME)/hold_buffers.tsv
 	@column -t $(WORK_HOME)/hold_buffers.tsv
 
 include flow/handoff.mk
