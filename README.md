@@ -16,6 +16,31 @@ sit on the north and south edges west of centre, the deskew buffers in a column 
 on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with the link
 pins beside them. `runs/signoff7_density.png` shows the cell density of the same layout.
 
+## Release 2.0 (in progress)
+
+The main line is release 2.0, a new base layout of the release 1.1 design. Change 1, the lane
+lock-loss interrupt of release 1.1, is part of the RTL (`rtl/status.sv`), the bench (the
+`lockirq` case), the reference model and the cases, and its faults are planted in the status
+unit. Ports, pins, pin order, outline, floorplan, constraints and clock plan stay those of
+release 1.0. The respin adds three things (design plan, release 2.0 section):
+
+- Spare cells: 62 groups of fourteen cells and a tie cell (930 cells, 118.42 um2), 48 on a
+  staggered grid and 14 added where a point of the standard-cell area was more than 20 um from
+  a spare of some kind, fixed after detailed placement (`flow/spares.tcl`,
+  `flow/spares_fix.tcl`; run spares-trial, runs/spares-trial.rst). `make check-spares` checks
+  them on any database, and `make handoff` lists them.
+- Scan chains ordered along the clock tree after it is built and before hold repair
+  (`flow/scan_order.tcl`, runs/scan_order.rst). On the folded netlist without spares the
+  tree's repair sessions inserted 3,465 hold buffers against 5,353 with the old order, 60 of
+  them on hops inside chains against 1,976 (run scanorder2).
+- A post-route hold stage that repairs every endpoint below +6 ps with extracted parasitics and
+  routes its nets with every other net held.
+
+The sign-off configuration carries the release's goals: hold at least +6 ps, setup at SS at
+least +30 ps, power at most 70.94 mW and cell area at most 10,485.0 um2 (release 1.1's 10,366.6
+plus the spares). No release 2.0 layout has been routed and signed off yet; the figures below
+are those of releases 1.0 and 1.1.
+
 ## Release 1.1 (change 1)
 
 Release 1.1 is commit c2a6f6a: release 1.0 with change 1, the lane lock-loss interrupt. Bit 5
@@ -23,15 +48,15 @@ of the interrupt enables in vendor data byte 2, reserved at release 1.0, enables
 when a lane's block lock falls (interface description, status section). No port, pin, clock,
 mode or memory changes, and the abstract LEF is release 1.0's.
 
-The frozen design is release 1.0: `rtl/`, `tb/` and `constraints/` are as at 07a5aa1, and so are
-the flow's scripts, so that `make final` rebuilds the release's final database exactly. The
-change is an ECO on that database: the patches in `eco/` are applied to a copy of the RTL,
+At that commit the frozen design is release 1.0: `rtl/`, `tb/` and `constraints/` are as at
+07a5aa1, and so are the flow's scripts, so that `make final` rebuilds the release's final
+database exactly. The change is an ECO on that database: the patches in `eco/` are applied to a copy of the RTL,
 model, bench and cases, the copy is synthesized with the release's synthesis script, and
 `eco/eco1_list.py` derives the 22 new cells (6 scan registers, 16 gates) from that synthesis,
 which the stages of `eco/eco.mk` add to the release's final database, moving and removing no
 release cell, two registers into each clk_q chain. The 51 changed nets and 16 release nets
 whose M2 wires lay over the new scan flops' sites are routed alone, every other net held, and
-`eco/eco1_corner_fix.py` mends the 13 corner-to-corner spacing markers that the router left
+the ECO's corner fix mends the 13 corner-to-corner spacing markers that the router left
 against the held wires with patches of 4 to 12 nm (runs/eco1.rst). Its sign-off configuration
 is `signoff/cheonan_css_eco1.toml` (level `cheonan_css_eco1`), which includes the same locked
 limits and freezes the release's ports, pins, pin order, outline and placement.
@@ -49,7 +74,7 @@ run release-1.1:
   passed; not applicable lock, antenna and levels. `frozen` passed: ports, pins, pin order,
   outline and placement kept; cells_added 22, cells_moved 0, cells_removed 0, 67 nets
   rerouted. Record 17 of 17, rebuilt 9 of 9 (the LEF equals release 1.0's, the Liberty models
-  equal `handoff/eco1`), faults 5 of 5, bench 18 of 18, gatesim 24 of 24.
+  equal that commit's `handoff/eco1`), faults 5 of 5, bench 18 of 18, gatesim 24 of 24.
 - `lock` stood N/A in the clone, which has no lock folder beside it; in this checkout `signoff
   run signoff/cheonan_css_eco1.toml --only lock` passed after the run.
 - The project's own checks passed 8 of 8 on each database, each of their 9 damaged-input cases
@@ -210,12 +235,12 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
 | `tb/` | top-level testbench, decoder unit bench, models of the four SRAM macros |
 | `model/` | Python reference model of the receive path and the generator of the bench cases |
 | `tests/` | bench cases (`tests/cases/`, written by `model/make_cases.py`) and the floorplan check |
-| `eco/` | change 1 after release 1.0: patches to a copy of the RTL, model, bench and cases, the ECO list and its generator, the ECO's stages and reports (`eco/eco.mk`) |
+| `eco/` | routing tools for a change on a routed database: the held-net route, the wire copy, the route check and the corner fix |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan, reports |
-| `signoff/` | sign-off configurations of release 1.0 (`cheonan_css.toml`) and of change 1 (`cheonan_css_eco1.toml`), and the specification's locked limits |
+| `signoff/` | sign-off configuration (`cheonan_css.toml`) with the release's goals, and the specification's locked limits |
 | `runs/` | runs table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and run records |
-| `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated; `handoff/eco1/` the timing models of change 1's ECO database |
+| `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated |
 
 ## Tools and commands
 
@@ -224,8 +249,8 @@ OpenROAD-flow-scripts with its ASAP7 platform in `/opt/orfs/flow`, Yosys with `r
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 
 The test command is `make ci` (called by `.ci/run`). It runs `signoff run
-signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants`, change 1's patched model
-and cases with `signoff run signoff/cheonan_css_eco1.toml --only lock,design,bench`, the reference model's
+signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants` (the bench with the
+`lockirq` case), the reference model's
 unit tests and a comparison of the bench cases with what the model writes, the four-state and
 divider-phase simulations with their failing cases, the flow through global placement,
 `signoff run --early` on the placed database, and the floorplan and scan check, also on a
@@ -235,14 +260,11 @@ damaged database that it must reject.
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
 | `make tree`, `cts` | clock tree built and balanced at SS, scan chains ordered along its leaves, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS; each functional session repairs slew and capacitance first with a 5% margin |
-| `make route` | global route, the same repair sessions at global-route parasitics, detailed route |
+| `make groute` | global route and the same repair sessions at global-route parasitics, setup at SS to +30 ps |
+| `make route` | detailed route |
 | `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
-| `make signoff` | `make final`, change 1's ECO, the hand-off views of both, the project's own checks and their failing cases on both databases, and both sign-off configurations, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file, `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make eco1` | change 1: the patched copy (`eco1-src`), its synthesis (`eco1-synth`), the ECO list (`eco1-list`), and the ECO's stages on the release's final database (`eco1-netlist`, `eco1-hold`, `eco1-route`, `eco1-final`) in `build/eco1` |
-| `make eco1-handoff`, `eco1-own-all`, `eco1-floorplan-all` | hand-off views, own checks with their failing cases, and the floorplan and scan check, on the ECO's database and the patched copy |
-| `make eco1-timing`, `eco1-picture`, `eco1-scan-table` | the worst path into `st_irq` and into each new register before and after the ECO, a picture of the ECO region, the chain table of the integration notes from the ECO's netlist |
-| `make eco1-model` | the patched model's unit tests and its cases compared with what it writes |
+| `make signoff` | `make final`, the hand-off views, the project's own checks and their failing cases, and the sign-off, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make handoff` | abstract LEF, Liberty models (func SS, TT, FF and shift SS, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
 | `make pictures`, `worst-paths` | pictures of the final layout (macros, cell density) and the worst setup and hold path of each clock |
 | `make hold-buffers` | hold buffers of each repair session by endpoint class, hops inside chains and scan ports apart, with a total |
@@ -265,5 +287,6 @@ has changed (`flow/stage.py` keeps a digest of each in `build/flow/stamps`).
 | `check-divider-netlist` | the same on the final netlist, with a trace excerpt and a waveform picture | every case |
 | `check-scan-en` | depth, transition, arrival spread and slack of the `scan_en` tree at SS in shift mode | equal depth, half the slew limit |
 | `check-handoff` | the LEF's outline and pins against the final database, and each Liberty model in a wrapper against the flat layout's port slack | 10 ps |
+| `check-spares` | every spare where it was fixed, each input on its group's tie net, each output open, and the reach from every point of the standard-cell area to a spare of each kind (`SPARES_STAGE` picks a database) | 20 um |
 
 Each has a `-bad` twin that passes only when the check fails on a damaged input.
