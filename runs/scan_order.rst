@@ -85,75 +85,51 @@ Run scanorder1 took release 1.0's ``4_1_cts_shift.odb`` through an earlier form 
 hold buffers against release 1.0's 4,509, 56 of them on hops inside chains.
 
 Run scanorder2 started from the placement and tree of the main line with change 1 in the RTL
-and no spare cells (its ``4_1_cts_shift.odb``) and ran ``make cts NUM_CORES=3`` with
-this script. Run scanorder2-base is the same tree repaired from ``4_1_cts_shift`` without the new
-session. ``make hold-buffers`` read both runs' session databases. Global routing was not run in
-either for this record, and the post-route hold stage is not yet in the flow.
+and no spare cells (its ``4_1_cts_shift.odb``), ran ``make cts NUM_CORES=3`` with this script,
+then global routing and its repair sessions (``ROUTE_STEPS`` up to detailed routing). Run
+scanorder2-base is the same tree repaired and globally routed without the new session.
+``make hold-buffers`` read both runs' session databases, once for the tree's sessions and once
+for global routing's, and the totals below add the two. The post-route hold stage is not yet
+in the flow, so its entry was left out with its note.
 
 .. code-block:: text
 
    scan order: 811 hops across leaves, 223 with 5 ps of skew, longest hop 114.9 um
    scan order: longest wire 183.3 um from a scan_in buffer, 219.4 um to a scan_out buffer
 
-.. list-table:: Hold buffers after the tree by session and class, run scanorder2 (scanorder2-base)
-   :header-rows: 1
+Run scanorder2:
 
-   * - Session
-     - Buffers
-     - Macro input
-     - Crossing
-     - Link output
-     - Chain hop
-     - Scan port
-     - Other
-   * - func FF
-     - 2,910 (4,785)
-     - 1,076 (1,030)
-     - 1,451 (1,446)
-     - 0 (0)
-     - 60 (1,976)
-     - 19 (33)
-     - 304 (300)
-   * - func SS
-     - 32 (25)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (1)
-     - 32 (24)
-   * - func TT
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-   * - shift SS
-     - 48 (57)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 31 (34)
-     - 17 (23)
-   * - shift FF
-     - 475 (486)
-     - 1 (3)
-     - 0 (0)
-     - 0 (0)
-     - 0 (0)
-     - 121 (144)
-     - 353 (339)
-   * - all
-     - 3,465 (5,353)
-     - 1,077 (1,033)
-     - 1,451 (1,446)
-     - 0 (0)
-     - 60 (1,976)
-     - 171 (212)
-     - 706 (686)
+.. code-block:: text
+
+   session               mode   corner   buffers  macro_input  crossing  link_output  chain_hop  scan_port  other
+   4_3_cts_hold          func   fast     2910     1076         1451      0            60         19         304
+   4_3_cts_hold_slow     func   slow     32       0            0         0            0          0          32
+   4_3_cts_hold_typical  func   typical  0        0            0         0            0          0          0
+   4_3_cts_shift_slow    shift  slow     48       0            0         0            0          31         17
+   4_3_cts_shift_fast    shift  fast     475      1            0         0            0          121        353
+   5_1_grt_hold          func   fast     10       4            0         0            6          0          0
+   5_1_grt_hold_slow     func   slow     17       0            0         0            0          0          17
+   5_1_grt_hold_typical  func   typical  0        0            0         0            0          0          0
+   5_1_grt_shift_slow    shift  slow     0        0            0         0            0          0          0
+   5_1_grt_shift_fast    shift  fast     0        0            0         0            0          0          0
+   all                   -      -        3492     1081         1451      0            66         171        723
+
+Run scanorder2-base:
+
+.. code-block:: text
+
+   session               mode   corner   buffers  macro_input  crossing  link_output  chain_hop  scan_port  other
+   4_3_cts_hold          func   fast     4785     1030         1446      0            1976       33         300
+   4_3_cts_hold_slow     func   slow     25       0            0         0            0          1          24
+   4_3_cts_hold_typical  func   typical  0        0            0         0            0          0          0
+   4_3_cts_shift_slow    shift  slow     57       0            0         0            0          34         23
+   4_3_cts_shift_fast    shift  fast     486      3            0         0            0          144        339
+   5_1_grt_hold          func   fast     51       8            0         0            43         0          0
+   5_1_grt_hold_slow     func   slow     17       0            0         0            0          0          17
+   5_1_grt_hold_typical  func   typical  0        0            0         0            0          0          0
+   5_1_grt_shift_slow    shift  slow     0        0            0         0            0          0          0
+   5_1_grt_shift_fast    shift  fast     1        0            0         0            0          1          0
+   all                   -      -        5422     1041         1446      0            2019       213        703
 
 The counts are ``hold*`` instances that a session's input lacks. In both runs they exceed the
 repair's own "Inserted" line of the functional FF session by 244 (2,910 against 2,666 and
@@ -193,6 +169,12 @@ repair's own "Inserted" line of the functional FF session by 244 (2,910 against 
    * - worst hold slack, func SS, after the tree's last session
      - +10.02 ps
      - +10.21 ps
+   * - global route wire, overflow
+     - 530,794 um, none
+     - 523,640 um, none
+   * - worst setup slack, func SS, after global routing's last session
+     - +0.39 ps
+     - +0.23 ps
 
 Wires are cell-to-cell distances on the placement. The ports sit together at the middle of the
 south edge, so a chain far from them starts and ends on long wires as before.
@@ -215,7 +197,7 @@ in the flow; on the damaged copy it also reports chain 0 cut after its first flo
 Open
 ----
 
-- Routing, the final database and sign-off were not run with the new order. The chain table,
+- Detailed routing, the final database and sign-off were not run with the new order. The chain table,
   the scan shift and the floorplan check must be repeated on the final database.
 - 223 hops keep 5 ps or more of skew, mostly where a chain passes from one subtree to another.
-  The repair gave them 60 buffers.
+  The repairs gave hops inside chains 66 buffers in all.
