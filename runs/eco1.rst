@@ -393,5 +393,13 @@ c2a6f6a and signed off both configurations with ``--release``.
 
 - The ECO scripts read wires in four places with the same code (the path iterator and the
   patches' offsets in ``eco1_route.py``, ``eco1_route_check.py``, ``eco1_copy_wires.py`` and
-  ``eco1_corner_fix.py``); one shared module would serve all four. It was left as it is so that
-  the clean-checkout run builds the ECO with the stages of run eco1-record2.
+  ``eco1_corner_fix.py``). It was left as it is so that the clean-checkout run builds the ECO
+  with the stages of run eco1-record2.
+
+After release 1.1 the routing tools of this record left change 1 and became one module,
+``eco/held_route.py``, whose sub-commands ``hold``, ``check``, ``copy`` and ``corners`` are the
+former ``eco1_route.py``, ``eco1_route_check.py``, ``eco1_copy_wires.py`` and
+``eco1_corner_fix.py``, and whose ``route`` runs the sequence of the former routing stage. The
+wire is read in one function (``read_wire``) and written in one (``write_wire``). The Tcl parts
+are ``eco/held_route.tcl``, ``eco/held_guides.tcl``, ``eco/held_corner_check.tcl`` and
+``eco/held_fill.tcl``. The post-route hold stage of release 2.0 routes its nets with it.

@@ -1,11 +1,11 @@
-# change 1: global routing of the nets that hold repair made, ahead of detailed routing
+# global routing of the nets without wires or guides, ahead of the held route
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_FROM).odb eco1_0_release.sdc
+load_design $::env(HELD_FROM).odb $::env(HELD_SDC)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Nets that the hold repair made have neither wires nor guides. Each is marked changed in the
-# router's incremental mode, by taking a pin off and putting it back, and is routed globally.
+# Each such net is marked changed in the router's incremental mode, by taking a pin off and
+# putting it back, and is routed globally.
 global_route -start_incremental
 set unrouted 0
 foreach net [$block getNets] {
@@ -19,6 +19,6 @@ foreach net [$block getNets] {
   incr unrouted
 }
 global_route -end_incremental
-puts "eco: $unrouted nets routed globally"
+puts "held route: $unrouted nets routed globally"
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(HELD_TO).odb

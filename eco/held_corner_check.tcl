@@ -1,4 +1,4 @@
-# change 1: the router's checker over the areas that eco1_corner_fix.py gives, one report each
+# the router's checker over the areas that the corner fix gives, one report each
 read_db $::env(CORNER_ODB)
 set_thread_count $::env(CORNER_THREADS)
 set index 0
