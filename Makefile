@@ -13,7 +13,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* $(LVT_LOGIC) *_ASAP7_75t_SL
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan gplace place timing tree cts route eco final ci clean hold-buffers
+.PHONY: synth floorplan gplace place timing tree cts route eco hold final ci clean hold-buffers
 
 # A stage runs again only when the content of its inputs or of the stage before it changed.
 # ORFS's own targets go by file dates, so its unconditional steps are called.
@@ -103,10 +103,23 @@ route: cts
 # cells that a script placed take their row's orientation, and their nets are routed again
 ECO_INPUTS = flow/eco_orient.tcl
 eco: route
-	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_FROM=5_3_fillcell ECO_TO=5_route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco_orient.tcl)
+	$(call stage,eco,route,$(ECO_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_FROM=5_3_fillcell ECO_TO=5_4_eco RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(CURDIR)/flow/eco_orient.tcl)
 
-final: eco
-	$(call stage,final,eco,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+# Hold is repaired again on the routed database with extracted parasitics, one corner and mode
+# a session, in at most three rounds, each routed with every other net held and timed again at
+# every corner (flow/hold_stage.py). It writes 5_route.odb, which the final steps read.
+HOLD_INPUTS = flow/hold_stage.py flow/hold_extract.tcl flow/hold_timing.tcl flow/hold_repair.tcl \
+  flow/clock_report.tcl eco/held_route.py eco/held_route.tcl eco/held_guides.tcl eco/held_corner_check.tcl \
+  constraints/func.sdc constraints/shift.sdc
+HOLD_ROUTE_CORES ?= $(NUM_CORES)
+HOLD_STAGE = FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) HOLD_ROUTE_CORES=$(HOLD_ROUTE_CORES) \
+  /usr/bin/python3 $(CURDIR)/flow/hold_stage.py 5_4_eco 5_route $(WORK_HOME)/hold
+hold: eco
+	$(call stage,hold,eco,$(HOLD_INPUTS),$(HOLD_STAGE))
+
+final: hold
+	$(call stage,final,hold,$(FINAL_INPUTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(MAKE) --no-print-directory pictures
 
 # pictures and worst paths of a final database

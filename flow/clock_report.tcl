@@ -7,7 +7,7 @@ if {[llength $::env(CORNERS)] != 1} {
   error "clock report: load one corner, not $::env(CORNERS)"
 }
 set corner $::env(CORNERS)
-set corner_name [dict get {slow SS fast FF} $corner]
+set corner_name [dict get {slow SS typical TT fast FF} $corner]
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_STAGE).odb
 
 set mode func

@@ -1,0 +1,31 @@
+# Timing of one mode at one corner on a routed database with its extracted parasitics, as
+# sign-off reads it: the mode's constraints alone, clocks propagated, the SPEF last.
+source $::env(SCRIPTS_DIR)/load.tcl
+set mode $::env(HOLD_MODE)
+close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
+load_design $::env(HOLD_FROM).odb no_constraints.sdc
+set ::clock_tree_built 1
+source [file join [file dirname $::env(PROJECT_SDC_FILE)] $mode.sdc]
+set_propagated_clock [all_clocks]
+read_spef $::env(HOLD_SPEF)
+
+# endpoints under the hold target, each with its worst path
+set target $::env(HOLD_TARGET)
+set corner [lindex $::env(CORNERS) 0]
+set table [open $::env(HOLD_TABLE) w]
+puts $table "mode\tcorner\tcheck\tslack\tendpoint\tstartpoint"
+set paths [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+foreach path $paths {
+  puts $table [format "%s\t%s\thold\t%.2f\t%s\t%s" $mode $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+
+# worst slack of each check
+set worst_hold [sta::worst_slack_cmd min]
+set worst_setup [sta::worst_slack_cmd max]
+puts $table [format "%s\t%s\tworst_hold\t%.2f\t-\t-" $mode $corner [sta::time_sta_ui $worst_hold]]
+puts $table [format "%s\t%s\tworst_setup\t%.2f\t-\t-" $mode $corner [sta::time_sta_ui $worst_setup]]
+close $table
+puts "hold timing: $mode $corner, [llength $paths] endpoints under $target ps,\
+  hold [format %.2f [sta::time_sta_ui $worst_hold]] ps, setup [format %.2f [sta::time_sta_ui $worst_setup]] ps"

@@ -1,0 +1,138 @@
+=======================
+Post-route hold stage
+=======================
+
+Release 1.0 signed off with +2.9 ps of hold at FF (decoder 3's SRAM write address, in func and
+shift) and +5.3 ps at SS (a status output behind ``st_clk``). Release 2.0 must keep at least
++6 ps after extraction in func and shift at SS, TT and FF, while the flow's repair margins stay
+as they are. Release 1.0 lost 7.1 ps between its repair at global route and extraction, so the
+last repair has to be made on the routed database with extracted parasitics, and the route
+that it needs must not move other wires (design review R2-2).
+
+The stage
+=========
+
+``make hold`` runs between ``eco`` and ``final``. The ``eco`` stage now writes ``5_4_eco.odb``,
+and the hold stage reads it and writes ``5_route.odb``, which the final steps fill and extract
+as before. ``flow/hold_stage.py`` runs the rounds; every timing session has one corner and one
+mode loaded, as the flow's repair sessions do.
+
+.. list-table:: Steps of a round
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - What it does
+   * - extraction
+     - OpenRCX with the platform's rules on the round's database (``flow/hold_extract.tcl``), as
+       the flow's final report does. The kit has one set of rules, so one SPEF is read at every
+       corner.
+   * - timing
+     - ``flow/hold_timing.tcl`` at SS, TT and FF in func and shift, six sessions with the mode's
+       constraints alone and the SPEF: every endpoint under +6 ps with its worst path, and the
+       worst hold and setup slack. The clock report (``flow/clock_report.tcl``) runs in the
+       same six set-ups with the same SPEF.
+   * - repair
+     - ``flow/hold_repair.tcl``, one session for each corner and mode that has endpoints under
+       +6 ps, in the order SS, TT, FF, func before shift. Each endpoint of that corner and mode
+       gets BUFx2 buffers of its own ahead of its pin (``insert_buffer -load_pins``), until the
+       session's timing shows +10 ps or four buffers were added, so that no other endpoint's
+       path changes. An output port is delayed at the input of the buffer that drives it alone.
+       Shift sessions keep the tester inputs' 60 ps margin of the flow's repair sessions. The SS session writes the setup slack at SS of every endpoint that some corner
+       found, and no endpoint is given a buffer that would bring it under +50 ps, at 40 ps a
+       buffer.
+   * - placement
+     - Fill within 6 um of each buffer is taken out, every other cell is locked, the buffers are
+       legalized, and the fill goes back: a fill cell that no buffer took is put back as it was,
+       and what is left of the others is filled again with fill of the same threshold voltage.
+   * - route
+     - The buffers' nets and the nets that they split lose their wires and guides in the repair
+       session and are routed alone with every other net held, clock nets included
+       (``eco/held_route.py route``), each guided by the box of its pins grown by 2 um on M1 to
+       M6. The route check and the corner fix then look for spacing against the held wires.
+
+After each round all three corners are timed again in both modes from a new extraction, and the
+stage repeats on what is still under +6 ps, at most three rounds. It fails when setup in func
+at SS drops under the budget of +30 ps or more than 1 ps under its value before the stage.
+
+The stage writes ``build/flow/hold/hold_stage.tsv`` (per round, mode and corner: endpoints under
++6 ps, worst hold and setup, buffers added, clock report, minutes),
+``hold_stage_endpoints.tsv`` (each endpoint under +6 ps of each round) and
+``hold_stage_buffers.tsv`` (each buffer with its endpoint, round, mode and corner). The
+databases of round *n* are ``5_5_hold_n_k.odb`` after its *k*-th repair session,
+``5_5_hold_n_guides.odb`` after global routing and ``5_5_hold_n.odb`` after the route. The
+buffers' own names begin with ``hold_stagen_`` (round *n*), so that the hold-buffer report
+counts them with the flow's ``hold`` buffers.
+
+Run hold-stage1
+===============
+
+The stage ran on release 1.0's routed database (``5_route.odb`` of the release, copied into
+this checkout's build as ``5_4_eco.odb``), with ``make hold NUM_CORES=3 HOLD_ROUTE_CORES=4``.
+Round 1 added 11 buffers: one ahead of ``st_lost_b_count[1]`` at SS and ten ahead of the nine
+SRAM inputs at FF (two on ``wdata_in[48]`` of decoder 3). The same nine inputs were the shift
+mode's at FF, and the shift session found them repaired. After the round every corner and
+mode held at least +6 ps, so the stage ended after one round.
+
+.. list-table:: Worst hold slack in ps (endpoints under +6 ps), extracted, from
+   ``build/flow/hold/hold_stage.tsv``
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Round
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - 0 (input)
+     - +5.30 (1)
+     - +12.47 (0)
+     - +2.89 (9)
+     - +19.53 (0)
+     - +16.40 (0)
+     - +2.89 (9)
+   * - 1
+     - +6.30 (0)
+     - +12.48 (0)
+     - +6.46 (0)
+     - +19.53 (0)
+     - +16.41 (0)
+     - +6.46 (0)
+
+Setup at SS stayed +42.95 ps in func and +739.61 ps in shift, and the clock report passed in all
+six set-ups before and after the round. The route took 21 nets (11 new, 10 split): 0
+violations after the router's first iteration, 281 um of wire, 0 pairs too near a held shape
+and 0 corner markers on the routed nets (3 markers of the release's own wiring in the checked
+areas). The buffers moved at most 2.7 um in legalization.
+
+.. code-block:: text
+
+   held route: 78075 nets held with 128088 patches and 0 nubs, 21 to route, 0 of them held nets over new cells and 0 routed again, 21 guided by their pins' box (99 s)
+   [INFO DRT-0199]   Number of violations = 0.
+   copy wires: 21 nets, 18 patches, 0 held wires replaced
+   route check: 0 pairs, 0 of the 21 routed nets too near held nets
+   corner fix: 0 corner markers on routed nets, 0 mended by a patch, 0 left; 0 markers that the first check did not have
+   hold stage: 1 rounds, 11 buffers, 0 endpoints under +6 ps, 33.2 minutes, largest session 8.1 GB; 5_5_hold_1 written as 5_route
+
+Round 0 (extraction and twelve timing and clock sessions, three at a time) took 14.4 minutes,
+round 1 (four repair sessions, the route and the timing again) 33.2. The largest session was
+the detailed router's, 8.1 GB; a timing session takes about 1.8 GB.
+
+Failed attempts
+---------------
+
+- The first repair placed each buffer at its load's instance: for an SRAM input that is the
+  macro's centre, far from any row, and legalization failed (DPL-0036). Buffers now start at
+  the pin itself.
+- Fill cells outside the cleared areas were left movable, and legalization tried to place them
+  (DPL-0034). Every cell but the new buffers is now locked.
+- ``filler_placement`` after putting the fill back did not see the existing fill and overlapped
+  it (DPL-0033), so the gaps are now filled by the stage itself.
+- Global routing of the new nets in incremental mode (``eco/held_guides.tcl``) wrote no guide
+  for any of the 20 nets in this session, so the held route now guides a net without guides by
+  its pins' box.
+- A buffer between ``output606`` and the port ``st_lost_b_count[1]`` left one short on M5 at the
+  port's pin that the router kept through its stubborn-tile iterations (it was stopped after
+  five). The port is now delayed at ``output606``'s input, and the port's net keeps its wire.
