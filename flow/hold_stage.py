@@ -35,7 +35,6 @@ SETUP_BUDGET = 30.0
 
 source, target, work = sys.argv[1:4]
 results = os.path.join(os.environ["WORK_HOME"], "results/asap7/cheonan_css/base")
-logs = os.path.join(os.environ["WORK_HOME"], "logs/asap7/cheonan_css/base")
 threads = int(os.environ.get("NUM_CORES", "3"))
 route_threads = os.environ.get("HOLD_ROUTE_CORES", str(threads))
 os.makedirs(work, exist_ok=True)

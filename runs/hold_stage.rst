@@ -120,6 +120,54 @@ Round 0 (extraction and twelve timing and clock sessions, three at a time) took 
 round 1 (four repair sessions, the route and the timing again) 33.2. The largest session was
 the detailed router's, 8.1 GB; a timing session takes about 1.8 GB.
 
+Sign-off
+--------
+
+``make final`` then filled, extracted and wrote the final database from the stage's
+``5_route.odb`` (7 minutes), and ``signoff run signoff/cheonan_css.toml --only timing`` ran on it
+in this checkout (``--out`` of its own, three cores). Its hold slack agrees with the stage's own
+timing within 0.1 ps at SS and FF and in func at TT. In shift at TT it reads +15.1 ps against the
+stage's +16.41, a difference that was not traced. The worst endpoints are now status outputs at SS
+(``st_resync_count[0]``, +6.3 ps) and an SRAM input of decoder 3 at FF (+6.5 ps).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 480 s
+   PASS  parasitics   3 of 3 items passed, 482 s
+   PASS  slack        36 of 36 items passed, 484 s
+   PASS  corners      11 of 11 items passed, 484 s
+   PASS  exceptions   3 of 3 items passed, 1285 s
+   PASS  constrained  19 of 19 items passed, 1285 s
+   PASS  clocks       22 of 22 items passed, 1286 s
+   PASS  sdc          23 of 23 items passed, 1286 s
+   figures: period_ns=0.889 setup_slack_ns=0.042954 hold_slack_ns=0.006301 timed_endpoints=36767 exceptions=9 excepted_endpoints=163 max_delays_ns=2.667
+
+Only the timing group ran, so the run is no sign-off: routing, DRC, LVS, power and the other
+checks were not run on this database. The synthesis netlist in ``[files]`` was release 1.0's,
+copied beside the databases; the timing checks read the final database alone.
+
+.. list-table:: Sign-off hold and setup slack in ps after the stage (worst of ``hold.rpt`` and
+   ``setup.rpt`` of each mode and corner)
+   :header-rows: 1
+   :widths: 20 16 16 16
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func, hold
+     - +6.3
+     - +12.5
+     - +6.5
+   * - shift, hold
+     - +19.5
+     - +15.1
+     - +6.5
+   * - func, setup
+     - +43.0
+     -
+     - +306.8
+
 Failed attempts
 ---------------
 

@@ -27,3 +27,4 @@ eco1-record,2026-12-26,checkout of abe4cd0 (ECO built in its build folder),ECO s
 eco1-record2,2026-12-26,checkout of 933e550 (ECO built in its build folder),ECO sign-off (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10367
 release-1.1,2026-12-26,clean clone: base at 39b92a2 then c2a6f6a (make signoff --release),sign-off cheonan_css (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10363
 release-1.1,2026-12-26,same clone,sign-off cheonan_css_eco1 (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10367
+hold-stage1,2026-12-27,checkout of 5516625 on release 1.0's routed database,post-route hold stage then final (sign-off timing only; extracted SS; hold worst of all corners),0.043,0.0,0.0063,,,
