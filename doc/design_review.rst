@@ -8,7 +8,9 @@ area and clock budgets. Each fault that a failing case could show is a row below
 change that was made to the specification. Rows R1 to R12 come from the review of the first
 plan. Rows D1 to D6 were found later by reading the specification, and each failing case holds
 for the specification as it stood before its fix. Rows E1 and E2 come from the review of change 1
-after release 1.0 (the lane lock-loss interrupt), made as an ECO on the release's layout.
+after release 1.0 (the lane lock-loss interrupt), made as an ECO on the release's layout, and
+rows R2-1 to R2-3 from the review of release 2.0, the base respin with spare cells and the scan
+order along the clock tree.
 
 The bench runs are those of the top-level testbench (``+test=`` workload, ready, lock, errors,
 params, config, alloc, and resets with two seeds) and of the decoder's unit bench. Rows R9, R11
@@ -242,3 +244,45 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        at FF; the inter-domain skew report of ``check-clock`` on that database counts 256
        clk_ln to clk_q register pairs against 254 at release 1.0, the two enables, within the
        same range (+52 to +69 ps at SS, func); the sign-off's crossings check passed
+   * - R2-1
+     - Spare groups on a square grid of 20 x 20 um tiles leave each tile corner exactly 20.0 um
+       (Manhattan) from the group centres around it, so one site of legalization puts it out
+       of reach. A codeword buffer with its halo covers 62% of its edge tile, which then gets no
+       group, and the free strip beside it lies 25.6 um from the nearest group. Spares left
+       unfixed move further at each later legalization.
+     - medium
+     - A staggered grid: rows 16 um apart, groups 32 um apart, every other row shifted by 16
+       um, so the 16 um diamonds cover the plane with 4 um to spare. A site under a macro, halo
+       or channel-mouth blockage moves to the nearest free place. The spares are fixed once
+       legalized, and a coverage step right after adds a group wherever a point is beyond 20 um.
+     - run spares-trial (runs/spares-trial.rst): 48 grid groups, 14 added by the coverage
+       step, worst reach 19.37 um; ``make check-spares`` on the databases after placement and
+       after the tree, with ``check-spares-bad`` failing on a removed group and a floating
+       input
+   * - R2-2
+     - A post-route hold stage with one open pass per corner fixes decoder 3's SRAM write
+       address at FF and routes, then buffers the status outputs at SS and routes, and nothing
+       times FF again. The incremental router moves neighbouring wires and clock trunks, and
+       release 1.0 lost 7.1 ps between its global-route repair and extraction, more than the
+       6 ps margin being bought.
+     - high
+     - The stage routes its nets with every other net held, clock nets included, extracts all
+       three corners again and times both modes at every corner with the clock report after each
+       round, and repeats on what is still below +6 ps, for at most three rounds.
+     - run hold-stage1 (runs/hold_stage.rst) on release 1.0's routed database: one round, 11
+       buffers, the stage's own timing and the sign-off's timing checks at +6.3 ps (func SS)
+       and +6.5 ps (FF) in both modes
+   * - R2-3
+     - Release 1.0's 2,101 scan-hop buffers were 1,933 on hops inside chains and 168 on the
+       scan ports in shift, which the chain order does not touch. A budget of 400 on the scan
+       class then asks an 88% cut of the inside hops, and with the crossings (1,387), the SRAM
+       inputs (1,010) and the unbudgeted rest (720) a total of 3,600 left 83 buffers for the
+       post-route stage and for the drift of hundreds per class between runs.
+     - medium
+     - A budget by class: hops inside chains at most 300, scan ports, crossings, SRAM inputs and
+       the rest as the tree gives them, the post-route stage counted, at most 4,000 in all. Each
+       chain starts on its clock's earliest leaf near its ``scan_in`` pin, and the report counts
+       every session.
+     - run scanorder2 (runs/scan_order.rst): ``make hold-buffers`` after the tree and global
+       route gave 66 buffers on hops inside chains (2,019 with the old order) and 3,492 in all
+       (5,422); ``check-scan`` shifted all 16 chains of its netlist
