@@ -210,8 +210,15 @@ own-checks-bad:
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; without it the run is compared with the file
 SIGNOFF_FLAGS ?=
-signoff-run:
+signoff-run: bench-cases
 	signoff run signoff/cheonan_css.toml $(SIGNOFF_FLAGS)
+
+# The locked testbench reads its cases from build/eco1/src/tests/cases, the folder of release
+# 1.1's patched copy, so that folder is made a link to tests/cases before the bench runs.
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p build/eco1/src/tests
+	@rm -rf build/eco1/src/tests/cases && ln -s $(CURDIR)/tests/cases build/eco1/src/tests/cases
 
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl
 
@@ -221,7 +228,7 @@ CI_STEPS = ci-signoff ci-model ci-sims ci-flow ci-early ci-floorplan ci-floorpla
 ci:
 	$(call run_all,$(CI_STEPS),ci)
 
-ci-signoff:
+ci-signoff: bench-cases
 	signoff run signoff/cheonan_css.toml --only lock,design,bench,coverage,mutants
 
 # the reference model's unit tests, and the bench cases compared with what the model writes
