@@ -133,24 +133,30 @@ command = "make ci-floorplan"
 says = "FAIL  chain 0 reaches scan_out[0] through 1 flops"
 needs = ["build/flow/results/asap7/cheonan_css/base/3_3_place_gp.odb"]
 
+# The locked bench reads its cases from build/eco1/src/tests/cases, so each bench fault links
+# that folder in its copy of the project first.
 [[fault]]
 name = "slice_index_ignored"
 patch = "tests/cases/fault_slice_index/parser_packets.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "pps_first_of_word"
 patch = "tests/cases/fault_pps_order/parser_packets.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "vendor_first_of_word"
 patch = "tests/cases/fault_vendor_order/parser_output.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "short_chunk_skip"
 patch = "tests/cases/fault_short_skip/parser_packets.patch"
+build = "make bench-cases"
 fails = "bench"
 
 # Release 2.0 budgets (design plan, release 2.0 section): hold margin after
@@ -178,26 +184,31 @@ max = 10485.0
 [[fault]]
 name = "lock_loss_on_rise"
 patch = "tests/cases/fault_lock_rising/status.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "lock_loss_ungated"
 patch = "tests/cases/fault_lock_ungated/status.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "lock_loss_on_bit4"
 patch = "tests/cases/fault_lock_bit4/status.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "lock_loss_late"
 patch = "tests/cases/fault_lock_late/status.patch"
+build = "make bench-cases"
 fails = "bench"
 
 [[fault]]
 name = "lock_loss_stretched"
 patch = "tests/cases/fault_lock_stretched/status.patch"
+build = "make bench-cases"
 fails = "bench"
 
 # Hand-off views committed from run signoff7 (handoff/README.md), compared with those that
