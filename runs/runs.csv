@@ -29,3 +29,5 @@ release-1.1,2026-12-26,clean clone: base at 39b92a2 then c2a6f6a (make signoff -
 release-1.1,2026-12-26,same clone,sign-off cheonan_css_eco1 (extracted SS; hold worst of all corners),0.043,0.0,0.0029,0,0,10367
 scanorder2,2026-12-27,working tree on fe23449 with the script of 2ed8259,clock tree and its repair (SS),0.00434,0.0,0.01021,,,
 hold-stage1,2026-12-27,checkout of 5516625 on release 1.0's routed database,post-route hold stage then final (sign-off timing only; extracted SS; hold worst of all corners),0.043,0.0,0.0063,,,
+base-grt,2026-12-27,fe23449 in this checkout's build (folded RTL; no spares or scan order),global route,0.00039,0.0,0.01018,0,,
+respin1,2026-12-27,9d60803 to groute then f2ec9ed in this checkout's build,global route,0.03059,0.0,0.01013,0,,10345
