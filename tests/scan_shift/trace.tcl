@@ -133,28 +133,7 @@ close $chains
 
 # Scan flops on no chain; a spare flop, named as a spare with every input on a tie cell,
 # belongs on none.
-proc tied_spare {inst} {
-  if {![string match spare_* [$inst getName]]} {
-    return 0
-  }
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal]} continue
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
-      return 0
-    }
-  }
-  return 1
-}
+source [file join [file dirname [info script]] .. spare_flops.tcl]
 set unchained 0
 set spares 0
 foreach inst [$block getInsts] {
