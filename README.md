@@ -179,11 +179,30 @@ hand-off file.
 
 ## Closed and open
 
+Release 2.0 is open. Landed on the main line: change 1 folded into the RTL, bench, model and
+cases (the sign-off's lock check passes, and the bench ran 18 of 18 with `lockirq`); the
+spare groups with their check and hand-off list; the scan order along the tree; setup repaired
+to +30 ps at global route; the post-route hold stage; the release's goals in the sign-off
+configuration; the change 1 ECO's routing tools as one module (`eco/held_route.py`, one wire
+reader). Not yet done: a whole build of the release 2.0 flow signed off with `--record`, the
+hand-off Liberty models made again from it, and the release run from a fresh clone. Known
+points:
+
+- The locked testbench reads its cases from `build/eco1/src/tests/cases`, the folder of
+  release 1.1's patched copy. `make bench-cases` links that folder to `tests/cases`, and
+  `make ci`, `make signoff` and each bench fault call it first.
+- The seven corner-to-corner markers that the router's checker gives between release nets in
+  change 1's area of release 1.0's final database break no rule in the GDS: each pairs a line
+  end with an inner corner of a via landing, the two wires lie 18 nm apart side by side, and
+  the kit's KLayout deck finds no M2 or M3 marker near any of them
+  (runs/corner_markers_release-1.0.rst).
+- 930 spare cells in 62 groups, above the plan's estimate of about 700: no grid origin reaches
+  the core's edges, and the coverage step adds 14 groups there (runs/spares-trial.rst).
+
 Closed at release 1.1: change 1, signed off with the release bars on both configurations in
-run release-1.1 (section above). Open there: the wire reading repeated in four ECO scripts
-(runs/eco1.rst), and the ECO's databases are not byte for byte repeatable from the netlist
-stage on (the same DEF, netlist and SPEF, a few bytes of the `.odb` differing;
-runs/release-1.1.rst).
+run release-1.1 (section above). Open there: the ECO's databases are not byte for byte
+repeatable from the netlist stage on (the same DEF, netlist and SPEF, a few bytes of the `.odb`
+differing; runs/release-1.1.rst).
 
 Closed at release 1.0: every target of the table above, with the sign-off's SIGNOFF PASS under
 the release bars (31 checks passed; frozen, antenna and levels stood N/A: the configuration
