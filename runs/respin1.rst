@@ -142,3 +142,50 @@ endpoints under +30 ps. Cell area after global routing was 10,344.9 um2 without 
 tap cells, spares included (the sum of the cells' LEF areas, which gives release 1.0's
 sign-off figure of 10,362.9 um2 on its final database), and 1.91% of the cells were SLVT (1.79%
 after the tree).
+
+Detailed route
+==============
+
+Detailed routing on 12 threads ended with 0 violations, 395,563 um of wire and 791,700 vias, in
+1 h 37 min (peak 28.7 GB), against 1 h 17 min for release 1.0's. The ``eco`` stage turned no
+cell and renamed the 32 scan port nets.
+
+Post-route hold stage
+=====================
+
+The stage's first timing of the routed database (round 0, OpenRCX extraction, each corner and
+mode in a session of its own) read:
+
+.. list-table:: Round 0, worst slack in ps (endpoints under +6 ps), ``build/flow/hold/hold_stage.tsv``
+   :header-rows: 1
+
+   * - Mode
+     - Hold SS
+     - Hold TT
+     - Hold FF
+     - Setup SS
+   * - func
+     - +4.06 (6)
+     - +12.97 (0)
+     - +4.31 (2)
+     - +63.92
+   * - shift
+     - +29.78 (0)
+     - +17.83 (0)
+     - +4.31 (2)
+     - +740.38
+
+The six at SS are status outputs behind ``st_clk`` (``st_lost_b_count[2]`` worst), the two at
+FF are SRAM write data inputs (deskew lane 3's buffer and decoder 2's buffer). Setup at SS read
++63.9 ps, against +43.0 ps at release 1.0.
+
+The clock report failed one item at SS in func: the clk_ln insertion delay read 352 ps against
+the 350 ps limit (469 registers, latest sink 356 ps). The tree had balanced the clk_ln
+registers to 356 ps at placement parasitics. Release 1.0's tree read 352 ps at the same point
+and 341 ps extracted. A balancing stage (BUFx2) is worth about 24 ps here: a scratch
+tree (``make tree`` in a folder of its own from this run's placement) with the loop capped 15
+ps lower stopped after seven stages at 332 ps after balancing. That would leave the insertion
+limit with room, but it would move the clk_ln registers about 24 ps earlier against clk_h, whose
+crossings read +36 to +60 ps at SS and +44 to +65 ps at FF in round 0 against the 80 ps limit,
+and the worst pairs start at ``rst_h``. The change was not kept. A finer last stage is needed,
+and the insertion delay of clk_ln is open.
