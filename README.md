@@ -38,8 +38,23 @@ release 1.0. The respin adds three things (design plan, release 2.0 section):
 
 The sign-off configuration carries the release's goals: hold at least +6 ps, setup at SS at
 least +30 ps, power at most 70.94 mW and cell area at most 10,485.0 um2 (release 1.1's 10,366.6
-plus the spares). No release 2.0 layout has been routed and signed off yet; the figures below
-are those of releases 1.0 and 1.1.
+plus the spares). Global-route repair now takes setup at SS to +30 ps.
+
+Run respin1 (runs/respin1.rst, commits 9d60803 to 76080a3, whose stage inputs equal those of
+this commit) is the first whole build of the release 2.0 flow. It has not been signed off.
+
+| figure (run respin1) | budget | value |
+|---|---|---|
+| hold buffers through global route | at most 4,000 | 3,471 (release 1.0: 5,218) |
+| hold buffers on hops inside chains | at most 300 | 63 (release 1.0: 1,880) |
+| setup at SS, global route | at least +30 ps | +30.59 ps |
+| global route overflow | none | none |
+| detailed route | no violation | 0, 395,563 um |
+| setup at SS, extracted, before the hold stage | at least +30 ps | +63.9 ps |
+| hold, extracted, before the hold stage | at least +6 ps | +4.06 ps SS, +4.31 ps FF (8 endpoints under +6 ps) |
+| clk_ln insertion at SS, extracted | 350 ps | 352 ps (open) |
+
+The figures of the sections below are those of releases 1.0 and 1.1.
 
 ## Release 1.1 (change 1)
 
@@ -198,6 +213,11 @@ points:
   (runs/corner_markers_release-1.0.rst).
 - 930 spare cells in 62 groups, above the plan's estimate of about 700: no grid origin reaches
   the core's edges, and the coverage step adds 14 groups there (runs/spares-trial.rst).
+- The clk_ln insertion delay of run respin1 read 352 ps at SS against the 350 ps limit after
+  extraction (356 ps after balancing). A balancing stage is worth about 24 ps, and one stage
+  fewer would bring the clk_ln to clk_h crossings near their 80 ps limit (runs/respin1.rst).
+- Detailed routing of run respin1 took 1 h 37 min on 12 threads, against 1 h 17 min for
+  release 1.0.
 
 Closed at release 1.1: change 1, signed off with the release bars on both configurations in
 run release-1.1 (section above). Open there: the ECO's databases are not byte for byte
