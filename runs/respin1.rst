@@ -189,3 +189,19 @@ limit with room, but it would move the clk_ln registers about 24 ps earlier agai
 crossings read +36 to +60 ps at SS and +44 to +65 ps at FF in round 0 against the 80 ps limit,
 and the worst pairs start at ``rst_h``. The change was not kept. A finer last stage is needed,
 and the insertion delay of clk_ln is open.
+
+Round 1 repaired the eight endpoints in three sessions, func SS (six status outputs, one BUFx2
+each) and func FF (the two SRAM inputs, two BUFx2 each); the shift sessions found nothing left
+to repair. The ten buffers' 18 nets were then routed with 76,300 nets held
+(``eco/held_route.py route``, 8 threads). The router reached one M2 short in its first
+iteration and kept it through 16 further iterations, up to 27.5 GB, over 18 minutes. The run
+was ended there by hand, so the stage has no round 1 timing, and the final steps, the hand-off
+and the sign-off did not run on this build. The short's place and nets were not read. The
+results up to the ``eco`` stage are kept.
+
+Open
+====
+
+- The one M2 short of the hold stage's held-net route in round 1.
+- The clk_ln insertion delay of 352 ps against 350 (section above).
+- No sign-off, own checks, hand-off views or power and area figures of a final database.

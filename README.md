@@ -53,6 +53,7 @@ this commit) is the first whole build of the release 2.0 flow. It has not been s
 | setup at SS, extracted, before the hold stage | at least +30 ps | +63.9 ps |
 | hold, extracted, before the hold stage | at least +6 ps | +4.06 ps SS, +4.31 ps FF (8 endpoints under +6 ps) |
 | clk_ln insertion at SS, extracted | 350 ps | 352 ps (open) |
+| post-route hold stage, round 1 | routed clean | 10 buffers on the 8 endpoints; their held-net route left one M2 short and was ended by hand (open) |
 
 The figures of the sections below are those of releases 1.0 and 1.1.
 
