@@ -31,3 +31,4 @@ scanorder2,2026-12-27,working tree on fe23449 with the script of 2ed8259,clock t
 hold-stage1,2026-12-27,checkout of 5516625 on release 1.0's routed database,post-route hold stage then final (sign-off timing only; extracted SS; hold worst of all corners),0.043,0.0,0.0063,,,
 base-grt,2026-12-27,fe23449 in this checkout's build (folded RTL; no spares or scan order),global route,0.00039,0.0,0.01018,0,,
 respin1,2026-12-27,9d60803 to groute then f2ec9ed in this checkout's build,global route,0.03059,0.0,0.01013,0,,10345
+respin1,2026-12-27,76080a3 in this checkout's build (stage inputs as at the record's commit),detailed route and the hold stage's round 0 (extracted SS; hold worst of all corners),0.0639,0.0,0.00406,0,0,
