@@ -1,6 +1,6 @@
 """Routing of a few changed nets in a routed database, every other net held.
 
-    openroad -python held_route.py hold FROM.odb HELD.def HELD.guide NETS NEW_CELLS AGAIN NUBS
+    openroad -python held_route.py hold FROM.odb HELD.def HELD.guide NETS NEW_CELLS AGAIN NUBS FREED
     openroad -python held_route.py check ROUTED.odb NETS NUBS CONFLICTS
     openroad -python held_route.py copy ROUTED.odb FROM.odb TO.odb NETS
     openroad -python held_route.py corners FROM.odb NETS TO.odb REPORT
@@ -17,6 +17,9 @@ The router keeps a layer's spacing from the held wires but not the corner rule (
 diagonally on M2 and M3), so check lists the pairs that came too near, and corners mends the
 corner markers that the router's own checker finds after the copy. route runs the whole
 sequence: hold, detailed routing (held_route.tcl), copy and check, in rounds, then corners.
+Where the router ends with violations between a routed net and a held one, which it cannot move,
+the held nets that its report names are freed (routed again with their guides) and the round's
+route is made again, at most FREE_ATTEMPTS times; violations left after that fail the route.
 A net to route takes its guides from the database (held_guides.tcl routes new nets globally),
 or else the box of its pins.
 """
@@ -263,7 +266,7 @@ def box_guides(net, tech, die):
     return [(layer, (x1, y1, x2, y2)) for layer in GUIDE_LAYERS if tech.findLayer(layer) is not None]
 
 
-def hold(source, held_def, guide_file, net_file, new_cells, again_file, nub_file):
+def hold(source, held_def, guide_file, net_file, new_cells, again_file, nub_file, freed_file):
     """Writes the held design: each routed net special, its wires, vias and patches copied as
     special shapes and its guides left out (the router stops on a special net's guides,
     DRT-0218). The nets without wires go to NETS and their guides to HELD.guide.
@@ -273,9 +276,12 @@ def hold(source, held_def, guide_file, net_file, new_cells, again_file, nub_file
     its site when it held only fill are in its way. The router treats held wires and the cells
     as fixed and does not check them against each other. AGAIN names held nets that the check
     found too near a routed net's shapes after an earlier round; they are routed again too,
-    and NUBS adds the check's nubs to the held nets."""
+    and NUBS adds the check's nubs to the held nets. FREED names held nets that the router's
+    own report paired with a routed net in an earlier attempt of this round; they are routed
+    again as well."""
     import odb
     near = set(read_names(again_file))
+    freed = set(read_names(freed_file))
     nubs = {}
     for line in open(nub_file):
         fields = line.split()
@@ -330,10 +336,12 @@ def hold(source, held_def, guide_file, net_file, new_cells, again_file, nub_file
             to_route.append(net)
             continue
         cell = crosses_new_cell(wire) if first_round else None
-        if cell is not None:
+        reason = f"crosses {cell}" if cell is not None else (
+            "met a routed net in the router's report" if net.getName() in freed else None)
+        if reason is not None:
             if not net.getGuides():
-                raise SystemExit(f"held route: {net.getName()} crosses {cell} and has no guides")
-            print(f"held route: {net.getName()} crosses {cell}, routed again")
+                raise SystemExit(f"held route: {net.getName()} {reason} and has no guides")
+            print(f"held route: {net.getName()} {reason}, routed again")
             odb.dbWire_destroy(wire)
             crossing.append(net)
             to_route.append(net)
@@ -373,9 +381,9 @@ def hold(source, held_def, guide_file, net_file, new_cells, again_file, nub_file
             guides.write(")\n")
     odb.write_def(block, held_def)
     print(f"held route: {held} nets held with {patches} patches and {nub_count} nubs, {len(to_route)} to route, "
-          f"{len(crossing)} of them held nets over new cells and {len(too_near)} routed again, "
+          f"{len(crossing)} of them held nets over new cells or freed and {len(too_near)} routed again, "
           f"{boxed} guided by their pins' box ({time.time() - start:.0f} s)")
-    missing = near - {net.getName() for net in too_near}
+    missing = (near | freed) - {net.getName() for net in too_near + crossing}
     if missing:
         raise SystemExit("held route: not routed wires: " + " ".join(sorted(missing)))
 
@@ -759,10 +767,22 @@ def run_logged(command, log, env=None, allowed=(0,)):
     return status
 
 
+def report_nets(path):
+    """The nets that the router's violation report names (srcs: net:NAME)."""
+    names = set()
+    for line in open(path):
+        if line.strip().startswith("srcs:"):
+            names.update(item[4:] for item in line.split()[1:] if item.startswith("net:"))
+    return names
+
+
 def grep(log, pattern):
     for line in open(log):
         if re.search(pattern, line):
             print(line.rstrip())
+
+
+FREE_ATTEMPTS = 3
 
 
 def route(source, new_cells, work, target, rounds=1):
@@ -787,18 +807,37 @@ def route(source, new_cells, work, target, rounds=1):
     current = source
     status = 0
     routed_lists = []
+    left = 0
     for round_number in range(1, rounds + 1):
         nets = at(f"nets_{round_number}.txt")
-        run_logged(["openroad", "-python", "-no_splash", "-exit", script, "hold", current, at("held.def"),
-                    at("held.guide"), nets, new_cells, at("again.txt"), at("nubs.txt")], at(f"held_{round_number}.log"))
-        grep(at(f"held_{round_number}.log"), r"^held route: [0-9]")
-        env = dict(os.environ, HELD_LEFS=lefs, HELD_DEF=at("held.def"), HELD_GUIDES=at("held.guide"),
-                   HELD_THREADS=threads, HELD_ITERATIONS=os.environ.get("HELD_ITERATIONS", "64"), HELD_DRC_REPORT=at(f"drc_{round_number}.rpt"), HELD_ROUTED=at("routed.odb"))
-        log = at(f"route_{round_number}.log")
-        run_logged(["openroad", "-no_splash", "-exit", os.path.join(HERE, "held_route.tcl")], log, env)
-        violations = [line.rstrip() for line in open(log) if "Number of violations" in line]
-        if violations:
-            print(violations[-1])
+        freed = at(f"freed_{round_number}.txt")
+        open(freed, "w").close()
+        for attempt in range(1, FREE_ATTEMPTS + 1):
+            run_logged(["openroad", "-python", "-no_splash", "-exit", script, "hold", current, at("held.def"),
+                        at("held.guide"), nets, new_cells, at("again.txt"), at("nubs.txt"), freed],
+                       at(f"held_{round_number}.log"))
+            grep(at(f"held_{round_number}.log"), r"^held route: [0-9]")
+            drc = at(f"drc_{round_number}.rpt")
+            env = dict(os.environ, HELD_LEFS=lefs, HELD_DEF=at("held.def"), HELD_GUIDES=at("held.guide"),
+                       HELD_THREADS=threads, HELD_ITERATIONS=os.environ.get("HELD_ITERATIONS", "64"),
+                       HELD_DRC_REPORT=drc, HELD_ROUTED=at("routed.odb"))
+            log = at(f"route_{round_number}.log")
+            run_logged(["openroad", "-no_splash", "-exit", os.path.join(HERE, "held_route.tcl")], log, env)
+            violations = [line.rstrip() for line in open(log) if "Number of violations" in line]
+            if not violations:
+                raise SystemExit(f"held route: no violation count in {log}")
+            print(f"attempt {attempt}: {violations[-1]}")
+            left = int(violations[-1].split("=")[-1].strip(" ."))
+            if left == 0:
+                break
+            routed = set(read_names(nets))
+            offenders = sorted({name for name in report_nets(drc) if name not in routed}
+                               - set(read_names(freed)))
+            if not offenders or attempt == FREE_ATTEMPTS:
+                break
+            print(f"held route: freeing {len(offenders)} held nets from the router's report: " + " ".join(offenders))
+            with open(freed, "a") as out:
+                out.write("".join(f"{name}\n" for name in offenders))
         run_logged(["openroad", "-python", "-no_splash", "-exit", script, "copy", at("routed.odb"), current,
                     at(f"round_{round_number}.odb"), nets], at(f"copy_{round_number}.log"))
         grep(at(f"copy_{round_number}.log"), r"^copy wires:")
@@ -818,6 +857,8 @@ def route(source, new_cells, work, target, rounds=1):
             break
     if status != 0:
         print(f"held route: pairs too near are left after {rounds} rounds (check_*.log)")
+    if left:
+        print(f"held route: {left} router violations are left after {FREE_ATTEMPTS} attempts (drc_*.rpt)")
     names = sorted({name for path in routed_lists for name in read_names(path)})
     with open(at("nets_routed.txt"), "w") as out:
         out.write("".join(f"{name}\n" for name in names))
@@ -828,10 +869,10 @@ def route(source, new_cells, work, target, rounds=1):
     grep(log, r"^corner fix: [0-9]")
     if status != 0:
         print("held route: corner markers are left after the corner fix (corner.rpt)")
-    return 0
+    return 3 if left else 0
 
 
-COMMANDS = {"hold": (hold, 7), "check": (check, 4), "copy": (copy, 4), "corners": (corners, 4), "route": (route, 4)}
+COMMANDS = {"hold": (hold, 8), "check": (check, 4), "copy": (copy, 4), "corners": (corners, 4), "route": (route, 4)}
 
 
 def main(argv):

@@ -324,3 +324,31 @@ estimate_parasitics -placement
 set means [slow_means]
 puts [format "after balancing: clk_ln %.0f, clk_h %.0f, clk_q %.0f ps" \
   [dict get $means clk_ln] [dict get $means clk_h] [dict get $means clk_q]]
+
+# The clk_ln stages sit at the root until the legalizer moves them, which added 10 ps to the
+# clk_ln mean at the slow corner in run respin1 (346 ps before legalization, 356 after, 352
+# after extraction, against the 350 ps limit), while one stage fewer is 24 ps and takes the
+# same from the clk_ln to clk_h crossings' skew (60 ps of its 80 ps limit in respin1). So past
+# 348 ps after legalization the stages take a faster threshold voltage one at a time from the
+# last, RVT to LVT and then LVT to SLVT, 6 to 9 ps each in a scratch tree of respin1's
+# placement. Extraction read 4 ps under the legalized estimate in respin1, which leaves about
+# 6 ps to the insertion limit and 10 ps to the skew limit. The flavours share one footprint, so
+# the placement stays legal.
+set trim_limit 348.0
+set trimmed 0
+foreach {from to} {R L L SL} {
+  for {set stage 15} {$stage >= 0 && [dict get $means clk_ln] > $trim_limit} {incr stage -1} {
+    set inst [$block findInst clkdelay_clk_ln_$stage]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_$from"} {
+      continue
+    }
+    $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_$to]
+    estimate_parasitics -placement
+    set means [slow_means]
+    incr trimmed
+    puts [format "clk_ln trim: %s to BUFx2_ASAP7_75t_%s, clk_ln %.0f ps" [$inst getName] $to \
+      [dict get $means clk_ln]]
+  }
+}
+puts [format "after trimming: %d stages faster, clk_ln %.0f, clk_h %.0f, clk_q %.0f ps" $trimmed \
+  [dict get $means clk_ln] [dict get $means clk_h] [dict get $means clk_q]]

@@ -30,6 +30,11 @@ BUFFER = "BUFx2_ASAP7_75t_R"
 PREFIX = "hold_stage"
 SETUP_COST = 40.0
 SETUP_FLOOR = 50.0
+# The held-net route's iterations for each attempt. In run respin1 one short between a new net
+# and a held one stayed from the first iteration to the 17th, while the router grew to 27.5 GB,
+# and a scratch repeat took seven minutes for six iterations. The route now stops early, frees
+# the held net that the router's report names and routes again.
+ROUTE_ITERATIONS = 5
 # the specification's setup budget in func mode at the slow corner
 SETUP_BUDGET = 30.0
 
@@ -232,7 +237,8 @@ while under(figures) and round_number < ROUNDS:
         with open(round_cells, "w") as out:
             out.write("".join(f"{cell}\n" for cell in new_cells))
         log = os.path.join(folder, "held_route.log")
-        env = dict(os.environ, HELD_ROUTE_THREADS=route_threads, CORNER_THREADS=str(threads))
+        env = dict(os.environ, HELD_ROUTE_THREADS=route_threads, CORNER_THREADS=str(threads),
+                   HELD_ITERATIONS=str(ROUTE_ITERATIONS))
         with open(log, "w") as out:
             status = subprocess.run([sys.executable, os.path.join(PROJECT, "eco/held_route.py"), "route",
                                      os.path.join(results, current + ".odb"), round_cells,
@@ -250,7 +256,12 @@ while under(figures) and round_number < ROUNDS:
                          f"(budget {SETUP_BUDGET:+.0f}, {start_setup:+.2f} before the stage)")
 
 shutil.copyfile(os.path.join(results, current + ".odb"), os.path.join(results, target + ".odb"))
-shutil.copyfile(os.path.join(results, source + ".sdc"), os.path.join(results, target + ".sdc"))
+# The eco stage writes no SDC of its own, so the route's SDC, written under the target's name,
+# stays; a source with an SDC gives it.
+if os.path.exists(os.path.join(results, source + ".sdc")):
+    shutil.copyfile(os.path.join(results, source + ".sdc"), os.path.join(results, target + ".sdc"))
+elif not os.path.exists(os.path.join(results, target + ".sdc")):
+    raise SystemExit(f"hold stage: neither {source}.sdc nor {target}.sdc is in {results}")
 peak = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1e6
 left = under(figures)
 buffers = len(open(cells_path).read().split())
