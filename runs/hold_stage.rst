@@ -50,6 +50,10 @@ mode loaded, as the flow's repair sessions do.
        session and are routed alone with every other net held, clock nets included
        (``eco/held_route.py route``), each guided by the box of its pins grown by 2 um on M1 to
        M6. The route check and the corner fix then look for spacing against the held wires.
+       The router runs five iterations an attempt. Where it ends with violations that pair a
+       routed net with a held one, which it cannot move, the held nets that its report names
+       lose their wires and are routed again with their guides, at most three attempts;
+       violations left after that fail the stage.
 
 After each round all three corners are timed again in both modes from a new extraction, and the
 stage repeats on what is still under +6 ps, at most three rounds. It fails when setup in func
@@ -184,3 +188,66 @@ Failed attempts
 - A buffer between ``output606`` and the port ``st_lost_b_count[1]`` left one short on M5 at the
   port's pin that the router kept through its stubborn-tile iterations (it was stopped after
   five). The port is now delayed at ``output606``'s input, and the port's net keeps its wire.
+
+Run hold-stage2
+===============
+
+Round 1 of run respin1 (runs/respin1.rst) added 10 buffers, and the held-net route of its 18
+nets kept one short on M2 from the router's first iteration to its 17th, when that run was
+ended by hand. The router's report, from a scratch repeat of the same route with one
+iteration, names the pair: the held net ``entry_data[135]`` and the new net
+``u_deskew/gen_lane[3].u_buffer/net_hold_stage1_7_9568``, a 37 by 18 nm overlap at (30.163,
+6.426) um. The router keeps held wires fixed, so no iteration could mend it.
+
+The route now frees such a held net and routes again (the route step above). Run hold-stage2
+took round 1 up again from respin1's repair sessions (``HOLD_RESUME=1`` on a copy of
+respin1's databases and stage folder, ``NUM_CORES=4``, ``HOLD_ROUTE_CORES=8``, beside the
+tree and repair stages of another build). Its scripts were those of commit 206cb45 but for the
+wording of the route's summary line, where 206cb45 says "over new cells or freed":
+
+.. code-block:: text
+
+   held route: 76300 nets held with 128028 patches and 0 nubs, 18 to route, 0 of them held nets over new cells and 0 routed again, 18 guided by their pins' box (106 s)
+   attempt 1: [INFO DRT-0199]   Number of violations = 1.
+   held route: freeing 1 held nets from the router's report: entry_data\[135\]
+   held route: 76299 nets held with 128026 patches and 0 nubs, 19 to route, 1 of them held nets over new cells and 0 routed again, 18 guided by their pins' box (108 s)
+   attempt 2: [INFO DRT-0199]   Number of violations = 0.
+   copy wires: 19 nets, 26 patches, 1 held wires replaced
+   route check: 6 pairs, 5 of the 19 routed nets too near held nets
+   held route: pairs too near are left after 1 rounds (check_*.log)
+   corner fix: 1 corner markers on routed nets, 1 mended by a patch, 0 left; 0 markers that the first check did not have
+
+The six pairs that the route check lists are the project's own side-by-side reading; the
+router's checker, which the corner fix runs on the routed nets' areas, found one corner marker
+and none after its patch. The sign-off's drc check has not been run on this database.
+
+.. list-table:: Worst hold slack in ps (endpoints under +6 ps), extracted, run hold-stage2
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Round
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - 0 (respin1's routed database)
+     - +4.06 (6)
+     - +12.97 (0)
+     - +4.31 (2)
+     - +29.78 (0)
+     - +17.83 (0)
+     - +4.31 (2)
+   * - 1
+     - +6.43 (0)
+     - +12.97 (0)
+     - +6.21 (0)
+     - +29.78 (0)
+     - +17.83 (0)
+     - +6.21 (0)
+
+Setup at SS stayed +63.92 ps in func. The clock report failed at SS in func before and after
+the round on the clk_ln insertion delay of respin1's tree (352 ps against 350), which the
+round does not touch; the tree now trims it (runs/respin1.rst). Round 1 took 34.6 minutes, of
+which the two route attempts took about 15, on cores shared with the other build.

@@ -199,9 +199,21 @@ was ended there by hand, so the stage has no round 1 timing, and the final steps
 and the sign-off did not run on this build. The short's place and nets were not read. The
 results up to the ``eco`` stage are kept.
 
+After the run
+=============
+
+- The short lay between the held net ``entry_data[135]`` and a new buffer's net. The held-net
+  route now frees a held net that the router's report pairs with a routed net and routes it
+  again; run hold-stage2 took round 1 up again on this run's databases and ended it with 0
+  violations and every corner and mode at +6.21 ps or more (runs/hold_stage.rst).
+- The tree now trims the clk_ln stages after legalization: past 348 ps, the last stage takes
+  LVT, then the one before it, and so on (``flow/cts_post.tcl``). On this run's placement the
+  first swap took the clk_ln mean from 356 to 347 ps, and a second one, in a scratch tree with a
+  345 ps limit, to 341 ps (6 to 9 ps a swap, against 24 ps a stage). The build after this run
+  keeps the one swap.
+
 Open
 ====
 
-- The one M2 short of the hold stage's held-net route in round 1.
-- The clk_ln insertion delay of 352 ps against 350 (section above).
-- No sign-off, own checks, hand-off views or power and area figures of a final database.
+- No sign-off, own checks, hand-off views or power and area figures of a final database of this
+  run; its clk_ln insertion delay stays 352 ps at SS, since the trim came after it.
