@@ -31,8 +31,8 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.
 GPLACE_INPUTS = flow/scan_stitch.tcl flow/scan_en_tree.tcl flow/spares.tcl flow/spares_common.tcl
 PLACE_INPUTS = flow/supplies.tcl flow/spares_fix.tcl flow/spares_common.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc
-REPAIR_INPUTS = flow/scan_order.tcl flow/cts_repair.tcl constraints/shift.sdc
-GROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl constraints/shift.sdc
+REPAIR_INPUTS = flow/scan_order.tcl flow/scan_cones.tcl flow/cts_repair.tcl flow/shift_case.tcl constraints/shift.sdc
+GROUTE_INPUTS = flow/route.mk flow/grt_sdc.tcl flow/grt_repair.tcl flow/shift_case.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/final_layers.tcl
 
@@ -69,10 +69,23 @@ TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 REPAIR = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl
 TREE_STEPS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow do-4_1_cts && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_1_cts_shift run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl
-# the scan chains are ordered along the tree's leaves before any repair
+# the scan chains are ordered along the tree's leaves before any repair, and every functional
+# pin's fan-in must be the same before and after: $(1) database before, $(2) after, $(3) folder
+define scan_cones
+mkdir -p $(3) && \
+( ODB=$(1) OUT=$(3)/before.txt openroad -no_splash -exit flow/scan_cones.tcl > $(3)/before.log 2>&1 & \
+  ODB=$(2) OUT=$(3)/after.txt openroad -no_splash -exit flow/scan_cones.tcl > $(3)/after.log 2>&1 & wait ) && \
+grep -q "^scan cones:" $(3)/before.log && grep -q "^scan cones:" $(3)/after.log && \
+sort $(3)/before.txt > $(3)/before.sorted && sort $(3)/after.txt > $(3)/after.sorted && \
+{ diff $(3)/before.sorted $(3)/after.sorted > $(3)/diff.txt; \
+  changed=$$(grep -c '^>' $(3)/diff.txt); pins=$$(wc -l < $(3)/after.sorted); \
+  if test $$changed -eq 0 -a $$pins -gt 0; then echo "scan cones: $$pins functional pins, fan-in unchanged"; \
+  else echo "scan cones: FAIL  $$changed of $$pins functional pins changed fan-in ($(3)/diff.txt)"; false; fi; }
+endef
 REPAIR_STEPS = rm -f $(RESULTS)/4_cts.odb $(RESULTS)/4_1_cts_scan.odb && \
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=4_1_cts_scan run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl && \
 	test -f $(RESULTS)/4_1_cts_scan.odb && \
+	$(call scan_cones,$(RESULTS)/4_1_cts_shift.odb,$(RESULTS)/4_1_cts_scan.odb,$(WORK_HOME)/scan_cones) && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=setup REPAIR_FROM=4_1_cts_scan REPAIR_TO=4_2_cts_setup RUN_LOG_NAME_STEM=4_2_cts_setup && \
 	$(REPAIR) CORNERS=fast REPAIR_CHECK=hold REPAIR_FROM=4_2_cts_setup REPAIR_TO=4_3_cts_hold RUN_LOG_NAME_STEM=4_3_cts_hold && \
 	$(REPAIR) CORNERS=slow REPAIR_CHECK=hold REPAIR_FROM=4_3_cts_hold REPAIR_TO=4_3_cts_hold_slow RUN_LOG_NAME_STEM=4_3_cts_hold_slow && \
@@ -117,8 +130,8 @@ eco: route
 # a session, in at most three rounds, each routed with every other net held and timed again at
 # every corner (flow/hold_stage.py). It writes 5_route.odb, which the final steps read.
 HOLD_INPUTS = flow/hold_stage.py flow/hold_extract.tcl flow/hold_timing.tcl flow/hold_repair.tcl \
-  flow/clock_report.tcl eco/held_route.py eco/held_route.tcl eco/held_guides.tcl eco/held_corner_check.tcl \
-  constraints/func.sdc constraints/shift.sdc
+  flow/clock_report.tcl flow/shift_case.tcl eco/held_route.py eco/held_route.tcl eco/held_guides.tcl \
+  eco/held_corner_check.tcl constraints/func.sdc constraints/shift.sdc
 # the held-net route runs on a fixed number of threads, so that the stage repeats exactly
 HOLD_ROUTE_CORES = 8
 HOLD_STAGE = FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \

@@ -25,6 +25,10 @@ source $repair_sdc
 # left at +10.5 ps missed by 33. This tightens the repair only; the signed-off SDC is unchanged.
 if {$repair_mode eq "shift"} {
   set_input_delay {*}[at_mean_arrival test_clk] -min -60 $tester_inputs
+  # the scan flops behind the steering unit's clock gates are timed only with scan_en's case
+  # value on the flops' SE pins (flow/shift_case.tcl)
+  source [file join [file dirname [file dirname $::env(PROJECT_SDC_FILE)]] flow shift_case.tcl]
+  shift_case_on_scan_flops
 }
 puts "repair $::env(REPAIR_CHECK) in $repair_mode mode"
 set_propagated_clock [all_clocks]

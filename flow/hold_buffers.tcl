@@ -7,6 +7,12 @@ close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
 load_design $session.odb no_constraints.sdc
 set ::clock_tree_built 1
 source [file join [file dirname $::env(PROJECT_SDC_FILE)] $mode.sdc]
+# In shift mode the scan flops behind the steering unit's clock gates are timed only with
+# scan_en's case value on the flops' SE pins (flow/shift_case.tcl).
+if {$mode eq "shift"} {
+  source [file join [file dirname [file dirname $::env(PROJECT_SDC_FILE)]] flow shift_case.tcl]
+  shift_case_on_scan_flops
+}
 set_propagated_clock [all_clocks]
 # A routed database keeps no global route, and the placement estimate serves to rank the
 # endpoints of a buffer.

@@ -14,6 +14,10 @@ source [file join [file dirname $::env(PROJECT_SDC_FILE)] $mode.sdc]
 # the signed-off minimum of 0, as the flow's repair sessions do.
 if {$mode eq "shift"} {
   set_input_delay {*}[at_mean_arrival test_clk] -min -60 $tester_inputs
+  # the scan flops behind the steering unit's clock gates are timed only with scan_en's case
+  # value on the flops' SE pins (flow/shift_case.tcl)
+  source [file join [file dirname [file dirname $::env(PROJECT_SDC_FILE)]] flow shift_case.tcl]
+  shift_case_on_scan_flops
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(HOLD_SPEF)

@@ -1,11 +1,19 @@
 # Timing of one mode at one corner on a routed database with its extracted parasitics, as
-# sign-off reads it: the mode's constraints alone, clocks propagated, the SPEF last.
+# sign-off reads it: the mode's constraints alone, clocks propagated, the SPEF last; in shift
+# mode with scan_en's case value on the scan flops' SE pins, which also times the flops behind
+# the steering unit's clock gates.
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(HOLD_MODE)
 close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
 load_design $::env(HOLD_FROM).odb no_constraints.sdc
 set ::clock_tree_built 1
 source [file join [file dirname $::env(PROJECT_SDC_FILE)] $mode.sdc]
+# In shift mode the scan flops behind the steering unit's clock gates are timed only with
+# scan_en's case value on the flops' SE pins (flow/shift_case.tcl).
+if {$mode eq "shift"} {
+  source [file join [file dirname [file dirname $::env(PROJECT_SDC_FILE)]] flow shift_case.tcl]
+  shift_case_on_scan_flops
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(HOLD_SPEF)
 

@@ -21,32 +21,36 @@ foreach clock {clk_dsb clk_dsa clk_q clk_h clk_ln} {
 }
 
 # loads that continue a chain from a net: scan inputs, the chain's scan output, and the
-# buffers and inverters on the way, each with the term that the net drives
+# buffers and inverters on the way. The scan output comes with the term where the chain's end
+# is cut: the input of the buffer that drives the port alone, or else the port itself. The
+# first buffer on the way can also drive functional loads (the tree's repair puts buffers on
+# a flop's output net), and a cut there would move them to the new last flop.
 proc chain_loads {net target} {
   set found {}
   set buffers {}
   set queue [list [list $net ""]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry current first
+    lassign $entry current via
+    set inputs 0
     foreach term [$current getITerms] {
       if {![$term isInputSignal]} continue
-      set entry_term [expr {$first eq "" ? $term : $first}]
+      incr inputs
       set inst [$term getInst]
       if {[[$term getMTerm] getName] eq "SI"} {
-        lappend found [list $inst $entry_term]
+        lappend found [list $inst $term]
       } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         lappend buffers $inst
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [list [$output getNet] $entry_term]
+            lappend queue [list [$output getNet] $term]
           }
         }
       }
     }
     foreach port [$current getBTerms] {
       if {$port eq $target} {
-        lappend found [list $port [expr {$first eq "" ? $port : $first}]]
+        lappend found [list $port [expr {$via ne "" && $inputs == 0 ? $via : $port}]]
       }
     }
   }

@@ -22,6 +22,12 @@ read_db $odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $sdc
+# in shift mode the scan flops behind the steering unit's clock gates are timed only with
+# scan_en's case value on the flops' SE pins
+if {$mode eq "shift"} {
+  source [file dirname [file dirname [file normalize [info script]]]]/flow/shift_case.tcl
+  shift_case_on_scan_flops
+}
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(WORST_CASE)] && $::env(WORST_CASE) ne ""} {

@@ -25,6 +25,12 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_d
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source [file dirname [file dirname [file normalize [info script]]]]/constraints/$mode.sdc
+# In shift mode the scan flops behind the steering unit's clock gates are timed only with the
+# case value on the flops' SE pins (flow/shift_case.tcl).
+if {$mode eq "shift"} {
+  source [file dirname [file dirname [file normalize [info script]]]]/flow/shift_case.tcl
+  shift_case_on_scan_flops
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
