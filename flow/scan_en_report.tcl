@@ -91,9 +91,10 @@ foreach sink $sinks {
     lappend others $sink
   }
 }
+# The spare flops' SE pins are tied low with their other inputs, so they are no scan flops.
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
