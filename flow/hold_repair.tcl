@@ -162,8 +162,63 @@ foreach endpoint $endpoints {
       $before $slack [$buffer getName] $buffer_cell]
   }
 }
-close $log
 puts "hold stage: [llength $endpoints] endpoints under $target ps, [llength $added] buffers added, $skipped left"
+
+# Nets with a pin over the slew target: the pins over the pick move behind a buffer of their
+# own at their centre, so that the net's driver sees one load where they were.
+if {[info exists ::env(HOLD_SLEW_CANDIDATES)] && [file exists $::env(HOLD_SLEW_CANDIDATES)]} {
+  set slew_nets [dict create]
+  set file [open $::env(HOLD_SLEW_CANDIDATES)]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] net_name pin_name slew
+    dict lappend slew_nets $net_name [list $pin_name $slew]
+  }
+  close $file
+  set slew_prefix $::env(HOLD_SLEW_PREFIX)$::env(HOLD_ROUND)_
+  dict for {net_name entries} $slew_nets {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set worst 0.0
+    foreach entry $entries {
+      lassign $entry pin_name slew
+      set pin [get_pins $pin_name]
+      lappend pins $pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set first [sta::sta_to_db_pin [lindex $pins 0]]
+    lappend changed_nets [[$first getNet] getName]
+    set name $slew_prefix${index}_
+    incr index
+    insert_buffer -buffer_cell $::env(HOLD_SLEW_BUFFER) -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+      -buffer_name $name -net_name net_$name
+    set new_net [$first getNet]
+    set buffer ""
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match $name* [file tail [$buffer getName]]]} {
+      error "hold stage: no buffer $name ahead of the [llength $pins] pins of $net_name"
+    }
+    lappend changed_nets [$new_net getName]
+    lappend added [$buffer getName]
+    set after 0.0
+    foreach pin $pins {
+      set after [expr {max($after, [get_property $pin slew_max])}]
+    }
+    puts "hold stage: net $net_name, [llength $pins] pins from [format %.2f $worst] ps behind [$buffer getName],\
+      [format %.2f $after] ps estimated"
+    puts $log [format "%s\t%s\t%s\tslew:%s\t%.2f\t%.2f\t%s\t%s" $::env(HOLD_ROUND) $mode $corner $net_name \
+      $worst $after [$buffer getName] $::env(HOLD_SLEW_BUFFER)]
+  }
+}
+close $log
 
 # placement of the new buffers
 # Fill is taken out around each new buffer, every other cell is fixed while the buffers are

@@ -37,6 +37,12 @@ SETUP_FLOOR = 50.0
 ROUTE_ITERATIONS = 5
 # the specification's setup budget in func mode at the slow corner
 SETUP_BUDGET = 30.0
+# Transition: a net with an input pin over the target at some corner gets a buffer for its pins
+# over the pick, in the func session at the slow corner; the sign-off's limit is 320 ps.
+SLEW_TARGET = 300.0
+SLEW_PICK = 280.0
+SLEW_BUFFER = "BUFx4_ASAP7_75t_R"
+SLEW_PREFIX = "slew_stage"
 
 source, target, work = sys.argv[1:4]
 results = os.path.join(os.environ["WORK_HOME"], "results/asap7/cheonan_css/base")
@@ -79,7 +85,7 @@ def measure(database, round_number):
         if kind == "timing":
             status = orfs(corner, f"hold_{round_number}_{stem}", os.path.join(HERE, "hold_timing.tcl"), log,
                           HOLD_MODE=mode, HOLD_FROM=database, HOLD_SPEF=spef, HOLD_TARGET=TARGET,
-                          HOLD_TABLE=os.path.join(folder, stem + ".tsv"))
+                          HOLD_SLEW_PICK=SLEW_PICK, HOLD_TABLE=os.path.join(folder, stem + ".tsv"))
         else:
             status = orfs(corner, f"hold_{round_number}_{stem}", os.path.join(HERE, "clock_report.tcl"), log,
                           CLOCK_MODE=mode, CLOCK_STAGE=database, CLOCK_SPEF=spef,
@@ -90,13 +96,15 @@ def measure(database, round_number):
     figures = {}
     with ThreadPoolExecutor(max_workers=threads) as pool:
         for (kind, mode, corner), status, log in pool.map(timing, jobs):
-            entry = figures.setdefault((mode, corner), {"endpoints": [], "clock": "no report"})
+            entry = figures.setdefault((mode, corner), {"endpoints": [], "slew": [], "clock": "no report"})
             if kind == "timing":
                 must(status, f"timing of {mode} at {corner}", log)
                 with open(os.path.join(folder, f"timing_{mode}_{corner}.tsv")) as table:
                     for row in csv.DictReader(table, delimiter="\t"):
                         if row["check"] == "hold":
                             entry["endpoints"].append((row["endpoint"], float(row["slack"])))
+                        elif row["check"] == "slew":
+                            entry["slew"].append((row["endpoint"], row["startpoint"], float(row["slack"])))
                         else:
                             entry[row["check"]] = float(row["slack"])
             else:
@@ -139,8 +147,8 @@ def key(mode, corner):
 
 def write_tables():
     with open(table_path, "w") as out, open(endpoint_path, "w") as endpoints:
-        out.write("round\tmode\tcorner\tendpoints_under_6ps\tworst_hold_ps\tworst_setup_ps\tbuffers_added\t"
-                  "clock_report\tdatabase\tminutes\n")
+        out.write("round\tmode\tcorner\tendpoints_under_6ps\tworst_hold_ps\tworst_setup_ps\tpins_over_300ps\t"
+                  "worst_transition_ps\tbuffers_added\tclock_report\tdatabase\tminutes\n")
         endpoints.write("round\tmode\tcorner\tslack_ps\tendpoint\n")
         for round_number in sorted(state["measured"], key=int):
             measured = state["measured"][round_number]
@@ -150,8 +158,11 @@ def write_tables():
             for mode in MODES:
                 for corner in CORNERS:
                     entry = measured["figures"][key(mode, corner)]
+                    slews = [slew for _, _, slew in entry.get("slew", [])]
                     out.write(f"{round_number}\t{mode}\t{CORNER_NAMES[corner]}\t{len(entry['endpoints'])}\t"
                               f"{entry['worst_hold']:.2f}\t{entry['worst_setup']:.2f}\t"
+                              f"{sum(1 for slew in slews if slew > SLEW_TARGET) if mode == 'func' else '-'}\t"
+                              f"{max(slews) if slews else '-'}\t"
                               f"{added.get(key(mode, corner), 0)}\t{entry['clock']}\t{measured['database']}\t"
                               f"{measured['minutes']:.1f}\n")
                     for endpoint, slack in entry["endpoints"]:
@@ -180,12 +191,27 @@ def under(figures):
     return sum(len(entry["endpoints"]) for entry in figures.values())
 
 
+def slew_candidates(figures):
+    """Pins over the pick on nets with a pin over the target at some corner: {pin: (net, slew)}."""
+    pins = {}
+    for entry in figures.values():
+        for pin, net, slew in entry.get("slew", []):
+            if pin not in pins or slew > pins[pin][1]:
+                pins[pin] = (net, slew)
+    over = {net for net, slew in pins.values() if slew > SLEW_TARGET}
+    return {pin: value for pin, value in pins.items() if value[0] in over}
+
+
+def over(figures):
+    return sum(1 for _, slew in slew_candidates(figures).values() if slew > SLEW_TARGET)
+
+
 started = time.time()
 current = source
 figures = measured(0, current, started)
 start_setup = figures[key("func", "slow")]["worst_setup"]
 round_number = 0
-while under(figures) and round_number < ROUNDS:
+while (under(figures) or over(figures)) and round_number < ROUNDS:
     round_number += 1
     name = str(round_number)
     round_start = time.time()
@@ -200,12 +226,19 @@ while under(figures) and round_number < ROUNDS:
             mode, corner = item.split("/")
             for endpoint, slack in entry["endpoints"]:
                 out.write(f"{mode}\t{endpoint}\t{corner}\t{slack:.2f}\n")
+    slew_path = os.path.join(folder, "slew_candidates.tsv")
+    with open(slew_path, "w") as out:
+        for pin, (net, slew) in sorted(slew_candidates(figures).items()):
+            out.write(f"{net}\t{pin}\t{slew:.2f}\n")
+    slew_nets = len({net for net, _ in slew_candidates(figures).values()})
     sessions = state["sessions"].setdefault(name, [])
     done = {key(session["mode"], session["corner"]): session for session in sessions}
     for corner in CORNERS:
         for mode in MODES:
             mode_has = any(figures[key(mode, c)]["endpoints"] for c in CORNERS)
-            if not figures[key(mode, corner)]["endpoints"] and not (corner == "slow" and mode_has):
+            slew_here = slew_nets > 0 and mode == "func" and corner == "slow"
+            if not figures[key(mode, corner)]["endpoints"] and not (corner == "slow" and mode_has) \
+                    and not slew_here:
                 continue
             if key(mode, corner) in done:
                 current = done[key(mode, corner)]["database"]
@@ -218,7 +251,9 @@ while under(figures) and round_number < ROUNDS:
                       HOLD_ROUND=round_number, HOLD_TARGET=TARGET, HOLD_AIM=AIM, HOLD_BUFFER=BUFFER,
                       HOLD_PREFIX=PREFIX, HOLD_SETUP_COST=SETUP_COST, HOLD_SETUP_FLOOR=SETUP_FLOOR,
                       HOLD_CANDIDATES=candidates, HOLD_SETUP=os.path.join(folder, "setup"),
-                      HOLD_LOG=buffer_path, HOLD_CELLS=cells_path),
+                      HOLD_LOG=buffer_path, HOLD_CELLS=cells_path,
+                      HOLD_SLEW_CANDIDATES=slew_path if slew_here else os.path.join(folder, "no_slew.tsv"),
+                      HOLD_SLEW_BUFFER=SLEW_BUFFER, HOLD_SLEW_PREFIX=SLEW_PREFIX),
                  f"repair of {mode} at {corner}", log)
             added = len(open(buffer_path).read().splitlines()) - count
             sessions.append({"mode": mode, "corner": corner, "database": database, "added": added})
@@ -227,7 +262,8 @@ while under(figures) and round_number < ROUNDS:
     new_cells = [line.split("\t")[6] for line in open(buffer_path).read().splitlines()[1:]
                  if line.split("\t")[0] == name]
     if not new_cells:
-        print(f"hold stage: round {round_number} added no buffer, {under(figures)} endpoints stay under the target")
+        print(f"hold stage: round {round_number} added no buffer, {under(figures)} endpoints stay under the target, "
+              f"{over(figures)} pins over {SLEW_TARGET:.0f} ps of transition")
         break
 
     # the changed nets alone, with every other net held
@@ -264,10 +300,14 @@ elif not os.path.exists(os.path.join(results, target + ".sdc")):
     raise SystemExit(f"hold stage: neither {source}.sdc nor {target}.sdc is in {results}")
 peak = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1e6
 left = under(figures)
+slew_left = over(figures)
 buffers = len(open(cells_path).read().split())
 print(f"hold stage: {round_number} rounds, {buffers} buffers, {left} endpoints under {TARGET:+.0f} ps, "
+      f"{slew_left} pins over {SLEW_TARGET:.0f} ps of transition, "
       f"{(time.time() - started) / 60:.1f} minutes, largest session {peak:.1f} GB; {current} written as {target}")
 print(open(table_path).read().rstrip())
 if left:
     print(f"hold stage: {left} endpoints are left under {TARGET:+.0f} ps after {round_number} rounds "
           f"({endpoint_path})")
+if slew_left:
+    print(f"hold stage: {slew_left} pins are left over {SLEW_TARGET:.0f} ps of transition after {round_number} rounds")

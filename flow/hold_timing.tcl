@@ -29,6 +29,28 @@ foreach path $paths {
     [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
 }
 
+# In func mode, input pins whose transition is over HOLD_SLEW_PICK, each with its net. The stage
+# splits a net with a pin over its slew target: in run respin2 one net of 117 loads, estimated
+# at 195 ps at global route, read up to 334 ps at FF against the 320 ps limit after extraction.
+# Pins on clock nets are left to the tree.
+if {$mode eq "func" && [info exists ::env(HOLD_SLEW_PICK)]} {
+  set pick $::env(HOLD_SLEW_PICK)
+  set slew_pins 0
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $pick} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    puts $table [format "%s\t%s\tslew\t%.2f\t%s\t%s" $mode $corner $slew [get_full_name $pin] [$net getName]]
+    incr slew_pins
+  }
+  puts "hold timing: $mode $corner, $slew_pins input pins over $pick ps of transition"
+}
+
 # worst slack of each check
 set worst_hold [sta::worst_slack_cmd min]
 set worst_setup [sta::worst_slack_cmd max]
