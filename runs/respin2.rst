@@ -171,6 +171,12 @@ What changed after the run
 
 The scan order's cut and the fan-in comparison, the shift timing with the case value on the
 flops, ``check-scan-hold`` with its damaged twin, and ``check-scan-en`` counting the scan flops
-without the spares; run respin3 builds from this run's tree with them (runs/respin3.rst). The
-net of 117 loads is a fault of the flow's slew repair before routing, which run respin3 meets
-the same way unless its route differs.
+without the spares; run respin3 builds from this run's tree with them (runs/respin3.rst).
+
+The repair before routing cannot see the net of 117 loads, whose global-route estimate stayed
+well under the limit. The hold stage now also splits a func-mode net with an input pin over
+300 ps of transition after extraction: its pins over 280 ps go behind a BUFx4 at their centre,
+routed with every other net held. On a copy of this run's routed database the stage's first
+round picked the net's 68 pins over 280 ps and estimated 182 ps behind the new buffer before
+their route; that test was ended at the held-net route, since run respin3's detailed route was
+using the memory.
