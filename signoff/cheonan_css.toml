@@ -211,8 +211,9 @@ patch = "tests/cases/fault_lock_stretched/status.patch"
 build = "make bench-cases"
 fails = "bench"
 
-# Hand-off views committed from run signoff7 (handoff/README.md), compared with those that
-# make handoff has just built
+# Hand-off views compared with those that make handoff has just built (handoff/README.md): the
+# abstract LEF of release 1.0 (run signoff7), which the respin keeps; the Liberty models and
+# the spare list of release 2.0 (run respin3)
 [[rebuilt]]
 committed = "handoff/cheonan_css.lef"
 built = "build/handoff/cheonan_css.lef"
@@ -220,3 +221,7 @@ built = "build/handoff/cheonan_css.lef"
 [[rebuilt]]
 committed = "handoff/cheonan_css_*.lib"
 built = "build/handoff/cheonan_css_*.lib"
+
+[[rebuilt]]
+committed = "handoff/cheonan_css_spares.txt"
+built = "build/handoff/cheonan_css_spares.txt"
