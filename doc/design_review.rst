@@ -258,7 +258,8 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
      - run spares-trial (runs/spares-trial.rst): 48 grid groups, 14 added by the coverage
        step, worst reach 19.37 um; ``make check-spares`` on the databases after placement and
        after the tree, with ``check-spares-bad`` failing on a removed group and a floating
-       input
+       input; run respin3 (runs/respin3.rst): ``check-spares`` passed on the final database and
+       its twin failed, and the hand-off list names all 930 spares
    * - R2-2
      - A post-route hold stage with one open pass per corner fixes decoder 3's SRAM write
        address at FF and routes, then buffers the status outputs at SS and routes, and nothing
@@ -271,7 +272,9 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        round, and repeats on what is still below +6 ps, for at most three rounds.
      - run hold-stage1 (runs/hold_stage.rst) on release 1.0's routed database: one round, 11
        buffers, the stage's own timing and the sign-off's timing checks at +6.3 ps (func SS)
-       and +6.5 ps (FF) in both modes
+       and +6.5 ps (FF) in both modes; run respin3 (runs/respin3.rst): one round, 8 buffers on
+       7 endpoints routed with 76,344 nets held, +6.02 ps at SS and +6.00 ps at FF after it,
+       the clock report passing at every corner and mode in both rounds
    * - R2-3
      - Release 1.0's 2,101 scan-hop buffers were 1,933 on hops inside chains and 168 on the
        scan ports in shift, which the chain order does not touch. A budget of 400 on the scan
@@ -285,4 +288,8 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        every session.
      - run scanorder2 (runs/scan_order.rst): ``make hold-buffers`` after the tree and global
        route gave 66 buffers on hops inside chains (2,019 with the old order) and 3,492 in all
-       (5,422); ``check-scan`` shifted all 16 chains of its netlist
+       (5,422); ``check-scan`` shifted all 16 chains of its netlist; run respin3
+       (runs/respin3.rst): every session counted, the post-route stage included, 63 on hops
+       inside chains and 3,518 in all, ``check-scan`` 16 of 16 chains on the final netlist, and
+       the functional fan-in unchanged by the order (run respin2's order, which cut chain ends at
+       shared buffers, changed 39 pins and failed the sign-off's equivalence check)

@@ -8,6 +8,13 @@ counters leave on the north edge with their own forwarded clock, and the test po
 south edge. The block is flat, holds 14 SRAM macros, and runs at 1.125 GHz on ``clk_ln`` with
 two clocks divided from it inside.
 
+Release 2.0, the base respin with change 1 in the RTL, spare cells, the scan order along the
+clock tree and the post-route hold stage, is in progress on the main line: run respin3
+(runs/respin3.rst) is the build whose hand-off models, spare list and skew report are committed
+under ``handoff/``, and the release run from a fresh clone is still to be made. Its figures are
+named where they differ from release 1.0's below; the abstract LEF, the pins, the outline and
+the constraints are release 1.0's.
+
 Release 1.0 (commit 07a5aa1) is signed off: run release-1.0, a clean-checkout
 build, ended SIGNOFF PASS under the release bars. Its layout and its figures equal those of run
 signoff7 (commit d30ac5d, a clean-checkout build that also ended SIGNOFF PASS), so the figures
@@ -421,6 +428,59 @@ ECO's final netlist of run eco1-record2 (runs/eco1.rst).
      - 98
      - as shifted in
 
+Release 2.0 keeps these chains, their clocks and lengths; the order along each tree is new, and
+each chain starts on its clock's earliest leaf near its ``scan_in`` pin. The table below was
+written by ``make scan-table`` from the final netlist of run respin3 (runs/respin3.rst), on which
+``check-scan`` shifted all 16 chains.
+
+.. written by tests/scan_shift/chain_table.py (make scan-table) from the trace of build/flow/results/asap7/cheonan_css/base/6_final.v
+
+.. list-table:: Scan chains (run respin3)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - clk_ln
+     - 465
+     - inverted
+   * - 1, 3, 6, 8
+     - clk_h
+     - 620 each
+     - as shifted in
+   * - 2, 4, 5, 7, 9, 10
+     - clk_h
+     - 621 each
+     - inverted
+   * - 11 to 13
+     - clk_q
+     - 514 each
+     - as shifted in
+   * - 14
+     - clk_dsa
+     - 98
+     - as shifted in
+   * - 15
+     - clk_dsb
+     - 98
+     - as shifted in
+
+The chains hold 8,409 flops.
+
+Shift timing needs one step beyond the shift constraints. ``constraints/shift.sdc`` holds
+``scan_en`` at 1 on the port, and the value reaches the SE pins of the steering unit's 36 clock
+gates as well as the scan flops. With the value on the gates' SE pins, OpenSTA gives the
+registers behind those gates no setup or hold check: 1,344 of the 8,409 SI pins stood untimed in
+shift on the final database of run respin2, among them the first flops of chains 9 and 10 and
+the last of chain 8. The project times shift with the value moved to the scan flops' SE pins
+(``flow/shift_case.tcl``), which is what the port's 1 sets there and leaves the gates passing
+the clock; the repair sessions, the post-route hold stage, the shift-mode timing model and
+``make check-scan-hold`` all do so. A chip that times the block flat in shift should do the
+same, or check that its timer gives those SI pins a check.
+
 ``scan_en`` drives the SE pins of every scan flop and of the 36 clock gates through a balanced
 buffer tree that the flow builds after stitching. Every level splits its loads three times by
 location (fanout 8), so every SE pin lies at depth 4 and a leaf buffer drives at most 36 loads, and
@@ -502,7 +562,7 @@ onwards. The tie cell of a group is ``spare_<group>_tie``, and its net is
 orientation and tie net to ``cheonan_css_spares.txt`` in the hand-off folder, from the final
 database.
 
-.. list-table:: Spare cells (trial run spares-trial)
+.. list-table:: Spare cells (trial run spares-trial; the final database of run respin3 gives the same figures)
    :header-rows: 1
    :widths: 40 60
 
@@ -715,7 +775,12 @@ an estimate.
 Known limits
 ============
 
-These stand at run signoff7, which the sign-off command passed.
+At release 2.0 (run respin3) the post-route hold stage holds every endpoint at +6 ps or more
+after extraction in both modes at SS, TT and FF (+6.02 ps at SS and +6.00 ps at FF in func
+mode, the worst), and hold repair inserted 3,518 buffers in all, 63 of them on hops inside
+chains (``make hold-buffers``, runs/respin3.rst); the clk_q enables of the steering unit's
+clock gates reach their gates 90 to 117 ps early at SS. The limits below stand at run
+signoff7, which the sign-off command passed.
 
 - Hold margins are thin at the corners' extremes: +2.9 ps at FF in both modes (an SRAM write
   address of decoder 3 against the macro model's 50 ps hold) and +5.3 ps at SS on a status
@@ -779,9 +844,12 @@ counted once, at the endpoint of least hold slack in its fanout (``make hold-buf
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final layout into ``build/handoff``. The LEF and the
-Liberty models of run signoff7 are also committed under ``handoff/``, with the inter-domain skew
-report; the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
+``make handoff`` writes the views of the final layout into ``build/handoff``. At release 2.0
+the Liberty models, the spare list (``cheonan_css_spares.txt``) and the inter-domain skew report
+of run respin3 are committed under ``handoff/``, with release 1.0's LEF, which the respin keeps
+and run respin3 built again unchanged; the shift-mode model is written with scan_en's case value
+on the scan flops' SE pins (see `Scan chains`_). Release 1.0's LEF and Liberty models came from
+run signoff7; the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
 netlists, SPEF, DEF and GDS are built files only, since the project commits no netlist or
 layout data. ``make check-handoff`` passed on run signoff7: the LEF's outline and pins equal the
 final database's, and each Liberty model in a wrapper gives every port's worst slack within

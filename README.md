@@ -299,10 +299,11 @@ damaged database that it must reject.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to each stage, in `build/flow` |
-| `make tree`, `cts` | clock tree built and balanced at SS, scan chains ordered along its leaves, then repaired: setup SS, hold FF, shift-mode hold SS and FF, setup SS; each functional session repairs slew and capacitance first with a 5% margin |
+| `make tree`, `cts` | clock tree built and balanced at SS, clk_ln trimmed to its limit; scan chains ordered along its leaves, every functional pin's fan-in compared before and after; then repaired: setup SS, hold FF, SS and TT, shift-mode hold SS and FF, setup SS; each functional session repairs slew and capacitance first with a 5% margin |
 | `make groute` | global route and the same repair sessions at global-route parasitics, setup at SS to +30 ps |
 | `make route` | detailed route |
 | `make eco` | cells that a script placed take their row's orientation and their nets are routed again; each port's net takes the port's name |
+| `make hold` | the post-route hold stage: up to three rounds of extraction, timing of both modes at SS, TT and FF with the clock report, hold buffers for the endpoints under +6 ps and a buffer for the pins over 280 ps of a net with a pin over 300 ps of transition, their nets routed with every other net held (`flow/hold_stage.py`, `build/flow/hold/hold_stage.tsv`) |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
 | `make signoff` | `make final`, the hand-off views, the project's own checks and their failing cases, and the sign-off, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make handoff` | abstract LEF, Liberty models (func SS, TT, FF and shift SS, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
@@ -328,5 +329,10 @@ has changed (`flow/stage.py` keeps a digest of each in `build/flow/stamps`).
 | `check-scan-en` | depth, transition, arrival spread and slack of the `scan_en` tree at SS in shift mode | equal depth, half the slew limit |
 | `check-handoff` | the LEF's outline and pins against the final database, and each Liberty model in a wrapper against the flat layout's port slack | 10 ps |
 | `check-spares` | every spare where it was fixed, each input on its group's tie net, each output open, and the reach from every point of the standard-cell area to a spare of each kind (`SPARES_STAGE` picks a database) | 20 um |
+| `check-scan-hold` | setup and hold of every scan flop's SI pin and of every scan port in shift mode at SS, TT and FF on the extracted layout, with scan_en's 1 on the scan flops' SE pins (`flow/shift_case.tcl`), since with it on the port the flops behind the steering unit's clock gates stand untimed; its twin times the SDC as written and must fail on those | every SI pin and port timed, hold +6 ps, setup met |
 
-Each has a `-bad` twin that passes only when the check fails on a damaged input.
+Each has a `-bad` twin that passes only when the check fails on a damaged input. The cts stage
+also compares the fan-in of every functional pin (register and macro inputs but SI, SE and
+clocks, and the outputs but `scan_out`) before and after the scan order and stops on any change
+(`flow/scan_cones.tcl`); `make check-scan-cones-bad` moves one register's D input on a copy of
+the ordered database, which the comparison must reject.
