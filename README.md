@@ -22,38 +22,66 @@ The main line is release 2.0, a new base layout of the release 1.1 design. Chang
 lock-loss interrupt of release 1.1, is part of the RTL (`rtl/status.sv`), the bench (the
 `lockirq` case), the reference model and the cases, and its faults are planted in the status
 unit. Ports, pins, pin order, outline, floorplan, constraints and clock plan stay those of
-release 1.0. The respin adds three things (design plan, release 2.0 section):
+release 1.0, and the abstract LEF is release 1.0's file. The respin adds (design plan, release
+2.0 section):
 
 - Spare cells: 62 groups of fourteen cells and a tie cell (930 cells, 118.42 um2), 48 on a
   staggered grid and 14 added where a point of the standard-cell area was more than 20 um from
   a spare of some kind, fixed after detailed placement (`flow/spares.tcl`,
-  `flow/spares_fix.tcl`; run spares-trial, runs/spares-trial.rst). `make check-spares` checks
-  them on any database, and `make handoff` lists them.
+  `flow/spares_fix.tcl`; runs/spares-trial.rst). `make check-spares` checks them on any
+  database, and `make handoff` lists them in `handoff/cheonan_css_spares.txt`.
 - Scan chains ordered along the clock tree after it is built and before hold repair
-  (`flow/scan_order.tcl`, runs/scan_order.rst). On the folded netlist without spares the
-  tree's repair sessions inserted 3,465 hold buffers against 5,353 with the old order, 60 of
-  them on hops inside chains against 1,976 (run scanorder2).
-- A post-route hold stage that repairs every endpoint below +6 ps with extracted parasitics and
-  routes its nets with every other net held.
+  (`flow/scan_order.tcl`, runs/scan_order.rst), with the fan-in of every functional pin
+  compared before and after the order.
+- A post-route hold stage that repairs every endpoint below +6 ps with extracted parasitics,
+  splits a net with an input pin over 300 ps of transition, and routes its nets with every
+  other net held (`flow/hold_stage.py`, runs/hold_stage.rst).
+- Shift timing with scan_en's 1 on the scan flops' SE pins (`flow/shift_case.tcl`), since with
+  it on the port OpenSTA gives the 1,344 SI pins behind the steering unit's clock gates no check;
+  `make check-scan-hold` times every SI pin and scan port in shift.
 
 The sign-off configuration carries the release's goals: hold at least +6 ps, setup at SS at
 least +30 ps, power at most 70.94 mW and cell area at most 10,485.0 um2 (release 1.1's 10,366.6
-plus the spares). Global-route repair now takes setup at SS to +30 ps.
+plus the spares). Global-route repair takes setup at SS to +30 ps.
 
-Run respin1 (runs/respin1.rst, commits 9d60803 to 76080a3, whose stage inputs equal those of
-this commit) is the first whole build of the release 2.0 flow. It has not been signed off.
+<img src="runs/respin3_spares.png" width="360" alt="final placement of run respin3 with the spare groups marked">
 
-| figure (run respin1) | budget | value |
+The picture is the final placement of run respin3 with the spare groups marked, red on the grid
+and blue where the coverage step added a group (`make spares-picture SPARES_STAGE=6_final`);
+`runs/respin3_macros.png` and `runs/respin3_density.png` show its routed layout and cell
+density.
+
+Run respin3 (runs/respin3.rst) is the build of this commit's stage inputs whose hand-off
+models, spare list, skew report and `runs/signoff.csv` are committed. Its sign-off with
+`--record` ended SIGNOFF FAIL on the rebuilt check alone (29 passed; not applicable frozen, antenna, levels, and record, which it wrote): the committed Liberty models were then release 1.0's and the spare list was not yet committed; both are now run respin3's own files. The release run, one `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--release` from a fresh clone with an empty HOME, is still to be made;
+the flow repeats exactly at a fixed thread count, and that run must give these files again.
+Run respin2 (runs/respin2.rst), the same flow from a fresh clone of f84fb7d, found the faults
+that respin3 was built to remove: the scan order had moved functional loads (its final netlist
+failed equivalence and the netlist bench), the shift timing left the steering unit's chains
+untimed, and one net of 117 loads read 334 ps of transition against 320 ps.
+
+| figure (run respin3) | limit or budget | value |
 |---|---|---|
-| hold buffers through global route | at most 4,000 | 3,471 (release 1.0: 5,218) |
+| sign-off, `signoff run --record` | SIGNOFF PASS | 29 passed; rebuilt failed against the views committed before it (now its own) |
+| hold slack after extraction, func SS / TT / FF | at least +6 ps (goal) | +6.02 / +12.20 / +6.00 ps (sign-off: +6.002 ps, the worst) |
+| hold slack after extraction, shift SS / TT / FF | at least +6 ps (goal) | +29.02 / +15.63 / +6.00 ps |
+| setup slack at SS, func (extracted) | at least +30 ps (goal) | +71.95 ps (release 1.0: +43.0) |
+| power at the workload | at most 70.94 mW (goal) | 70.89 mW (release 1.1: 70.94) |
+| cell area | at most 10,485.0 um2 (goal) | 10,349.6 um2 (release 1.1: 10,366.6) |
+| hold buffers, every session | at most 4,000 | 3,518 (release 1.0: 5,218) |
 | hold buffers on hops inside chains | at most 300 | 63 (release 1.0: 1,880) |
-| setup at SS, global route | at least +30 ps | +30.59 ps |
-| global route overflow | none | none |
-| detailed route | no violation | 0, 395,563 um |
-| setup at SS, extracted, before the hold stage | at least +30 ps | +63.9 ps |
-| hold, extracted, before the hold stage | at least +6 ps | +4.06 ps SS, +4.31 ps FF (8 endpoints under +6 ps) |
-| clk_ln insertion at SS, extracted | 350 ps | 352 ps (open) |
-| post-route hold stage, round 1 | routed clean | 10 buffers on the 8 endpoints; their held-net route left one M2 short and was ended by hand (open) |
+| insertion delay at SS, clk_ln / clk_h / clk_q (check-clock) | 350 / 420 / 420 ps | 346 / 396 / 400 ps |
+| skew within each domain at SS | 80 ps | 8 / 58 / 18 ps |
+| skew at the register crossings, func | 80 ps | -40 to +68 ps at SS, -24 to +69 ps at FF |
+| scan chains (check-scan) | 16, each returns a shifted pattern | 16 of 16, 8,409 flops |
+| scan inputs timed in shift (check-scan-hold) | every SI pin and scan port | 8,409 of 8,409; worst SI hold +29.02 / +15.63 / +9.04 ps at SS / TT / FF |
+| spares (check-spares, final database) | every point within 20 um of each kind | 930 cells in 62 groups, worst 19.37 um (BUFx4) |
+| functional fan-in across the scan order | unchanged | 10,315 of 10,315 pins unchanged |
+| detailed route | no violation | 0, 394,219 um, 791,418 vias |
+| post-route hold stage | every endpoint at +6 ps | one round, 8 buffers on 7 endpoints |
+| utilization, SLVT share (check-util) | SLVT at most 25% | 53.7%, 2.0% |
+| own checks / damaged-input cases | pass / fail | 10 of 10 pass, 12 of 12 fail as they should |
 
 The figures of the sections below are those of releases 1.0 and 1.1.
 
@@ -197,13 +225,30 @@ hand-off file.
 
 Release 2.0 is open. Landed on the main line: change 1 folded into the RTL, bench, model and
 cases (the sign-off's lock check passes, and the bench ran 18 of 18 with `lockirq`); the
-spare groups with their check and hand-off list; the scan order along the tree; setup repaired
-to +30 ps at global route; the post-route hold stage; the release's goals in the sign-off
-configuration; the change 1 ECO's routing tools as one module (`eco/held_route.py`, one wire
-reader). Not yet done: a whole build of the release 2.0 flow signed off with `--record`, the
-hand-off Liberty models made again from it, and the release run from a fresh clone. Known
+spare groups with their check and hand-off list; the scan order along the tree with the
+fan-in comparison; setup repaired to +30 ps at global route; the clk_ln trim after the tree
+(346 ps at SS in run respin3, closed); the post-route hold stage with its transition step; the
+shift timing on the scan flops' SE pins with `check-scan-hold`; the release's goals in the
+sign-off configuration; the change 1 ECO's routing tools as one module (`eco/held_route.py`,
+one wire reader); run respin3's hand-off models, spare list, skew report and record. Not yet
+done: the release run from a fresh clone, which must give run respin3's files again. Known
 points:
 
+- Run respin3's sign-off passed every item but rebuilt, which compared the views committed before the run; the goals passed 6 of 6 (hold +6.002 ps, setup +71.95 ps, 70.89 mW, 10,349.6 um2), the faults 17 of 17, the bench on the final netlist 24 of 24 and equivalence 6 of 6. No run has yet signed off release 2.0 with the release bars.
+- Hold at FF after the stage is +6.00 ps, on the goal itself: the stage's buffer on link A's
+  FIFO write address was estimated at +18.2 ps before its route. The release run times the same
+  layout, and a sign-off reading under +6 ps there would fail the goal.
+- With the shift constraints as written, a timer gives the 1,344 SI pins behind the steering
+  unit's clock gates no check, since scan_en's 1 reaches the gates' SE pins; the sign-off's shift
+  timing reads the SDC so. The project times them with the value on the scan flops' SE pins
+  (`check-scan-hold`: worst +9.04 ps at FF in run respin3). Releases 1.0 and 1.1 had the same
+  gap in their repair and timing, and their hops there were not measured.
+- Runs respin1 and respin2 carried a scan order that moved functional loads to a chain's new
+  last flop; run respin2's sign-off found it (runs/respin2.rst). The cts stage now stops on any
+  change of functional fan-in.
+- The hold stage's transition step ran to the held-net route on a copy of run respin2's
+  database and was ended there; run respin3 had no pin over 280 ps, so no routed round of the
+  step has been timed yet.
 - The locked testbench reads its cases from `build/eco1/src/tests/cases`, the folder of
   release 1.1's patched copy. `make bench-cases` links that folder to `tests/cases`, and
   `make ci`, `make signoff` and each bench fault call it first.
@@ -214,11 +259,8 @@ points:
   (runs/corner_markers_release-1.0.rst).
 - 930 spare cells in 62 groups, above the plan's estimate of about 700: no grid origin reaches
   the core's edges, and the coverage step adds 14 groups there (runs/spares-trial.rst).
-- The clk_ln insertion delay of run respin1 read 352 ps at SS against the 350 ps limit after
-  extraction (356 ps after balancing). A balancing stage is worth about 24 ps, and one stage
-  fewer would bring the clk_ln to clk_h crossings near their 80 ps limit (runs/respin1.rst).
-- Detailed routing of run respin1 took 1 h 37 min on 12 threads, against 1 h 17 min for
-  release 1.0.
+- `signoff run` takes `--release` and `--record` only apart, so a release run compares with the
+  committed record and a record is written in a run of its own.
 
 Closed at release 1.1: change 1, signed off with the release bars on both configurations in
 run release-1.1 (section above). Open there: the ECO's databases are not byte for byte
@@ -280,7 +322,7 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan, reports |
 | `signoff/` | sign-off configuration (`cheonan_css.toml`) with the release's goals, and the specification's locked limits |
 | `runs/` | runs table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and run records |
-| `handoff/` | hand-off views of run release-1.0 (abstract LEF, Liberty models) and its inter-domain skew report, generated |
+| `handoff/` | hand-off views, generated: release 1.0's abstract LEF, and the Liberty models, spare list and inter-domain skew report of run respin3 (release 2.0) |
 
 ## Tools and commands
 
