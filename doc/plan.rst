@@ -644,11 +644,11 @@ resets are active high and synchronous inside the block.
        per slot ``pay_bytes`` (1 to 4), ``pay_first``, ``pay_last`` (first and last slot of a
        chunk), ``pay_slice[3:0]``, ``pay_mark``, ``pay_line_start``, ``pay_row_start``,
        ``pay_pic_start``, ``pay_drop`` (discard lines in progress on both links until the next
-       slice row start, from this slot on); active configuration ``cfg_slices``, ``cfg_chunk``,
-       ``cfg_vc_a``, ``cfg_dt_a``, ``cfg_vc_b``, ``cfg_dt_b``, valid from the first slot of the
-       word that carries ``pay_pic_start`` or ``pay_drop``, while the slots ahead of it keep the
-       configuration of the word before; status: ``mtp_error_count``, ``cfg_error_count``,
-       ``irq_enable[7:0]``
+       slice row start, from this slot on); configuration active at the end of the word's pass
+       ``cfg_slices``, ``cfg_chunk``, ``cfg_vc_a``, ``cfg_dt_a``, ``cfg_vc_b``, ``cfg_dt_b``,
+       valid from the first slot of the word that carries ``pay_pic_start``, while the slots
+       ahead of it keep the configuration of the word before; status: ``mtp_error_count``,
+       ``cfg_error_count``, ``irq_enable[7:0]``
    * - ``slice_steer``
      - ``packet_builder``
      - per link ``line_ready``, ``line_bytes[11:0]``, ``line_slices[3:0]``, ``line_chunk[11:0]``,
@@ -720,7 +720,9 @@ follow them.
        After lost lines the line number is taken from the header found.
    * - Picture start
      - A line start with picture start and line number 0 is consistent at any line boundary,
-       since the block does not know the picture height.
+       since the block does not know the picture height. A chunk header with the picture-start
+       flag that is not such a line start (slice 0 with the slice-row-start flag) starts no
+       picture, takes the active parameters and is not counted.
    * - Configuration headers
      - Recognized by type and length. A configuration packet with a tagged header is skipped as
        a header error and is not a configuration error. A configuration packet cut by a
@@ -823,9 +825,13 @@ in the next word, sees the new pending parameters. Vendor packets are captured t
 and checked in the next stage, which also sees the picture starts of the word. A vendor packet
 that ends after the last picture start of its word waits for the next picture.
 
-Picture starts and discards are marked on their slots. Steering keeps the configuration of the
-word before for the slots ahead of the first such mark, and stores with each line the
-configuration of its last slot.
+Picture starts and discards are marked on their slots, and each word goes to steering with the
+configuration that is active at the end of its pass. Steering applies that configuration from
+the first picture start of the word and keeps the configuration of the word before for the slots
+ahead of it, also after a discard mark among them. A picture whose first slot was lost to a
+resynchronization after its header has no picture start mark, and its later lines take its
+configuration as that of the word before. Steering stores with each line the configuration of
+its last slot.
 
 Link FIFO
 ---------

@@ -6,7 +6,8 @@ from pathlib import Path
 import rs
 from codes import crc16
 from frame import (
-    CLK_LN_NS, DSI_WORD_NS, FRAME_SLOTS, FRAME_WORDS, LANES, MTP_SLOTS, chunk_header, packet_header, slots_for,
+    CLK_LN_NS, DSI_WORD_NS, FRAME_SLOTS, FRAME_WORDS, LANES, MTP_SLOTS, chunk_header, nibble_check, packet_header,
+    slots_for,
 )
 from receive import lock_loss_interrupts, receive
 from transmit import BUFFER_GAP_NS, TYPE_VENDOR, Schedule, Transmitter
@@ -176,6 +177,20 @@ def both_buffers_free(tx):
     valid = [line for line in tx.lines if line.valid][-2:]
     tx.stuffing_until_ns(max((tx.time_ns(line.last) + DSI_WORD_NS * line.words + BUFFER_GAP_NS
                               for line in valid), default=0.0))
+
+
+def unclean_payload(tx, length):
+    # random bytes in which no slot, padded with zeros, has a right check
+    data = bytearray()
+    for start in range(0, length, 4):
+        size = min(4, length - start)
+        while True:
+            piece = tx.random.randbytes(size)
+            b0, b1, b2, b3 = piece + bytes(4 - size)
+            if nibble_check(b0, b1, b2, b3) != b3 >> 4:
+                break
+        data += piece
+    return bytes(data)
 
 
 def short_picture(tx):
@@ -598,6 +613,107 @@ def case_passes():
     return tx, {"resyncs": 0, "config_errors": rejects, "lines": lines}
 
 
+def case_lost_b():
+    # Pictures of two slices alternate with pictures of 4 to 16. The last line of each two-slice
+    # picture lacks its row start flag, and the next picture starts right behind it, so that the
+    # discard of that line and the new configuration come in one parser word.
+    tx = Transmitter(12, skews=(120, 0, 480, 300))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    repetitions = 12
+    taken = set()
+    tx.pps(128, 1, 2, 2)
+    tx.vendor(0, 0x0B, 1, 0x0B)
+    for repetition in range(repetitions):
+        chunk = 2 + repetition % 3
+        count = 2 + repetition % 4
+        wide_slices = (12, 8, 16, 4, 10, 6)[repetition % 6]
+        wide_chunk = tx.random.randrange(8, 41)
+        for index in range(count - 1):
+            tx.line(2, chunk, 1, index)
+        tx.pps(64 * wide_slices, 1, wide_chunk, wide_slices)
+        tx.vendor(2, 0x2B, 3, 0x3B)
+
+        # the lost line and the picture start, at each place in a parser word in turn
+        both_buffers_free(tx)
+        if len(taken) == 6:
+            taken.clear()
+        word_spread(tx, 0, taken, positions=range(2, 30))
+        lost = tx.line(2, chunk, 1, count - 1, row_start=False, pad=False)
+        lost.valid = False
+        lost.words = 0
+        tx.line(wide_slices, wide_chunk, 1, 0, pad=False)
+        tx.line(wide_slices, wide_chunk, 1, 1)
+
+        next_chunk = 2 + (repetition + 1) % 3
+        tx.pps(128, 1, next_chunk, 2)
+        tx.vendor(0, 0x0B, 1, 0x0B)
+    tx.finish()
+    lines = sum(1 for line in tx.lines if line.valid)
+    return tx, {"resyncs": 0, "config_errors": 0, "lines": lines, "lost": [repetitions, repetitions]}
+
+
+def case_start_flag():
+    # While the parameters are invalid, chunk headers that carry the picture start flag but are
+    # no picture start are passed over by their length like any other, and are not counted. The
+    # lengths are spread evenly on a log scale, with the longest once in each group, to keep the
+    # case short.
+    tx = Transmitter(13, skews=(0, 400, 200, 540))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    repetitions = 3
+    decoy = packet_header(TYPE_VENDOR, 0, 6) * 1024
+    for repetition in range(repetitions):
+        tx.pps(128, 1, 8, 2, corrupt_crc=True)
+        dropped_picture(tx, 2, 8, 1)
+
+        flagged = set(tx.random.sample(range(12), 6))
+        longest = tx.random.randrange(12)
+        for k in range(12):
+            while True:
+                number = tx.random.randrange(16)
+                row_start, line_start = tx.random.getrandbits(1), tx.random.getrandbits(1)
+                slice_index = tx.random.randrange(16)
+                picture_start = k in flagged
+                if not (picture_start and row_start and line_start and slice_index == 0 and number == 0):
+                    break
+            length = 4095 if k == longest else int(4096 ** tx.random.random()) - 1
+            tx.stray_header(number, slice_index, length, picture_start, row_start, line_start,
+                            payload=decoy[:length])
+
+        slices = 2 + 2 * (repetition % 3)
+        tx.picture(slices, tx.random.randrange(8, 68), 1, 6, vc_a=repetition, dt_a=0x0B, vc_b=3, dt_b=0x2B)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": 2 * repetitions, "lines": 6 * repetitions, "lost": [0, 0]}
+
+
+def case_start_flag_line():
+    # Inside a valid picture, a rejected parameter set and then a chunk header with the picture
+    # start flag but no line start, which the parser skips slot by slot. Line 4 ends the skip.
+    tx = Transmitter(14, skews=(250, 540, 0, 60))
+    tx.stuffing_until_frame(LEAD_IN_FRAMES)
+    repetitions = 6
+    for repetition in range(repetitions):
+        slices = 2 + 2 * (repetition % 3)
+        chunk = tx.random.randrange(8, 68)
+        tx.pps(64 * slices, 1, chunk, slices)
+        tx.vendor(repetition % 4, 0x0B, (repetition + 1) % 4, 0x2B)
+        for index in range(4):
+            tx.line(slices, chunk, 1, index)
+
+        tx.pad_line(slices, chunk)
+        tx.pps(64 * slices, 1, chunk, slices, corrupt_crc=True)
+        if repetition % 2:
+            slice_index, row_start = tx.random.randrange(16), False
+        else:
+            slice_index, row_start = tx.random.randrange(1, 16), True
+        tx.stray_header(tx.random.randrange(16), slice_index, chunk, picture_start=True, row_start=row_start,
+                        payload=unclean_payload(tx, chunk))
+        tx.line(slices, chunk, 1, 4, pad=False)
+        for index in range(5, 8):
+            tx.line(slices, chunk, 1, index)
+    tx.finish()
+    return tx, {"resyncs": 0, "config_errors": repetitions, "lines": 8 * repetitions, "lost": [0, 0]}
+
+
 def lose_lock(tx, frame, lanes):
     # four invalid headers in a row, from block 10 of the frame, on each lane
     for lane in lanes:
@@ -676,6 +792,9 @@ CASES = {
     "burst": case_burst,
     "passes": case_passes,
     "lockirq": case_lockirq,
+    "lost_b": case_lost_b,
+    "start_flag": case_start_flag,
+    "start_flag_line": case_start_flag_line,
 }
 
 
@@ -735,8 +854,8 @@ def cross_check(name, tx, result, intent):
             received = packet.payload[k * line.chunk:(k + 1) * line.chunk]
             if received != data and not packet.marks[k]:
                 problems.append(f"unmarked slice {slices[k]} of line {packet.picture}.{packet.line} differs")
-    for key in ("resyncs", "config_errors"):
-        if intent[key] is not None and getattr(result, key) != intent[key]:
+    for key in ("resyncs", "config_errors", "lost"):
+        if intent.get(key) is not None and getattr(result, key) != intent[key]:
             problems.append(f"{key}: model {getattr(result, key)}, intended {intent[key]}")
     delivered = {(p.picture, p.line) for p in result.packets}
     if intent["lines"] is not None:

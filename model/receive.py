@@ -383,8 +383,7 @@ class Parser:
             return True
         if kind != 1 or b1 & 0x3F != 0x20:
             return False
-        picture_start = b1 >> 7
-        params = self.pending if picture_start else self.active
+        params = self.pending if self._picture_start(b0, b1) else self.active
         if params is None:
             return True
         return length == params.chunk and self._flags_ok(b0, b1)
@@ -394,6 +393,12 @@ class Parser:
         if b1 & 0x80:
             return b1 & 0x40 and b0 & 0xF == 0
         return True
+
+    @staticmethod
+    def _picture_start(b0, b1):
+        # Only a line start of slice 0 of line 0 with both flags takes the pending parameters. Any
+        # other header with the picture start flag is judged by the active ones.
+        return b1 & 0x3F == 0x20 and b1 & 0xC0 == 0xC0 and b0 & 0xF == 0
 
     def _header(self, slot, tag, cycle, lost):
         b0, b1, length, check_ok = _packet_fields(slot)
@@ -414,7 +419,7 @@ class Parser:
         self._chunk_start(b0, b1, length, cycle, lost)
 
     def _chunk_start(self, b0, b1, length, cycle, lost):
-        picture_start = bool(b1 & 0x80)
+        picture_start = self._picture_start(b0, b1)
         row_start = bool(b1 & 0x40)
         number = b0 & 0xF
         params = self.pending if picture_start else self.active

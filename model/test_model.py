@@ -5,8 +5,10 @@ import numpy as np
 
 import codes
 import rs
-from frame import BLOCK_BITS, CONTROL_HEADER, DATA_HEADER, FRAME_BLOCKS, HEADER_BITS, MTP_SLOTS, WORD_BITS
-from receive import Result, lane_front_end, link_words, lock_loss_interrupts, receive
+from frame import (
+    BLOCK_BITS, CONTROL_HEADER, DATA_HEADER, FRAME_BLOCKS, HEADER_BITS, MTP_SLOTS, WORD_BITS, packet_header,
+)
+from receive import Params, Parser, Result, lane_front_end, link_words, lock_loss_interrupts, receive
 from transmit import Transmitter
 
 
@@ -252,6 +254,43 @@ class LockInterruptTest(unittest.TestCase):
         headers = frame + frame[:10] + [0b0000, 0b1111, 0b0101, 0b1010] + frame[14:]
         trace = lane_front_end(LaneFramingTest._blocks(headers))
         self.assertEqual(trace.events, [((FRAME_BLOCKS + 13) * BLOCK_BITS // WORD_BITS, "lock loss")])
+
+
+class PictureStartTest(unittest.TestCase):
+    @staticmethod
+    def _parser(active=None):
+        parser = Parser(Result([]))
+        parser.active = active
+        parser.slot((0, 0, 0, 0), False, 0)
+        return parser
+
+    @staticmethod
+    def _send(parser, header, length):
+        for slot in [header] + [bytes((0xA5, 0x5A, 0x0F, 0x0F))] * ((length + 3) // 4):
+            parser.slot(tuple(slot), False, 0)
+
+    def test_start_flag_with_invalid_parameters(self):
+        # passed over by its length, and only a picture start counts a dropped picture
+        parser = self._parser()
+        for b0, b1 in ((0x10, 0x80), (0x10, 0xC5), (0x10, 0xA0), (0x10, 0xE3), (0x13, 0xE0)):
+            self._send(parser, packet_header(b0, b1, 9), 9)
+        self.assertEqual((parser.mode, parser.result.config_errors, parser.picture), ("idle", 0, -1))
+        self._send(parser, packet_header(0x10, 0xE0, 9), 9)
+        self.assertEqual((parser.mode, parser.result.config_errors, parser.picture), ("idle", 1, 0))
+
+    def test_start_flag_between_lines(self):
+        # judged by the active parameters and skipped, with the pending ones left waiting
+        active = Params(128, 1, 8, 2)
+        parser = self._parser(active)
+        parser.pending = Params(256, 1, 4, 4)
+        for b1 in (0xC1, 0x80, 0x8F):
+            parser.mode = "idle"
+            parser.slot(tuple(packet_header(0x10, b1, 8)), False, 0)
+            self.assertEqual(parser.mode, "skip")
+        parser.mode = "idle"
+        parser.pending = None
+        parser.slot(tuple(packet_header(0x10, 0xC5, 8)), False, 0)
+        self.assertEqual((parser.active, parser.result.config_errors, parser.result.enables), (active, 0, []))
 
 
 if __name__ == "__main__":

@@ -175,7 +175,7 @@ class Transmitter:
     def line(self, slices, chunk, height, index, chunks=None, length=None, row_start=None, pad=True):
         picture_start = index == 0
         if row_start is None:
-            row_start = height > 0 and index % height == 0
+            row_start = picture_start or (height > 0 and index % height == 0)
         if picture_start:
             self.start_picture()
         valid = self.active_valid
@@ -196,9 +196,9 @@ class Transmitter:
         return line
 
     def stray_header(self, number, slice_index, length, picture_start=False, row_start=False,
-                     line_start=False):
+                     line_start=False, payload=b""):
         header = chunk_header(number, slice_index, length, picture_start, row_start, line_start)
-        return self._append(header, "stray")
+        return self._append(header + payload, "stray")
 
     def picture(self, slices, chunk, height, lines, width=None, vc_a=0, dt_a=0x2B, vc_b=0,
                 dt_b=0x2B, irq=0, send_pps=True, send_vendor=True, gap=0):

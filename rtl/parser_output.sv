@@ -18,6 +18,7 @@ module parser_output (
   // configuration events
   input  logic [4:0]   active_slices,
   input  logic [11:0]  active_chunk,
+  input  logic         active_new,
   input  logic         picture_event,
   input  logic [2:0]   picture_errors,
   input  logic [1:0]   pps_rejects,
@@ -69,7 +70,6 @@ module parser_output (
   logic [7:0]   active_b_q;
   logic [7:0]   active_a;
   logic [7:0]   active_b;
-  logic         picture_out;
 
   logic [2:0]   rank [6];
   logic [2:0]   count;
@@ -131,10 +131,12 @@ module parser_output (
   assign active_a = picture_event ? starting_a : active_a_q;
   assign active_b = picture_event ? starting_b : active_b_q;
 
-  // The configuration changes at the first picture start or discard of a word and holds for the
-  // rest of it. A discard also carries the active values, for a picture whose first slot was
-  // lost to a resynchronization after its header.
-  assign picture_out = |(slot_deliver & (slot_pic_start | slot_drop));
+  // The configuration is the active one at the end of the pass. The steering unit applies it from
+  // the word's first picture start on, and the one of the word before to the slots ahead of it.
+  assign cfg_vc_a = active_a_q[7:6];
+  assign cfg_dt_a = active_a_q[5:0];
+  assign cfg_vc_b = active_b_q[7:6];
+  assign cfg_dt_b = active_b_q[5:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,10 +149,6 @@ module parser_output (
       cfg_error_count <= 4'd0;
       cfg_slices      <= 5'd2;
       cfg_chunk       <= 12'd1;
-      cfg_vc_a        <= 2'd0;
-      cfg_dt_a        <= 6'h0B;
-      cfg_vc_b        <= 2'd0;
-      cfg_dt_b        <= 6'h0B;
     end else begin
       pending_a_q     <= pending_a;
       pending_b_q     <= pending_b;
@@ -161,13 +159,9 @@ module parser_output (
       active_b_q      <= active_b;
       if (picture_event)
         irq_enable <= starting_irq;
-      if (picture_out) begin
+      if (active_new) begin
         cfg_slices <= active_slices;
         cfg_chunk  <= active_chunk;
-        cfg_vc_a   <= active_a[7:6];
-        cfg_dt_a   <= active_a[5:0];
-        cfg_vc_b   <= active_b[7:6];
-        cfg_dt_b   <= active_b[5:0];
       end
     end
   end

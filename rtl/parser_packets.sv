@@ -25,6 +25,7 @@ module parser_packets (
   // configuration
   output logic [4:0]   active_slices,
   output logic [11:0]  active_chunk,
+  output logic         active_new,
   output logic         picture_event,
   output logic [2:0]   picture_errors,
   output logic [1:0]   pps_rejects,
@@ -399,6 +400,7 @@ module parser_packets (
     for (int t = 0; t < 6; t++) begin
       logic       between;
       logic       header;
+      logic       starting;
       logic       params_ok;
       logic       length_ok;
       logic       start_ok;
@@ -425,7 +427,8 @@ module parser_packets (
       inner_ok   = 1'b0;
       final_slot = 1'b0;
       between    = !in_line;
-      params_ok  = pic_flag[t] ? state.view_ok : state.active_ok;
+      starting   = line_zero[t] && pic_flag[t] && flags_ok[t];
+      params_ok  = starting ? state.view_ok : state.active_ok;
       length_ok  = pic_flag[t] || state.use_view ? view_match : length_active[t];
       start_ok   = line_zero[t] && length_ok && flags_ok[t];
       row_zero   = state.row_from_zero
@@ -524,7 +527,7 @@ module parser_packets (
             state.seek = !zero[t];
           end else if (!params_ok) begin
             // no valid parameters: follow the chunk by its own length and deliver nothing
-            if (pic_flag[t]) begin
+            if (starting) begin
               state.active_ok     = 1'b0;
               picture_at[t]       = 1'b1;
               picture_error_at[t] = 1'b1;
@@ -709,12 +712,14 @@ module parser_packets (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_deliver   <= 6'd0;
+      active_new     <= 1'b0;
       picture_event  <= 1'b0;
       picture_errors <= 3'd0;
       pps_rejects    <= 2'd0;
       vendor_end     <= 2'd0;
     end else begin
       slot_deliver   <= deliver;
+      active_new     <= state.use_view;
       picture_event  <= picture_at != 6'd0;
       picture_errors <= picture_count;
       pps_rejects    <= reject_count;

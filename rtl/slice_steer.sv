@@ -74,8 +74,8 @@ module slice_steer (
   assign rd_en     = {rd_en_b, rd_en_a};
   assign rd_addr   = '{rd_addr_a, rd_addr_b};
 
-  // Configuration of the word before. The slots of a word ahead of its first picture start or
-  // discard still belong to lines of that configuration.
+  // Configuration of the word before. The slots of a word ahead of its first picture start still
+  // belong to lines of that configuration, a discarded line among them.
   logic [4:0]            prior_slices_q;
   logic [11:0]           prior_chunk_q;
   logic [1:0]            prior_vc_a_q;
@@ -95,10 +95,10 @@ module slice_steer (
     end
   end
 
-  assign word_new[0] = pay_pic_start[0] || pay_drop[0];
+  assign word_new[0] = pay_pic_start[0];
 
   for (genvar s = 1; s < 6; s++) begin : gen_word_new
-    assign word_new[s] = word_new[s-1] || pay_pic_start[s] || pay_drop[s];
+    assign word_new[s] = word_new[s-1] || pay_pic_start[s];
   end
 
   // slots of this clk_h cycle: slots 0 to 2 while h_phase is low, 3 to 5 while it is high

@@ -54,6 +54,7 @@ module stream_parser (
   logic [5:0]   slot_drop;
   logic [4:0]   active_slices;
   logic [11:0]  active_chunk;
+  logic         active_new;
   logic         picture_event;
   logic [2:0]   picture_errors;
   logic [1:0]   pps_rejects;
@@ -98,6 +99,7 @@ module stream_parser (
     .slot_drop       (slot_drop),
     .active_slices   (active_slices),
     .active_chunk    (active_chunk),
+    .active_new      (active_new),
     .picture_event   (picture_event),
     .picture_errors  (picture_errors),
     .pps_rejects     (pps_rejects),
@@ -123,6 +125,7 @@ module stream_parser (
     .slot_drop       (slot_drop),
     .active_slices   (active_slices),
     .active_chunk    (active_chunk),
+    .active_new      (active_new),
     .picture_event   (picture_event),
     .picture_errors  (picture_errors),
     .pps_rejects     (pps_rejects),
