@@ -2,7 +2,7 @@
 HANDOFF_STAGE ?= 6_final
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_VIEWS = func_slow func_typical func_fast shift_slow
+HANDOFF_VIEWS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 
 # the platform names no typical corner for a run, so its files are given here
 HANDOFF_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
