@@ -78,16 +78,18 @@ its assertion and its release are synchronous there. The state of the block, inc
    * - Event
      - What the ports show
    * - ``rst_n`` falls
-     - Seen at the second clk_ln edge. From that edge the lanes are ignored, ``st_clk`` stops low
-       (no pulse is shortened below one clk_ln period) and the status outputs hold their values.
-       The byte-clock side of each link FIFO is not yet reset. A link can go on sending the words
-       already in its FIFO (at most 64) and then keeps ``valid`` low.
+     - Seen at the second clk_ln edge. From that edge the lanes are ignored and the status
+       outputs hold their values. ``st_clk`` is low from the third clk_ln edge after the fall,
+       on which the divider is loaded, and no pulse is shortened below one clk_ln period. The
+       byte-clock side of each link FIFO is not yet reset. A link can go on sending the words
+       already in its FIFO (at most 66: 64 in the FIFO, its read register and the output
+       register) and then keeps ``valid`` low.
    * - ``rst_n`` rises
      - Seen at the second clk_ln edge. The lanes are used from the next clk_ln cycle, and
-       ``st_clk`` runs again from that edge. The clk_h and clk_q resets stay asserted for 12
-       more clk_ln cycles and release on the clk_ln edge at which clk_h and clk_q rise together.
-       The status outputs are cleared at the first rising edge of ``st_clk`` and stay at zero
-       until that release.
+       ``st_clk`` first rises on the third clk_ln edge after the rise. The clk_h and clk_q
+       resets stay asserted for 12 more clk_ln cycles and release on the clk_ln edge at which
+       clk_h and clk_q rise together. The status outputs are cleared at the first rising edge of
+       ``st_clk`` and stay at zero until that release.
    * - link FIFO reset by ``rst_n``
      - The clk_h reset reaches the byte-clock side of each FIFO through a synchronizer. From the
        fourth rising edge of the byte clock after the first clk_h edge that follows the release
@@ -334,8 +336,8 @@ until the next slice row start. The other link goes on. Steering never waits on 
 
 A line on a link is at most 2,048 bytes, a packet of at most 257 words that takes 1.03 us with
 ``dsa_ready`` held high. A line is lost only when its buffer is still busy at the next-but-one
-line start, so ``dsa_ready`` can be low for one line time less 1.03 us in every two line times
-without a lost line.
+line start, so ``dsa_ready`` can be low for one line time less 1.03 us in any interval of two
+line times without a lost line.
 
 Status
 ======
@@ -436,9 +438,10 @@ its width.
        skipped as a header error and not counted here.
    * - ``st_resync_count``
      - A resynchronization, once, whatever and however many triggers start it. A trigger that
-       comes before deskew has realigned belongs to the resynchronization in progress. An MTP
-       framing loss (two misses in a row) counts once, and the hunt that follows is not counted
-       again.
+       comes before deskew has realigned belongs to the resynchronization in progress. The
+       alignment after ``rst_n`` is not a resynchronization, so a lock loss or frame error before
+       deskew has first aligned is not counted. An MTP framing loss (two misses in a row) counts
+       once, and the hunt that follows is not counted again.
 
 Interrupt
 ---------

@@ -175,9 +175,11 @@ header applies to the slots of its own MTP. It is used only if it is untagged, i
 are right and its allocation is legal. A tagged or illegal header keeps the previous allocation.
 
 MTP framing is found by hunting: a slot that would be a usable header starts a candidate, and a
-second usable header 64 slots later confirms it. While locked, an untagged header with a wrong
-sync or check is a miss, and two misses in a row start the hunt again, which is a resynchronization
-(below). Hunting starts after reset and after each resynchronization.
+second usable header 64 slots later confirms it. The stream slots of the MTP whose header
+confirms the framing are used, and those of the MTP that held the candidate header are not.
+While locked, an untagged header with a wrong sync or check is a miss, and two misses in a row
+start the hunt again, which is a resynchronization (below). Hunting starts after reset and after
+each resynchronization.
 
 Stream packets
 --------------
@@ -241,7 +243,7 @@ order and back to back. Stuffing and configuration packets are sent only between
    * - 6
      - slices per line
    * - 7
-     - 0
+     - 0, ignored on receipt
    * - 8, 9
      - CRC-16 of bytes 0 to 7, low byte first
 
@@ -257,7 +259,7 @@ order and back to back. Stuffing and configuration packets are sent only between
    * - 2
      - interrupt enables (see the interface description)
    * - 3
-     - 0
+     - 0, ignored on receipt
    * - 4, 5
      - CRC-16 of bytes 0 to 3, low byte first
 
@@ -274,10 +276,11 @@ times the chunk size is at most 2,048 bytes. A vendor data packet is accepted wh
 untagged and its CRC is right. Every packet that is not accepted is counted as a configuration
 error.
 
-Accepted packets are held as pending values and become active at the next picture start. A
-picture parameter set that is not accepted makes the pending parameters invalid, and a picture
-that starts with invalid parameters (also before the first accepted set after reset) is dropped
-on both links and counted as a configuration error. A vendor data packet that is not accepted
+Accepted packets are held as pending values, which become active at the next picture start and
+stay pending after it, so that later pictures without new packets use them again. A picture
+parameter set that is not accepted makes the pending parameters invalid, and a picture that
+starts with invalid parameters (also before the first accepted set after reset) is dropped on
+both links and counted as a configuration error. A vendor data packet that is not accepted
 leaves the pending vendor values as they were. After reset the vendor values are virtual channel
 0 and data type 6'h0B on both links, with every interrupt disabled.
 
@@ -377,8 +380,10 @@ and are cleared only by ``rst_n``, so the controller reads differences.
      - resynchronization or MTP framing loss
    * - 4
      - corrected codeword
-   * - 7:5
-     - reserved, no event
+   * - 5
+     - lane lock loss
+   * - 7:6
+     - reserved, ignored
 
 Clocks and resets
 =================
@@ -436,11 +441,13 @@ synchronous reset and datapath registers have none.
 
 ``rst_n`` reset sequence, in clk_ln cycles:
 
-1. ``rst_n`` low is seen after two clk_ln edges. The clk_ln reset asserts, the clk_h and clk_q
-   resets assert, and the divider is loaded with (0,0) on the same edge and held there, so clk_h
-   and clk_q stop low. No clock pulse is shortened below one clk_ln period.
+1. ``rst_n`` low is seen after two clk_ln edges, and the clk_ln reset asserts. On the third
+   clk_ln edge after the fall the divider is loaded with (0,0) and held there, and the clk_h and
+   clk_q resets assert, so clk_h, clk_q and ``st_clk`` are low from that edge. No clock pulse is
+   shortened below one clk_ln period.
 2. ``rst_n`` high is seen after two clk_ln edges. The clk_ln reset releases and the divider
-   runs from (0,0).
+   runs from (0,0), so clk_h, clk_q and ``st_clk`` first rise on the third clk_ln edge after the
+   rise.
 3. The clk_h and clk_q resets stay asserted for 12 more clk_ln cycles (three clk_q cycles of
    running clocks) and release on the clk_ln edge at which clk_h and clk_q rise together.
 
@@ -690,11 +697,12 @@ follow them.
        loses it are not passed on.
    * - Control block out of place
      - A control block where a data block is due starts a new frame there and is a frame error.
-       A data block where the control block is due is a frame error, and framing waits for the
-       next control block.
+       The true control block that follows, out of place in the new frame, belongs to the same
+       resynchronization, which counts once. A data block where the control block is due is a
+       frame error, and framing waits for the next control block.
    * - Invalid header in a locked frame
      - The block is decoded as received and tag bit 1 of its entries is set. The tag has no
-       effect on decoding.
+       effect on decoding and marks no slice.
    * - Decoder frame start
      - The frame marker aligns the decoder after reset or a flush. Once aligned, the decoder
        counts 128 entries a frame.
@@ -724,9 +732,10 @@ follow them.
        flag that is not such a line start (slice 0 with the slice-row-start flag) starts no
        picture, takes the active parameters and is not counted.
    * - Configuration headers
-     - Recognized by type and length. A configuration packet with a tagged header is skipped as
-       a header error and is not a configuration error. A configuration packet cut by a
-       resynchronization is dropped and not counted.
+     - Recognized by type and length. A type 5 or 6 header with another length, and a type 0
+       slot that is not all zero, are unknown headers. A configuration packet with a tagged
+       header is skipped as a header error and is not a configuration error. A configuration
+       packet cut by a resynchronization is dropped and not counted.
    * - Several configuration packets
      - The last accepted packet of each kind before a picture start wins. Vendor values become
        active also at the start of a picture that is dropped for invalid parameters.
@@ -845,7 +854,7 @@ Ready-low time
 A line on one link is at most 2,048 bytes, a packet of at most 2,054 bytes or 257 words, which
 link A sends in 1.03 us when ``ready`` stays high. A line is lost only when its buffer is still
 being read at the next-but-one line start, so ``ready`` can stay low for one line time less
-1.03 us in every two line times without losing a line.
+1.03 us in any interval of two line times without losing a line.
 
 Floorplan
 =========
