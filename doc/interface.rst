@@ -647,9 +647,12 @@ order is free. "Stream order" is the order of slots in the DisplayPort stream.
      - Lines were lost. Both links discard until the next slice row start.
    * - A clean header found after lost lines that carries the slice row start flag
      - The discard ends with it, and its line is steered as usual.
-   * - A line start with picture start and line number 0
+   * - A line start with picture start, slice row start and line number 0
      - Consistent at any line boundary, since the picture height is not known to the block. It
        is checked against the pending parameters, which become active with it.
+   * - A chunk header with the picture start flag that is no such line start
+     - No picture starts. The header is judged by the active parameters like any other chunk
+       header between lines, and no configuration error is counted.
    * - A line discarded on both links in one cycle
      - Each link's counter advances by one, and ``st_irq`` is high for one cycle.
    * - Several events of one kind in one clk_q cycle (for example corrected codewords on two
