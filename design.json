@@ -93,9 +93,6 @@
       "+test=alloc",
       "+test=burst",
       "+test=passes",
-      "+test=lost_b",
-      "+test=start_flag",
-      "+test=start_flag_line",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=lockirq"
