@@ -223,28 +223,20 @@ layout and by the first synthesis.
        in one word with either or neither rejected, two vendor packets in one word likewise,
        and a vendor packet between two dropped pictures. Each word pattern is repeated at all
        six places modulo six slots, and a picture start follows right behind it. Parameter
-       sets of 10, 12 and 14 slices at the chunk size limit and one byte over it.
-     - R4 (chunk size limit), parser passes (below)
-   * - lost_b
-     - Pictures of two slices and 2 to 5 lines with chunks of 2 to 4 bytes, each followed by a
-       picture of another format (4 to 16 slices). The next picture's parameter set and vendor
-       packet come before the last line, which lacks its slice row start flag and is discarded on
-       both links, and the next picture starts right behind it, so that the discard mark and the
-       picture start share a parser word at each of its six places.
-     - lost lines counted on each link, configuration hand-over at a picture start (parser
-       passes, below)
-   * - start_flag
-     - After a rejected parameter set and a dropped picture start, twelve clean chunk headers
-       with random line numbers, flags and lengths of 0 to 4,095 bytes, six of them with the
-       picture start flag but no true picture start, each passed over by its length and not
-       counted. Then a good picture of six lines.
-     - invalid parameters, picture start (parser rules)
-   * - start_flag_line
-     - Pictures of 2 to 6 slices and chunks of 8 to 67 bytes with a rejected parameter set and
-       a clean chunk header with the picture start flag but no line start between lines 3 and 4.
-       The header is skipped slot by slot, line 4 ends the discard, and lines 4 to 7 leave on
-       both links.
-     - between lines, picture start (parser rules)
+       sets of 10, 12 and 14 slices at the chunk size limit and one byte over it. Pictures of
+       two slices and 2 to 5 lines with chunks of 2 to 4 bytes, each followed by a picture of 4
+       to 16 slices whose parameter set and vendor packet come before the last line. That line
+       lacks its slice row start flag and is discarded on both links, and the next picture
+       starts right behind it, so that the discard mark and the picture start share a parser
+       word at each of its six places. After a rejected parameter set and a dropped picture
+       start, twelve clean chunk headers with random line numbers, flags and lengths of 0 to
+       4,095 bytes, six of them with the picture start flag but no picture start, each passed
+       over by its length and not counted. Inside pictures of 2 to 6 slices and chunks of 8 to
+       67 bytes, a rejected parameter set and a clean chunk header with the picture start flag
+       but no line start between lines 3 and 4, which is skipped slot by slot, so that lines 4
+       to 7 leave on both links.
+     - R4 (chunk size limit), parser passes (below), lost lines counted on each link, invalid
+       parameters and picture start (parser rules)
    * - resets, seeds 1 and 2
      - 26 pictures of two lines, each with its own parameter set, long enough for the bench's
        resets: each link reset alone in mid-packet, ``rst_n`` alone with the link FIFOs filled,
@@ -510,37 +502,13 @@ left both links before the lanes end.
      - 108
      - 132 KiB
    * - passes
-     - 11,485
-     - 38
-     - 58
-     - 37
-     - 0
-     - 0
-     - 149 KiB
-   * - lost_b
-     - 12,800
-     - 54
-     - 514
-     - 24
+     - 33,925
+     - 158
+     - 1,114
+     - 70
      - 0
      - 12
-     - 183 KiB
-   * - start_flag
-     - 16,765
-     - 18
-     - 240
-     - 3
-     - 0
-     - 0
-     - 222 KiB
-   * - start_flag_line
-     - 11,485
-     - 48
-     - 560
-     - 6
-     - 0
-     - 0
-     - 169 KiB
+     - 477 KiB
    * - resets
      - 24,677
      - 52
@@ -550,7 +518,7 @@ left both links before the lanes end.
      - 0
      - 447 KiB
 
-The fifteen runs drive about 308,000 clk_ln cycles of lanes in all, the resets case twice.
+The twelve runs drive about 289,000 clk_ln cycles of lanes in all, the resets case twice.
 
 Regeneration
 ============

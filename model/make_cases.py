@@ -608,18 +608,21 @@ def case_passes():
         tx.pps(64 * slices, 1, limit, slices)
         tx.pps(64 * slices, 1, limit + 1, slices)
         rejects += 1
+
+    # a discarded line and the next picture of another format in one word, then headers with
+    # the picture start flag that are no picture start, with invalid and with valid parameters
+    lost = lost_before_picture(tx)
+    rejects += flags_without_start(tx)
+    rejects += flag_between_lines(tx)
     tx.finish()
     lines = sum(1 for line in tx.lines if line.valid)
-    return tx, {"resyncs": 0, "config_errors": rejects, "lines": lines}
+    return tx, {"resyncs": 0, "config_errors": rejects, "lines": lines, "lost": [lost, lost]}
 
 
-def case_lost_b():
+def lost_before_picture(tx, repetitions=12):
     # Pictures of two slices alternate with pictures of 4 to 16. The last line of each two-slice
     # picture lacks its row start flag, and the next picture starts right behind it, so that the
     # discard of that line and the new configuration come in one parser word.
-    tx = Transmitter(12, skews=(120, 0, 480, 300))
-    tx.stuffing_until_frame(LEAD_IN_FRAMES)
-    repetitions = 12
     taken = set()
     tx.pps(128, 1, 2, 2)
     tx.vendor(0, 0x0B, 1, 0x0B)
@@ -647,19 +650,14 @@ def case_lost_b():
         next_chunk = 2 + (repetition + 1) % 3
         tx.pps(128, 1, next_chunk, 2)
         tx.vendor(0, 0x0B, 1, 0x0B)
-    tx.finish()
-    lines = sum(1 for line in tx.lines if line.valid)
-    return tx, {"resyncs": 0, "config_errors": 0, "lines": lines, "lost": [repetitions, repetitions]}
+    return repetitions
 
 
-def case_start_flag():
+def flags_without_start(tx, repetitions=3):
     # While the parameters are invalid, chunk headers that carry the picture start flag but are
     # no picture start are passed over by their length like any other, and are not counted. The
     # lengths are spread evenly on a log scale, with the longest once in each group, to keep the
     # case short.
-    tx = Transmitter(13, skews=(0, 400, 200, 540))
-    tx.stuffing_until_frame(LEAD_IN_FRAMES)
-    repetitions = 3
     decoy = packet_header(TYPE_VENDOR, 0, 6) * 1024
     for repetition in range(repetitions):
         tx.pps(128, 1, 8, 2, corrupt_crc=True)
@@ -681,16 +679,12 @@ def case_start_flag():
 
         slices = 2 + 2 * (repetition % 3)
         tx.picture(slices, tx.random.randrange(8, 68), 1, 6, vc_a=repetition, dt_a=0x0B, vc_b=3, dt_b=0x2B)
-    tx.finish()
-    return tx, {"resyncs": 0, "config_errors": 2 * repetitions, "lines": 6 * repetitions, "lost": [0, 0]}
+    return 2 * repetitions
 
 
-def case_start_flag_line():
+def flag_between_lines(tx, repetitions=6):
     # Inside a valid picture, a rejected parameter set and then a chunk header with the picture
     # start flag but no line start, which the parser skips slot by slot. Line 4 ends the skip.
-    tx = Transmitter(14, skews=(250, 540, 0, 60))
-    tx.stuffing_until_frame(LEAD_IN_FRAMES)
-    repetitions = 6
     for repetition in range(repetitions):
         slices = 2 + 2 * (repetition % 3)
         chunk = tx.random.randrange(8, 68)
@@ -710,8 +704,7 @@ def case_start_flag_line():
         tx.line(slices, chunk, 1, 4, pad=False)
         for index in range(5, 8):
             tx.line(slices, chunk, 1, index)
-    tx.finish()
-    return tx, {"resyncs": 0, "config_errors": repetitions, "lines": 8 * repetitions, "lost": [0, 0]}
+    return repetitions
 
 
 def lose_lock(tx, frame, lanes):
@@ -792,9 +785,6 @@ CASES = {
     "burst": case_burst,
     "passes": case_passes,
     "lockirq": case_lockirq,
-    "lost_b": case_lost_b,
-    "start_flag": case_start_flag,
-    "start_flag_line": case_start_flag_line,
 }
 
 
