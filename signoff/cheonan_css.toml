@@ -159,6 +159,18 @@ patch = "tests/cases/fault_short_skip/parser_packets.patch"
 build = "make bench-cases"
 fails = "bench"
 
+[[fault]]
+name = "start_flag_takes_pending"
+patch = "tests/cases/fault_start_flag/parser_packets.patch"
+build = "make bench-cases"
+fails = "bench"
+
+[[fault]]
+name = "configuration_at_discard"
+patch = "tests/cases/fault_drop_config/slice_steer.patch"
+build = "make bench-cases"
+fails = "bench"
+
 # Release 2.0 budgets (design plan, release 2.0 section): hold margin after
 # extraction for flat chip timing, setup at SS, power at the workload no higher than release
 # 1.1's with the spares' leakage, cell area release 1.1's 10,366.6 um2 plus the spares' own
