@@ -342,6 +342,17 @@ configuration plant a parser that takes the first of two parameter sets or of tw
 packets in a word, or passes over a short chunk one slot early. Each fails the passes run, and
 no other run.
 
+Steering takes the configuration of the end of a parser pass from the first picture start of the
+word, and the configuration of the word before for the slots ahead of it. The passes case puts
+a discarded line of two slices and the start of a picture of 4 to 16 slices in one parser word,
+at each of the six places, so that a discard mark ahead of a picture start in the same word
+shows in link B's lost line count. It also sends chunk headers with the picture start flag that
+are no picture start, with invalid parameters and inside a picture. The faults
+``start_flag_takes_pending`` and ``configuration_at_discard`` of the sign-off configuration
+plant a parser that takes the pending parameters for any header with the flag, and steering
+that takes the new configuration from a discard mark. Each fails the passes run in Verilator;
+the other runs were not tried with them.
+
 A mutant that holds ``discard_d`` low where steering chooses ``fill_buf_d`` changes no output.
 It differs from the design only at a line start that the link discards, and no line is open on
 that link there, because a line start first cuts an open line. Every use of ``fill_buf_d`` (the
