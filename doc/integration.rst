@@ -846,9 +846,10 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``. At release 2.0
 the Liberty models, the spare list (``cheonan_css_spares.txt``) and the inter-domain skew report
-of run respin3 are committed under ``handoff/``, with release 1.0's LEF, which the respin keeps
-and run respin3 built again unchanged; the shift-mode model is written with scan_en's case value
-on the scan flops' SE pins (see `Scan chains`_). Release 1.0's LEF and Liberty models came from
+of run respin4 are committed under ``handoff/``, with release 1.0's LEF, which the respin keeps
+and run respin4 built again unchanged. Each model is written in a session with its one corner
+and mode loaded, func and shift mode at SS, TT and FF; the shift-mode models are written with
+scan_en's case value on the scan flops' SE pins (see `Scan chains`_). Release 1.0's LEF and Liberty models came from
 run signoff7; the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
 netlists, SPEF, DEF and GDS are built files only, since the project commits no netlist or
 layout data. ``make check-handoff`` passed on run signoff7: the LEF's outline and pins equal the
@@ -868,7 +869,7 @@ final database's, and each Liberty model in a wrapper gives every port's worst s
      -
    * - Liberty
      - Timing model of the block at its ports
-     - SS, TT and FF in func mode, SS in shift mode
+     - SS, TT and FF, each in func and in shift mode
    * - netlist
      - Verilog of the final layout with scan, kit cells and macros, one with supply pins and one
        without
