@@ -259,7 +259,9 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        step, worst reach 19.37 um; ``make check-spares`` on the databases after placement and
        after the tree, with ``check-spares-bad`` failing on a removed group and a floating
        input; run respin3 (runs/respin3.rst): ``check-spares`` passed on the final database and
-       its twin failed, and the hand-off list names all 930 spares
+       its twin failed, and the hand-off list names all 930 spares; run respin4
+       (runs/respin4.rst): 48 grid groups and 15 added, worst reach 19.40 um, ``check-spares``
+       passed on the final database and the hand-off list names all 945 spares
    * - R2-2
      - A post-route hold stage with one open pass per corner fixes decoder 3's SRAM write
        address at FF and routes, then buffers the status outputs at SS and routes, and nothing
@@ -274,7 +276,9 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        buffers, the stage's own timing and the sign-off's timing checks at +6.3 ps (func SS)
        and +6.5 ps (FF) in both modes; run respin3 (runs/respin3.rst): one round, 8 buffers on
        7 endpoints routed with 76,344 nets held, +6.02 ps at SS and +6.00 ps at FF after it,
-       the clock report passing at every corner and mode in both rounds
+       the clock report passing at every corner and mode in both rounds; run respin4
+       (runs/respin4.rst): no endpoint under +6 ps after extraction (+6.99 ps at FF the worst),
+       so the stage ran no round
    * - R2-3
      - Release 1.0's 2,101 scan-hop buffers were 1,933 on hops inside chains and 168 on the
        scan ports in shift, which the chain order does not touch. A budget of 400 on the scan
@@ -292,4 +296,7 @@ and R12 are covered by reports on the routed design of run signoff7, the closing
        (runs/respin3.rst): every session counted, the post-route stage included, 63 on hops
        inside chains and 3,518 in all, ``check-scan`` 16 of 16 chains on the final netlist, and
        the functional fan-in unchanged by the order (run respin2's order, which cut chain ends at
-       shared buffers, changed 39 pins and failed the sign-off's equivalence check)
+       shared buffers, changed 39 pins and failed the sign-off's equivalence check); run respin4
+       (runs/respin4.rst): 65 on hops inside chains and 3,767 in all, 574 of them on the link
+       outputs in shift mode at FF, ``check-scan`` 16 of 16 chains, 10,300 functional pins
+       unchanged

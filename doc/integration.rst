@@ -8,10 +8,9 @@ counters leave on the north edge with their own forwarded clock, and the test po
 south edge. The block is flat, holds 14 SRAM macros, and runs at 1.125 GHz on ``clk_ln`` with
 two clocks divided from it inside.
 
-Release 2.0, the base respin with change 1 in the RTL, spare cells, the scan order along the
-clock tree and the post-route hold stage, is in progress on the main line: run respin3
-(runs/respin3.rst) is the build whose hand-off models, spare list and skew report are committed
-under ``handoff/``, and the release run from a fresh clone is still to be made. Its figures are
+Release 2.0 is the base respin with change 1 in the RTL, spare cells, the scan order along the
+clock tree and the post-route hold stage. Run respin4 (runs/respin4.rst) is the build whose
+hand-off models, spare list and skew report are committed under ``handoff/``. Its figures are
 named where they differ from release 1.0's below; the abstract LEF, the pins, the outline and
 the constraints are release 1.0's.
 
@@ -428,14 +427,14 @@ ECO's final netlist of run eco1-record2 (runs/eco1.rst).
      - 98
      - as shifted in
 
-Release 2.0 keeps these chains, their clocks and lengths; the order along each tree is new, and
-each chain starts on its clock's earliest leaf near its ``scan_in`` pin. The table below was
-written by ``make scan-table`` from the final netlist of run respin3 (runs/respin3.rst), on which
-``check-scan`` shifted all 16 chains.
+Release 2.0 keeps these chains and their clocks, and the order along each tree is new. Each
+chain starts on its clock's earliest leaf near its ``scan_in`` pin, and the clk_q chains hold
+509 flops each. The table below was written by ``make scan-table`` from the final netlist of run
+respin4 (runs/respin4.rst), on which ``check-scan`` shifted all 16 chains.
 
 .. written by tests/scan_shift/chain_table.py (make scan-table) from the trace of build/flow/results/asap7/cheonan_css/base/6_final.v
 
-.. list-table:: Scan chains (run respin3)
+.. list-table:: Scan chains (run respin4)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -457,8 +456,8 @@ written by ``make scan-table`` from the final netlist of run respin3 (runs/respi
      - inverted
    * - 11 to 13
      - clk_q
-     - 514 each
-     - as shifted in
+     - 509 each
+     - inverted
    * - 14
      - clk_dsa
      - 98
@@ -562,22 +561,23 @@ onwards. The tie cell of a group is ``spare_<group>_tie``, and its net is
 orientation and tie net to ``cheonan_css_spares.txt`` in the hand-off folder, from the final
 database.
 
-.. list-table:: Spare cells (trial run spares-trial; the final database of run respin3 gives the same figures)
+.. list-table:: Spare cells (final database of run respin4)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - Groups
-     - 62 (48 on the grid, 14 added by the coverage step)
+     - 63 (48 on the grid, 15 added by the coverage step)
    * - Cells
-     - 930, tie cells included
+     - 945, tie cells included
    * - Cell area
-     - 118.42 um2
+     - 120.33 um2
    * - Leakage
-     - 0.41 uW at TT, 0.32 uW of it in the LVT flops
+     - 0.41 uW at TT for the 62 groups of trial run spares-trial, 0.32 uW of it in the LVT
+       flops (not measured on run respin4)
    * - Worst distance to a spare
-     - 19.37 um (BUFx4, measured on a 0.5 um lattice)
+     - 19.40 um (OAI, measured on a 0.5 um lattice)
 
 Using a spare in a metal-only change
 ------------------------------------
@@ -775,11 +775,11 @@ an estimate.
 Known limits
 ============
 
-At release 2.0 (run respin3) the post-route hold stage holds every endpoint at +6 ps or more
-after extraction in both modes at SS, TT and FF (+6.02 ps at SS and +6.00 ps at FF in func
-mode, the worst), and hold repair inserted 3,518 buffers in all, 63 of them on hops inside
-chains (``make hold-buffers``, runs/respin3.rst); the clk_q enables of the steering unit's
-clock gates reach their gates 90 to 117 ps early at SS. The limits below stand at run
+At release 2.0 (run respin4) every endpoint holds +6 ps or more after extraction in both modes
+at SS, TT and FF (+6.99 ps at FF in both modes and +9.05 ps at SS in func mode, the worst), and
+hold repair inserted 3,767 buffers in all, 65 of them on hops inside chains and 574 on the link
+outputs in shift mode at FF (``make hold-buffers``, runs/respin4.rst); the clk_q enables of the
+steering unit's clock gates reach their gates 75 to 118 ps early at SS. The limits below stand at run
 signoff7, which the sign-off command passed.
 
 - Hold margins are thin at the corners' extremes: +2.9 ps at FF in both modes (an SRAM write
@@ -852,9 +852,9 @@ and mode loaded, func and shift mode at SS, TT and FF; the shift-mode models are
 scan_en's case value on the scan flops' SE pins (see `Scan chains`_). Release 1.0's LEF and Liberty models came from
 run signoff7; the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
 netlists, SPEF, DEF and GDS are built files only, since the project commits no netlist or
-layout data. ``make check-handoff`` passed on run signoff7: the LEF's outline and pins equal the
-final database's, and each Liberty model in a wrapper gives every port's worst slack within
-10 ps of the flat layout's.
+layout data. ``make check-handoff`` passed on run respin4: the LEF's outline and pins equal the
+final database's, and each of the six Liberty model pairs in a wrapper gives every port's worst
+slack within 10 ps of the flat layout's.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -356,7 +356,8 @@ Status
      - out
      - 1
      -
-     - low while ``rst_n`` is seen low, runs during the rest of the reset sequence
+     - low from the third clk_ln edge after ``rst_n`` falls to the third after it rises (see
+       Reset timing at the ports), runs during the rest of the reset sequence
      - clk_q forwarded, 281.25 MHz (3.556 ns)
    * - ``st_irq``
      - out

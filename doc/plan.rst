@@ -451,8 +451,8 @@ synchronous reset and datapath registers have none.
 3. The clk_h and clk_q resets stay asserted for 12 more clk_ln cycles (three clk_q cycles of
    running clocks) and release on the clk_ln edge at which clk_h and clk_q rise together.
 
-While ``rst_n`` is low, ``st_clk`` is held low and the status outputs keep their values. They
-are cleared in the clk_q cycles of step 3.
+From the divider's load in step 1 until its release in step 2, ``st_clk`` is held low and the
+status outputs keep their values. They are cleared in the clk_q cycles of step 3.
 
 The minimum length of ``rst_n`` is 3 clk_ln cycles (2.67 ns), enough to be sampled by the
 synchronizer. The link FIFOs see ``rst_n`` through the stretched clk_h reset, which lasts at

@@ -8,28 +8,31 @@ right slices on link B, each line as one compressed-pixel long packet with a new
 CRC-16. It is one flat block, `cheonan_css`, implemented in ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/signoff7_macros.png" width="360" alt="routed design of run signoff7, macros outlined over M4 to M7">
+<img src="runs/respin4_macros.png" width="360" alt="routed design of run respin4, macros outlined over M4 to M7">
 
-The picture is the routed design of run signoff7 (`make pictures`), the same layout as release 1.0, the 14 SRAM macros outlined
-and numbered over the M4 to M7 signal routing, without the supply straps: the codeword buffers
-sit on the north and south edges west of centre, the deskew buffers in a column beside the lanes
-on the west, the chunk buffers east of centre and the link FIFOs on the east edge, with the link
-pins beside them. `runs/signoff7_density.png` shows the cell density of the same layout.
+The picture is the routed design of run respin4 (`make pictures`), the layout of release 2.0,
+the 14 SRAM macros outlined and numbered over the M4 to M7 signal routing, without the supply
+straps: the codeword buffers sit on the north and south edges west of centre, the deskew
+buffers in a column beside the lanes on the west, the chunk buffers east of centre and the link
+FIFOs on the east edge, with the link pins beside them. `runs/respin4_density.png` shows the
+cell density of the same layout, and `runs/respin4_spares.png` its spare groups, red on the grid
+and blue where the coverage step added a group.
 
-## Release 2.0 (in progress)
+## Release 2.0
 
-The main line is release 2.0, a new base layout of the release 1.1 design. Change 1, the lane
-lock-loss interrupt of release 1.1, is part of the RTL (`rtl/status.sv`), the bench (the
-`lockirq` case), the reference model and the cases, and its faults are planted in the status
-unit. Ports, pins, pin order, outline, floorplan, constraints and clock plan stay those of
-release 1.0, and the abstract LEF is release 1.0's file. The respin adds (design plan, release
-2.0 section):
+Release 2.0 is commit 13c9417, a new base layout of the release 1.1 design. Change 1, the lane lock-loss
+interrupt of release 1.1, is part of the RTL (`rtl/status.sv`), the bench (the `lockirq`
+case), the reference model and the cases, and its faults are planted in the status unit.
+Ports, pins, pin order, outline, floorplan, constraints and clock plan stay those of release
+1.0, and the abstract LEF is release 1.0's file. The respin adds (design plan, release 2.0
+section):
 
-- Spare cells: 62 groups of fourteen cells and a tie cell (930 cells, 118.42 um2), 48 on a
-  staggered grid and 14 added where a point of the standard-cell area was more than 20 um from
-  a spare of some kind, fixed after detailed placement (`flow/spares.tcl`,
-  `flow/spares_fix.tcl`; runs/spares-trial.rst). `make check-spares` checks them on any
-  database, and `make handoff` lists them in `handoff/cheonan_css_spares.txt`.
+- Spare cells: groups of fourteen cells and a tie cell on a staggered grid of 48 sites, and a
+  group wherever a point of the standard-cell area was more than 20 um from a spare of some
+  kind, fixed after detailed placement (`flow/spares.tcl`, `flow/spares_fix.tcl`;
+  runs/spares-trial.rst); run respin4 has 63 groups (945 cells, 120.33 um2). `make
+  check-spares` checks them on any database, and `make handoff` lists them in
+  `handoff/cheonan_css_spares.txt`.
 - Scan chains ordered along the clock tree after it is built and before hold repair
   (`flow/scan_order.tcl`, runs/scan_order.rst), with the fan-in of every functional pin
   compared before and after the order.
@@ -37,51 +40,62 @@ release 1.0, and the abstract LEF is release 1.0's file. The respin adds (design
   splits a net with an input pin over 300 ps of transition, and routes its nets with every
   other net held (`flow/hold_stage.py`, runs/hold_stage.rst).
 - Shift timing with scan_en's 1 on the scan flops' SE pins (`flow/shift_case.tcl`), since with
-  it on the port OpenSTA gives the 1,344 SI pins behind the steering unit's clock gates no check;
+  it on the port OpenSTA gives the SI pins behind the steering unit's clock gates no check;
   `make check-scan-hold` times every SI pin and scan port in shift.
+- The parser hands each word to steering with the configuration of the end of its pass, which
+  steering applies from the word's first picture start, and only a line start of slice 0 with
+  the picture start and slice row start flags and line number 0 takes the pending parameters
+  (design plan, Parser passes and Picture start). The passes case tests both, and two faults of
+  the sign-off configuration plant the opposite.
+- Liberty models in shift mode at SS, TT and FF beside the func-mode ones.
 
 The sign-off configuration carries the release's goals: hold at least +6 ps, setup at SS at
 least +30 ps, power at most 70.94 mW and cell area at most 10,485.0 um2 (release 1.1's 10,366.6
 plus the spares). Global-route repair takes setup at SS to +30 ps.
 
-<img src="runs/respin3_spares.png" width="360" alt="final placement of run respin3 with the spare groups marked">
+Run respin4 (runs/respin4.rst) built the layout from a fresh clone of commit 877ab46, with an
+empty build folder and an empty HOME, by `make final handoff NUM_CORES=12` in 1 h 56 min. Its
+hand-off views were committed at 5f900ed and its record, `runs/signoff.csv`, at 13c9417; no
+commit after 877ab46 changes a stage input, and in the same clone brought to each commit
+`make signoff` reported every stage's inputs unchanged. `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` at 5f900ed ended **SIGNOFF PASS** (29 passed; not applicable lock,
+frozen, antenna, levels, and record, which it wrote). At 13c9417, `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` in the same clone ended **SIGNOFF PASS** with the release bars (30
+passed; not applicable lock, frozen, antenna and levels): the record check compared the run with
+`runs/signoff.csv` (17 of 17), the rebuilt check found the committed views equal to the ones
+just built (14 of 14), and the own checks passed 10 of 10 with their 12 damaged-input cases
+failing. The clone has no
+lock folder beside it, so `lock` stood N/A there; `signoff run signoff/cheonan_css.toml --only
+lock` passed in this checkout.
 
-The picture is the final placement of run respin3 with the spare groups marked, red on the grid
-and blue where the coverage step added a group (`make spares-picture SPARES_STAGE=6_final`);
-`runs/respin3_macros.png` and `runs/respin3_density.png` show its routed layout and cell
-density.
-
-Run respin3 (runs/respin3.rst) is the build of this commit's stage inputs whose hand-off
-models, spare list, skew report and `runs/signoff.csv` are committed. Its sign-off with
-`--record` ended SIGNOFF FAIL on the rebuilt check alone (29 passed; not applicable frozen, antenna, levels, and record, which it wrote): the committed Liberty models were then release 1.0's and the spare list was not yet committed; both are now run respin3's own files. The release run, one `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--release` from a fresh clone with an empty HOME, is still to be made;
-the flow repeats exactly at a fixed thread count, and that run must give these files again.
-Run respin2 (runs/respin2.rst), the same flow from a fresh clone of f84fb7d, found the faults
-that respin3 was built to remove: the scan order had moved functional loads (its final netlist
-failed equivalence and the netlist bench), the shift timing left the steering unit's chains
-untimed, and one net of 117 loads read 334 ps of transition against 320 ps.
-
-| figure (run respin3) | limit or budget | value |
+| figure (run respin4) | limit or budget | value |
 |---|---|---|
-| sign-off, `signoff run --record` | SIGNOFF PASS | 29 passed; rebuilt failed against the views committed before it (now its own) |
-| hold slack after extraction, func SS / TT / FF | at least +6 ps (goal) | +6.02 / +12.20 / +6.00 ps (sign-off: +6.002 ps, the worst) |
-| hold slack after extraction, shift SS / TT / FF | at least +6 ps (goal) | +29.02 / +15.63 / +6.00 ps |
-| setup slack at SS, func (extracted) | at least +30 ps (goal) | +71.95 ps (release 1.0: +43.0) |
-| power at the workload | at most 70.94 mW (goal) | 70.89 mW (release 1.1: 70.94) |
-| cell area | at most 10,485.0 um2 (goal) | 10,349.6 um2 (release 1.1: 10,366.6) |
-| hold buffers, every session | at most 4,000 | 3,518 (release 1.0: 5,218) |
-| hold buffers on hops inside chains | at most 300 | 63 (release 1.0: 1,880) |
-| insertion delay at SS, clk_ln / clk_h / clk_q (check-clock) | 350 / 420 / 420 ps | 346 / 396 / 400 ps |
-| skew within each domain at SS | 80 ps | 8 / 58 / 18 ps |
-| skew at the register crossings, func | 80 ps | -40 to +68 ps at SS, -24 to +69 ps at FF |
-| scan chains (check-scan) | 16, each returns a shifted pattern | 16 of 16, 8,409 flops |
-| scan inputs timed in shift (check-scan-hold) | every SI pin and scan port | 8,409 of 8,409; worst SI hold +29.02 / +15.63 / +9.04 ps at SS / TT / FF |
-| spares (check-spares, final database) | every point within 20 um of each kind | 930 cells in 62 groups, worst 19.37 um (BUFx4) |
-| functional fan-in across the scan order | unchanged | 10,315 of 10,315 pins unchanged |
-| detailed route | no violation | 0, 394,219 um, 791,418 vias |
-| post-route hold stage | every endpoint at +6 ps | one round, 8 buffers on 7 endpoints |
-| utilization, SLVT share (check-util) | SLVT at most 25% | 53.7%, 2.0% |
+| sign-off, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 30 passed (record 17 of 17, rebuilt 14 of 14) |
+| hold slack after extraction, func SS / TT / FF | at least +6 ps (goal) | +9.05 / +14.76 / +6.99 ps (sign-off: +6.992 ps, the worst) |
+| hold slack after extraction, shift SS / TT / FF | at least +6 ps (goal) | +29.87 / +16.37 / +6.99 ps |
+| setup slack at SS, func (extracted) | at least +30 ps (goal) | +67.62 ps (release 1.0: +43.0) |
+| power at the workload | at most 70.94 mW (goal) | 70.82 mW (release 1.1: 70.94) |
+| cell area | at most 10,485.0 um2 (goal) | 10,357.2 um2 (release 1.1: 10,366.6) |
+| hold buffers, every session | at most 4,000 | 3,767 (release 1.0: 5,218) |
+| hold buffers on hops inside chains | at most 300 | 65 (release 1.0: 1,880) |
+| insertion delay at SS, clk_ln / clk_h / clk_q (check-clock) | 350 / 420 / 420 ps | 333 / 395 / 400 ps |
+| skew within each domain at SS | 80 ps | 14 / 57 / 19 ps |
+| skew at the register crossings, func | 80 ps | -38 to +76 ps at SS, -23 to +72 ps at FF |
+| scan chains (check-scan) | 16, each returns a shifted pattern | 16 of 16, 8,394 flops |
+| scan inputs timed in shift (check-scan-hold) | every SI pin and scan port | 8,394 of 8,394; worst SI hold +29.87 / +16.37 / +9.26 ps at SS / TT / FF |
+| spares (check-spares, final database) | every point within 20 um of each kind | 945 cells in 63 groups, worst 19.40 um (OAI) |
+| functional fan-in across the scan order | unchanged | 10,300 of 10,300 pins unchanged |
+| detailed route | no violation | 0, 390,476 um, 791,328 vias |
+| post-route hold stage | every endpoint at +6 ps | no round needed |
+| hand-off models (check-handoff) | each within 10 ps of the flat layout | 6 of 6 pairs, func and shift at SS, TT and FF |
+| utilization, SLVT share (check-util) | SLVT at most 25% | 53.8%, 1.9% |
+| bench, bench on the final netlist, faults, equivalence | all pass | 18 of 18, 24 of 24, 19 of 19, 6 of 6 |
 | own checks / damaged-input cases | pass / fail | 10 of 10 pass, 12 of 12 fail as they should |
+
+To rebuild release 2.0: clone the repository, check out commit 13c9417, make `build` an
+empty folder (or a link to one), and run `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`.
+The flow repeats exactly at a fixed thread count, and the committed views and recorded figures
+were made at 12.
 
 The figures of the sections below are those of releases 1.0 and 1.1.
 
@@ -223,44 +237,44 @@ hand-off file.
 
 ## Closed and open
 
-Release 2.0 is open. Landed on the main line: change 1 folded into the RTL, bench, model and
-cases (the sign-off's lock check passes, and the bench ran 18 of 18 with `lockirq`); the
-spare groups with their check and hand-off list; the scan order along the tree with the
-fan-in comparison; setup repaired to +30 ps at global route; the clk_ln trim after the tree
-(346 ps at SS in run respin3, closed); the post-route hold stage with its transition step; the
-shift timing on the scan flops' SE pins with `check-scan-hold`; the release's goals in the
-sign-off configuration; the change 1 ECO's routing tools as one module (`eco/held_route.py`,
-one wire reader); run respin3's hand-off models, spare list, skew report and record. Not yet
-done: the release run from a fresh clone, which must give run respin3's files again. Known
-points:
+Closed at release 2.0 (commit 13c9417): every target of the release, with the sign-off's
+SIGNOFF PASS under the release bars in run respin4 (section above), the goals of the sign-off
+configuration, the hold-buffer budgets, the clk_ln insertion limit (333 ps at SS) and the
+shift-mode models at every corner. The pending list of the sign-off configuration is empty.
+Commits after 13c9417 change only records, documents and pictures. Known points:
 
-- Run respin3's sign-off passed every item but rebuilt, which compared the views committed before the run; the goals passed 6 of 6 (hold +6.002 ps, setup +71.95 ps, 70.89 mW, 10,349.6 um2), the faults 17 of 17, the bench on the final netlist 24 of 24 and equivalence 6 of 6. No run has yet signed off release 2.0 with the release bars.
-- Hold at FF after the stage is +6.00 ps, on the goal itself: the stage's buffer on link A's
-  FIFO write address was estimated at +18.2 ps before its route. The release run times the same
-  layout, and a sign-off reading under +6 ps there would fail the goal.
-- With the shift constraints as written, a timer gives the 1,344 SI pins behind the steering
-  unit's clock gates no check, since scan_en's 1 reaches the gates' SE pins; the sign-off's shift
+- Hold at FF is +6.99 ps after extraction in both modes, 1 ps above the goal; no endpoint
+  needed the post-route hold stage in run respin4.
+- The tree's shift-mode FF session gave 574 hold buffers to the link outputs, where run
+  respin3 gave none: the byte clocks' test leg, sized at SS to the mean `test_clk` arrival,
+  reaches the link output registers 74 ps before the shift constraints' reference register at
+  FF (runs/respin4.rst). Why run respin3 did not show it was not found. The total, 3,767, is
+  within the budget of 4,000.
+- With the shift constraints as written, a timer gives the SI pins behind the steering unit's
+  clock gates no check, since scan_en's 1 reaches the gates' SE pins; the sign-off's shift
   timing reads the SDC so. The project times them with the value on the scan flops' SE pins
-  (`check-scan-hold`: worst +9.04 ps at FF in run respin3). Releases 1.0 and 1.1 had the same
+  (`check-scan-hold`: worst +9.26 ps at FF in run respin4). Releases 1.0 and 1.1 had the same
   gap in their repair and timing, and their hops there were not measured.
-- Runs respin1 and respin2 carried a scan order that moved functional loads to a chain's new
-  last flop; run respin2's sign-off found it (runs/respin2.rst). The cts stage now stops on any
-  change of functional fan-in.
 - The hold stage's transition step ran to the held-net route on a copy of run respin2's
-  database and was ended there; run respin3 had no pin over 280 ps, so no routed round of the
-  step has been timed yet.
+  database and was ended there; runs respin3 and respin4 had no pin over 280 ps, so no routed
+  round of the step has been timed yet.
 - The locked testbench reads its cases from `build/eco1/src/tests/cases`, the folder of
   release 1.1's patched copy. `make bench-cases` links that folder to `tests/cases`, and
   `make ci`, `make signoff` and each bench fault call it first.
+- The bench may have twelve runs, so the tests of the parser's picture start rules and of the
+  configuration hand-over run as parts of the passes case rather than as runs of their own.
 - The seven corner-to-corner markers that the router's checker gives between release nets in
   change 1's area of release 1.0's final database break no rule in the GDS: each pairs a line
   end with an inner corner of a via landing, the two wires lie 18 nm apart side by side, and
   the kit's KLayout deck finds no M2 or M3 marker near any of them
   (runs/corner_markers_release-1.0.rst).
-- 930 spare cells in 62 groups, above the plan's estimate of about 700: no grid origin reaches
-  the core's edges, and the coverage step adds 14 groups there (runs/spares-trial.rst).
+- 945 spare cells in 63 groups, above the plan's estimate of about 700: no grid origin reaches
+  the core's edges, and the coverage step adds 15 groups there in run respin4
+  (runs/spares-trial.rst gives the trial's 14).
 - `signoff run` takes `--release` and `--record` only apart, so a release run compares with the
   committed record and a record is written in a run of its own.
+- Run respin3 (runs/respin3.rst), the layout before the parser and steering were mended, is
+  superseded; its views are those of commit 2714bea.
 
 Closed at release 1.1: change 1, signed off with the release bars on both configurations in
 run release-1.1 (section above). Open there: the ECO's databases are not byte for byte
@@ -322,7 +336,7 @@ Open, and listed weaknesses (figures of run release-1.0, equal to run signoff7's
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan, reports |
 | `signoff/` | sign-off configuration (`cheonan_css.toml`) with the release's goals, and the specification's locked limits |
 | `runs/` | runs table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and run records |
-| `handoff/` | hand-off views, generated: release 1.0's abstract LEF, and the Liberty models, spare list and inter-domain skew report of run respin3 (release 2.0) |
+| `handoff/` | hand-off views, generated: release 1.0's abstract LEF, and the Liberty models, spare list and inter-domain skew report of run respin4 (release 2.0) |
 
 ## Tools and commands
 
@@ -348,7 +362,7 @@ damaged database that it must reject.
 | `make hold` | the post-route hold stage: up to three rounds of extraction, timing of both modes at SS, TT and FF with the clock report, hold buffers for the endpoints under +6 ps and a buffer for the pins over 280 ps of a net with a pin over 300 ps of transition, their nets routed with every other net held (`flow/hold_stage.py`, `build/flow/hold/hold_stage.tsv`) |
 | `make final` | fill, final report and GDS (`6_final.odb`, `6_final.gds`) |
 | `make signoff` | `make final`, the hand-off views, the project's own checks and their failing cases, and the sign-off, compared with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews the file, `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make handoff` | abstract LEF, Liberty models (func SS, TT, FF and shift SS, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
+| `make handoff` | abstract LEF, Liberty models (func and shift mode at SS, TT and FF, a max and a min file each), netlists, SDC, SPEF, DEF and GDS in `build/handoff` |
 | `make pictures`, `worst-paths` | pictures of the final layout (macros, cell density) and the worst setup and hold path of each clock |
 | `make hold-buffers` | hold buffers of each repair session by endpoint class, hops inside chains and scan ports apart, with a total |
 | `make own-checks`, `own-checks-bad` | the own checks alone, on the final layout |
