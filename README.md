@@ -20,9 +20,10 @@ and blue where the coverage step added a group.
 
 ## Release 2.0
 
-Release 2.0 is commit 13c9417, a new base layout of the release 1.1 design. Change 1, the lane lock-loss
-interrupt of release 1.1, is part of the RTL (`rtl/status.sv`), the bench (the `lockirq`
-case), the reference model and the cases, and its faults are planted in the status unit.
+Release 2.0 is commit 13c9417, a new base layout of the release 1.1 design. Change 1, the lane
+lock-loss interrupt of release 1.1, is part of the RTL (`rtl/status.sv`), the bench (the
+`lockirq` case), the reference model and the cases, and its faults are planted in the status
+unit.
 Ports, pins, pin order, outline, floorplan, constraints and clock plan stay those of release
 1.0, and the abstract LEF is release 1.0's file. The respin adds (design plan, release 2.0
 section):
@@ -64,9 +65,8 @@ SIGNOFF_FLAGS=--release` in the same clone ended **SIGNOFF PASS** with the relea
 passed; not applicable lock, frozen, antenna and levels): the record check compared the run with
 `runs/signoff.csv` (17 of 17), the rebuilt check found the committed views equal to the ones
 just built (14 of 14), and the own checks passed 10 of 10 with their 12 damaged-input cases
-failing. The clone has no
-lock folder beside it, so `lock` stood N/A there; `signoff run signoff/cheonan_css.toml --only
-lock` passed in this checkout.
+failing. The clone has no lock folder beside it, so `lock` stood N/A there; `signoff run
+signoff/cheonan_css.toml --only lock` passed in this checkout.
 
 | figure (run respin4) | limit or budget | value |
 |---|---|---|
