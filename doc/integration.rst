@@ -849,8 +849,9 @@ the Liberty models, the spare list (``cheonan_css_spares.txt``) and the inter-do
 of run respin4 are committed under ``handoff/``, with release 1.0's LEF, which the respin keeps
 and run respin4 built again unchanged. Each model is written in a session with its one corner
 and mode loaded, func and shift mode at SS, TT and FF; the shift-mode models are written with
-scan_en's case value on the scan flops' SE pins (see `Scan chains`_). Release 1.0's LEF and Liberty models came from
-run signoff7; the SDC of each mode is ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
+scan_en's case value on the scan flops' SE pins (see `Scan chains`_). Release 1.0's LEF and
+Liberty models came from run signoff7; the SDC of each mode is ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The
 netlists, SPEF, DEF and GDS are built files only, since the project commits no netlist or
 layout data. ``make check-handoff`` passed on run respin4: the LEF's outline and pins equal the
 final database's, and each of the six Liberty model pairs in a wrapper gives every port's worst
