@@ -652,8 +652,9 @@ order is free. "Stream order" is the order of slots in the DisplayPort stream.
      - Consistent at any line boundary, since the picture height is not known to the block. It
        is checked against the pending parameters, which become active with it.
    * - A chunk header with the picture start flag that is no such line start
-     - No picture starts. The header is judged by the active parameters like any other chunk
-       header between lines, and no configuration error is counted.
+     - No picture starts, and no configuration error is counted. While the active parameters
+       are valid the header is skipped slot by slot like a tagged header; while they are
+       invalid it is passed over by its length.
    * - A line discarded on both links in one cycle
      - Each link's counter advances by one, and ``st_irq`` is high for one cycle.
    * - Several events of one kind in one clk_q cycle (for example corrected codewords on two

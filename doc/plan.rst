@@ -729,8 +729,10 @@ follow them.
    * - Picture start
      - A line start with picture start and line number 0 is consistent at any line boundary,
        since the block does not know the picture height. A chunk header with the picture-start
-       flag that is not such a line start (slice 0 with the slice-row-start flag) starts no
-       picture, takes the active parameters and is not counted.
+       flag that is not such a line start (slice 0 with the slice-row-start flag and line
+       number 0) starts no picture and is not counted: it is skipped slot by slot like a tagged
+       header while the active parameters are valid, and passed over by its length while they
+       are not.
    * - Configuration headers
      - Recognized by type and length. A type 5 or 6 header with another length, and a type 0
        slot that is not all zero, are unknown headers. A configuration packet with a tagged
