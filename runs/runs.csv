@@ -36,3 +36,4 @@ hold-stage2,2026-12-27,206cb45 scripts (one message worded before it) on a copy 
 respin2,2026-12-27,f84fb7d (fresh clone; empty build and HOME),final database and sign-off (extracted SS; hold worst of all corners; ended by hand at the netlist fault),0.06996,0.0,0.00609,0,0,
 respin3,2026-12-27,e26988d stage inputs in this checkout's build (tree of respin2),final database and sign-off with --record (extracted SS; hold worst of all corners),0.07195,0.0,0.006002,0,0,10349.6
 respin4,2026-12-28,877ab46 (fresh clone; empty build and HOME; views at 5f900ed),final database and sign-off with --record (extracted SS; hold worst of all corners),0.06762,0.0,0.006992,0,0,10357.2
+slew-step,2026-12-28,hold stage of 9e676b8 with the transition target at 270 ps and pick at 250 ps (scratch change) on respin4's 5_4_eco,hold stage round and final steps; sign-off subset of 11 checks (extracted SS; hold worst of all corners),0.067621,0.0,0.006992,0,0,10357.3

@@ -255,9 +255,11 @@ Commits after 13c9417 change only records, documents and pictures. Known points:
   timing reads the SDC so. The project times them with the value on the scan flops' SE pins
   (`check-scan-hold`: worst +9.26 ps at FF in run respin4). Releases 1.0 and 1.1 had the same
   gap in their repair and timing, and their hops there were not measured.
-- The hold stage's transition step ran to the held-net route on a copy of run respin2's
-  database and was ended there; runs respin3 and respin4 had no pin over 280 ps, so no routed
-  round of the step has been timed yet.
+- The hold stage's transition step has run a whole routed round only in the probe of
+  runs/slew_step.rst, on a copy of run respin4's database with its target and pick lowered to
+  270 and 250 ps in a scratch copy: one BUFx4 took 41 pins of a 76-load net from 282.0 to
+  under 250 ps, the held route was clean and eleven sign-off checks passed on the result.
+  With the committed 300 ps target no run has yet had a net to buffer.
 - The locked testbench reads its cases from `build/eco1/src/tests/cases`, the folder of
   release 1.1's patched copy. `make bench-cases` links that folder to `tests/cases`, and
   `make ci`, `make signoff` and each bench fault call it first.
